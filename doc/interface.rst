@@ -1,0 +1,176 @@
+Muslin-DRU interface specification
+==================================
+
+Muslin-DRU takes a depth stream in, gives a registered depth stream out, and is
+set up over AXI4-Lite. This document gives what is seen at the ports and in the
+registers, fully enough to verify the block from, and the outcome wherever two
+requests can meet on one address or resource.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ======================= ===== ========= ========= =======================================================
+   port                    dir   width     clock     description
+   ======================= ===== ========= ========= =======================================================
+   core_clk                in    1                   core clock, 133 MHz
+   axi_clk                 in    1                   AXI4-Lite clock, core_clk divided by two, in phase
+   core_rst_n              in    1         core_clk  core reset, active low
+   axi_rst_n               in    1         axi_clk   AXI4-Lite reset, active low
+   s_axis_tdata            in    16        core_clk  input depth in mm, 0 is invalid
+   s_axis_tuser            in    1         core_clk  first pixel of a frame
+   s_axis_tlast            in    1         core_clk  last pixel of a row
+   s_axis_tvalid           in    1         core_clk
+   s_axis_tready           out   1         core_clk
+   m_axis_tdata            out   16        core_clk  output depth in mm, 0 where no surface lands
+   m_axis_tuser            out   1         core_clk  pixel (0, 0) of a frame
+   m_axis_tlast            out   1         core_clk  column 1023 of every row
+   m_axis_tvalid           out   1         core_clk
+   m_axis_tready           in    1         core_clk
+   s_axil_awaddr           in    12        axi_clk   byte address
+   s_axil_awvalid          in    1         axi_clk
+   s_axil_awready          out   1         axi_clk
+   s_axil_wdata            in    32        axi_clk
+   s_axil_wstrb            in    4         axi_clk
+   s_axil_wvalid           in    1         axi_clk
+   s_axil_wready           out   1         axi_clk
+   s_axil_bresp            out   2         axi_clk   OKAY (0) or SLVERR (2)
+   s_axil_bvalid           out   1         axi_clk
+   s_axil_bready           in    1         axi_clk
+   s_axil_araddr           in    12        axi_clk
+   s_axil_arvalid          in    1         axi_clk
+   s_axil_arready          out   1         axi_clk
+   s_axil_rdata            out   32        axi_clk
+   s_axil_rresp            out   2         axi_clk   OKAY (0) or SLVERR (2)
+   s_axil_rvalid           out   1         axi_clk
+   s_axil_rready           in    1         axi_clk
+   scan_en                 in    1                   scan shift enable, 0 in mode ``func``
+   scan_in                 in    8                   scan chain inputs
+   scan_out                out   8                   scan chain outputs, 0 until the chains are stitched
+   ======================= ===== ========= ========= =======================================================
+
+Both streams follow AXI4-Stream: a beat moves on a rising ``core_clk`` edge at
+which TVALID and TREADY are both high, and TVALID, once high, stays high with
+its data until the beat moves. The AXI4-Lite port follows AXI4-Lite with no
+AWPROT or ARPROT. It takes one transaction at a time: a write is taken when
+both its address and its data are valid, and the next write or read is taken
+only after the response has moved. A read waits while a write is in progress,
+and the reverse. When a write and a read become valid together, the write goes
+first.
+
+Frames
+------
+
+A frame is 768 rows of 1024 pixels, with TUSER on pixel (0, 0) and TLAST on
+column 1023 of every row. The output always has exactly this shape. The input
+may break it, and the block then behaves as follows, with TUSER taking
+precedence over every other rule.
+
+.. table:: Malformed input
+
+   ============================================ ===================================================== ===============
+   input                                        outcome                                               status bit
+   ============================================ ===================================================== ===============
+   TLAST before column 1023                     the row ends there, the rest of it is 0 (invalid)     SHORT_ROW
+   no TLAST at column 1023                      beats up to and including the next TLAST are dropped,  LONG_ROW
+                                                unless one has TUSER
+   TUSER before the frame's end                 the frame ends there and its missing pixels are 0;    SHORT_FRAME
+                                                the TUSER beat starts the next frame
+   beats after row 767 without TUSER            dropped up to the next TUSER                          EXTRA_ROWS
+   beats without TUSER after a core reset or    dropped                                               DROPPED
+   between frames
+   TUSER while CTRL.RUN is 0 and no frame is    held, not ready, until CTRL.RUN is 1                  none
+   in progress
+   ============================================ ===================================================== ===============
+
+While the block completes a row or a frame with invalid pixels,
+``s_axis_tready`` is low. Invalid pixels take part in the re-projection as
+depth 0, which is never written.
+
+Registers
+---------
+
+All registers are 32 bits wide. Bits that the table does not name read 0 and
+ignore writes. A write with WSTRB bits cleared leaves those bytes of a register
+unchanged.
+
+.. table:: Register map
+
+   ============= =============== ====== =========================================================================
+   address       name            access description
+   ============= =============== ====== =========================================================================
+   0x000         CTRL            RW     bit 0 RUN, bit 1 SHIFT_RIGHT; reset 0
+   0x004         STATUS          RO/W1C bit 0 IDLE (RO), bit 1 CORE_RESET (RO), bits 8 to 12 sticky (W1C)
+   0x008         DISP_K          RW     bits 23:0, the disparity constant K; reset 0
+   0x00C         REACH_MISS      RO/WC  output pixels beyond the reach since the last clear; any write clears it
+   0x010         FRAME_COUNT     RO     frames whose last pixel has left the output, modulo 2^32
+   0x400 - 0x7FC RECIP_TABLE     RW     256 words of the reciprocal table, word i at 0x400 + 4i
+   0x800 - 0xBFC MESH_TABLE      RW     256 words of the mesh table, node (i, j) at 0x800 + 4 (17 j + i)
+   other         none                   SLVERR, read data 0
+   ============= =============== ====== =========================================================================
+
+.. table:: STATUS bits
+
+   ===== ============ =============================================================================
+   bit   name         set when
+   ===== ============ =============================================================================
+   0     IDLE         no frame is in flight: every frame taken at the input has left the output
+   1     CORE_RESET   the core is in reset
+   8     SHORT_ROW    a row ended early at TLAST
+   9     LONG_ROW     beats were dropped after column 1023
+   10    SHORT_FRAME  a frame ended early at TUSER
+   11    EXTRA_ROWS   beats were dropped after row 767
+   12    DROPPED      beats without TUSER were dropped after a reset or between frames
+   ===== ============ =============================================================================
+
+CTRL.RUN lets the input take a new frame. Clearing it lets the frame in
+progress finish. DISP_K and CTRL.SHIFT_RIGHT are latched when a frame's TUSER
+beat is taken and hold for that frame, so software may change them at any
+time. SHIFT_RIGHT 0 moves a sample to column ``x - d`` and 1 to ``x + d``.
+
+The table formats are given in the Muslin-DRU specification, sections
+"Disparity converter" and "Mesh interpolator". Mesh words 221 to 255 can be
+written and read back but are not used.
+
+Where requests meet
+-------------------
+
+.. table:: Outcomes
+
+   ====================================================== ==================================================================
+   case                                                   outcome
+   ====================================================== ==================================================================
+   table access with RUN = 1, or while a frame is in      SLVERR; a write changes nothing and a read returns 0
+   flight (IDLE = 0)
+   table access while the core is in reset                SLVERR; nothing changes
+   core reset while a table access is in the core         SLVERR; a write may have stored the old or the new word, so
+                                                          software must write it again
+   AXI reset while a table access is in the core          the access completes in the core; its response is dropped
+   write to RUN while a frame is in progress              takes effect at the next TUSER; the frame in progress finishes
+   write to DISP_K or SHIFT_RIGHT during a frame          takes effect at the next frame
+   write of a partial WSTRB to a table word               only the bytes with their strobe set change
+   STATUS W1C in the same cycle as a new event on a bit   the bit stays set
+   REACH_MISS write in the same cycle as a new miss       the count is cleared; that miss is not counted
+   core reset alone                                       frame aborted; s_axis_tready and m_axis_tvalid low; REACH_MISS
+                                                          and FRAME_COUNT cleared; registers and tables kept; 256-cycle
+                                                          clear, then ready
+   AXI reset alone                                        registers and sticky bits to their defaults (RUN = 0); the
+                                                          AXI4-Lite port takes nothing while in reset; the core finishes
+                                                          its frame and then holds the next TUSER
+   both resets                                            both of the above
+   ====================================================== ==================================================================
+
+A table access takes effect in the order of the AXI4-Lite transactions, one at
+a time, so two accesses never meet in a table. Within a frame the order of
+samples that land on one column is free only where their depths are equal, and
+then the first one kept is the one that arrived first.
+
+Resets
+------
+
+Each reset must be held low for at least 4 ``axi_clk`` cycles (8 ``core_clk``
+cycles), with both clocks running. After ``core_rst_n`` rises, ``s_axis_tready``
+stays low for the 256-cycle clear of the shift buffer and a few pipeline
+cycles. After ``axi_rst_n`` rises, the AXI4-Lite port takes an access in the
+first cycle.

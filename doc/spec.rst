@@ -1,0 +1,442 @@
+Muslin-DRU specification
+========================
+
+Muslin-DRU is the depth registration unit of a structured-light depth camera
+SoC. The depth engine delivers a 1024 x 768 depth map in the rectified frame of
+the infrared camera. Muslin-DRU re-projects that map onto the native 1024 x 768
+pixel grid of the color camera, so that every color pixel gets the depth of the
+nearest surface that lands on it, or 0 where none does. The block is one flat
+level, ``muslin_dru``, in IHP SG13G2 at 133 MHz, with 16 SRAM macros.
+
+The ports, registers and the outcome of every request that can meet another
+are given in the Muslin-DRU interface specification. This document covers the
+arithmetic, the units, frames and the window, latency, resets, clocks, the area
+and the floorplan.
+
+Operation
+---------
+
+We re-project in two steps. The rectified frames of the two cameras share their
+rows, so moving every sample along its row by its disparity puts it into the
+rectified color frame. A mesh of source coordinates then undoes the color
+camera's rectifying homography and lens distortion, and a sampler fetches the
+nearest rectified sample for each output pixel from a window of recent rows.
+
+Everything runs on ``core_clk`` at one pixel per cycle. The AXI4-Lite register
+file runs on ``axi_clk``, which is ``core_clk`` divided by two outside the block.
+
+.. table:: Units
+
+   ==================== ===================== ========================= =====================================================
+   unit                 module                macros                    job
+   ==================== ===================== ========================= =====================================================
+   input stage          ``dru_stream_in``     none                      skid buffer at the west pins, frame normalization
+   disparity converter  ``dru_disparity``     1 x 1P 256x32             disparity = K / depth
+   forward shift        ``dru_forward_shift`` 4 x 2P 256x32             read-compare-write of each sample at its target column
+   line drain           ``dru_line_drain``    none                      reads a finished line, fills holes, clears it, writes
+                                                                        the row buffer
+   row buffer           ``dru_row_buffer``    ROWS x 1P 256x64          circular window of rectified rows
+   mesh interpolator    ``dru_mesh_interp``   1 x 1P 256x32             source coordinate of each output pixel
+   sampler              ``dru_sampler``       none                      nearest rectified sample of each output pixel
+   window control       ``dru_window_ctrl``   none                      row and slot bookkeeping, stalls, idle
+   output stage         ``dru_stream_out``    none                      output FIFO and port registers
+   register file        ``dru_axil_regs``     none                      AXI4-Lite slave, table access agent
+   wrappers             ``dru_sram_1p``,      all                       the only instances of macros, clock gates and
+                        ``dru_sram_2p``,                                synchronizer flops
+                        ``dru_clock_gate``,
+                        ``dru_reset_sync``
+   ==================== ===================== ========================= =====================================================
+
+Pixel coordinates are ``x`` (column, 0 to 1023) and ``y`` (row, 0 to 767) in
+both frames. A sample's depth is a 16-bit unsigned number of millimeters, and 0
+means invalid.
+
+Disparity converter
+-------------------
+
+The disparity is ``d = K / D`` for a depth ``D``, with the calibration constant
+``K`` (focal length in pixels times baseline in millimeters) from the register
+``DISP_K``, an unsigned 24-bit integer. The reciprocal comes from a 256-entry
+seed-and-slope table and linear interpolation. Every step below is exact
+integer arithmetic, and the reference model follows it bit for bit.
+
+1. Normalize. ``e`` is the position of the leading one of ``D`` (0 to 15), and
+   ``m = D << (15 - e)``, a 16-bit value whose bit 15 is set.
+2. Look up. The table index is ``i = m[14:7]`` and the interpolation fraction
+   is ``f = m[6:0]``. Table word ``i`` holds ``seed = T[17:0]`` and
+   ``slope = T[31:18]``.
+3. Interpolate. ``r = seed - floor(slope * f / 128)``, or 0 if that is
+   negative. ``r`` approximates ``2^17 / (m / 2^15)``.
+4. Scale. ``p = K * r`` (42 bits) and ``d = floor((p + 2^(16 + e)) / 2^(17 + e))``,
+   which rounds to nearest.
+5. Saturate. A result above 1023 gives 1023.
+
+A depth of 0 skips all of this and never writes (below). Software loads the
+table over AXI4-Lite. The table that the testbench loads, and that we
+recommend, is
+
+``seed(i) = round(2^25 / (256 + i))`` for ``i`` = 0 to 256, and
+``T(i) = slope(i) << 18 | seed(i)`` with ``slope(i) = seed(i) - seed(i + 1)``.
+
+Its largest slope is 510 and ``seed(0)`` is exactly ``2^17``, so both fit their
+fields. With it, ``d`` is within one pixel of ``K / D`` over the whole depth
+range. For example, with ``K`` = 60,000 (600 pixels times 100 mm) a surface at
+1,500 mm has ``d`` = 40.
+
+The converter is a seven-stage pipeline: normalize and register the table
+address, the macro read, the interpolation, two stages of the 24 x 18-bit
+multiply (partial products, then their sum), and the rounding shift with
+saturation. The macro's read data goes straight into a register at its pins.
+``K`` is taken into the multiply stage when the first pixel of a frame reaches
+it, so every pixel of a frame uses the ``K`` that was latched at that frame's
+TUSER.
+
+Forward shift
+-------------
+
+Each valid sample moves to the target column ``t = x - d``, or ``t = x + d``
+when ``CTRL.SHIFT_RIGHT`` is set (latched at TUSER). A target outside 0 to 1023
+drops the sample, and since ``d`` is saturated first, a large disparity can
+never wrap back into the row. A sample of depth 0 is dropped too.
+
+A line under construction is held in two 2-port 256x32 macros. Column ``t``
+lives in macro ``t[1]``, word ``t[9:2]``, lane ``t[0]`` (bits 15:0 for lane 0,
+31:16 for lane 1). The four macros form two lines, and the lines alternate row
+by row: row ``r`` is built in line ``r mod 2`` while row ``r - 1`` drains from
+the other.
+
+A lane stores the code ``c = (65536 - D) mod 65536``. An empty lane holds 0,
+depth 1 has the largest code and depth 65535 the code 1, so a nearer sample
+always has the larger code and an empty lane loses to any sample. A sample
+replaces the stored code only if its code is strictly larger. Equal depths keep
+the one that arrived first.
+
+Each sample is a read-compare-write, and the pipeline is:
+
+============= ==========================================================
+edge          action
+============= ==========================================================
+E1            target column computed and range-checked, read address
+              registered (port A of macro ``t[1]`` of the build line)
+E2            the macro samples the read
+E3            read word captured in a register at the macro's pins
+E4            lane selected, compared and merged, merged word registered
+E5            the macro samples the write on port B, with the lane's
+              bit mask
+============= ==========================================================
+
+A later sample of the same word must not use the macro's read data while an
+earlier write to that word is pending, and the macro does not define a read and
+a write of one word at the same edge. For a sample read at E2, the writes of
+the three samples before it land at E4, E3 and E2. The merged words of those
+three writes are therefore kept with a tag (line, macro, word), in the write
+register and two history registers, and the compare takes the newest matching
+one instead of the read data. Only the lane select, the compare and the write
+register form a one-cycle loop. A sample that loses writes nothing and leaves
+no tag.
+
+After every core reset the forward shift writes 0 into all four macros through
+port B, one word per cycle in all four at once, which takes 256 cycles. The
+input stays not ready until the clear is done.
+
+Line drain
+----------
+
+When the last sample of row ``r`` has been written, the drain empties line
+``r mod 2`` into the row buffer. It reads word ``w`` of both macros of the line
+in one cycle, so it gets four consecutive columns (``4w`` to ``4w + 3``) a
+cycle, and writes 0 into that word one cycle after the read, so it never reads
+and clears a word at the same edge. It takes 256 cycles plus a pipeline of a
+few cycles.
+
+A single-column hole is an empty column whose two neighbours are both filled.
+It takes the code of the farther neighbour, which is the smaller code. Columns
+0 and 1023 have one neighbour only and are never filled. The decision uses the
+codes as read, so a filled hole never feeds another. The drain then converts
+each code back to a depth (``D = (65536 - c) mod 65536``, so code 0 is depth 0)
+and writes one 64-bit word per cycle, column ``4w + k`` in bits
+``16k + 15`` to ``16k``, into word ``w`` of the row's slot.
+
+Row buffer and window
+---------------------
+
+The row buffer holds ROWS rectified rows, one 256x64 single-port macro each.
+Global row ``g`` (rows counted from reset across frames, 768 to a frame) goes
+into slot ``g mod ROWS``. The slot pointer advances once per drained row and
+carries on across frames, so the slots of a frame do not restart at 0 (design
+review R1).
+
+ROWS is 10. One slot is always the next to be written, so ROWS - 1 rows can be
+read, and the vertical reach is ``floor((ROWS - 2) / 2)`` = 4 rows. Output row
+``y`` needs rectified rows ``y - 4`` to ``y + 4``, limited to the frame.
+
+Window control keeps these rules:
+
+* Output row ``y`` starts when rectified rows up to ``min(y + 4, 767)`` of its
+  frame are in the row buffer.
+* The drain of global row ``g`` starts only when every output row that needs
+  the row it overwrites is done, that is when the output has finished reading
+  global rows up to ``g - ROWS + 4``. At ROWS = 10 that is output row ``g - 6``.
+* Input row ``r + 2`` is built in the line of row ``r``, so its first pixel
+  enters only after row ``r`` has drained.
+
+The sampler reads one row buffer macro a cycle, never the slot that the drain
+writes, so single-port macros serve.
+
+Mesh interpolator
+-----------------
+
+The mesh has 17 x 13 nodes on a 64-pixel grid, node ``(i, j)`` at output pixel
+``(64 i, 64 j)``. Node ``(i, j)`` is word ``17 j + i`` of the mesh table and
+holds the source coordinate in the rectified frame: ``u`` in bits 15:0 and
+``v`` in bits 31:16, each a signed 16-bit number with 4 fraction bits (units of
+1/16 pixel). Words 221 to 255 are not read.
+
+For output row ``y``, with ``j = y >> 6`` and ``fy = y & 63``, column ``i`` is
+
+``C(i) = 64 N(i, j) + (N(i, j + 1) - N(i, j)) * fy``
+
+in units of 1/1024 pixel (24-bit signed). For pixel ``x``, with ``i = x >> 6``
+and ``fx = x & 63``,
+
+``Q = 64 C(i) + (C(i + 1) - C(i)) * fx``
+
+in units of 2^-16 pixel, and the source coordinate is ``floor((Q + 2^15) / 2^16)``,
+the nearest integer with halves rounded up. ``u`` and ``v`` are computed alike.
+
+Each row needs 34 table reads, two for each node column. The interpolator
+fetches the pair ``C(i), C(i + 1)`` of the next 64-pixel segment during the
+current one, reusing ``C(i + 1)`` across segments, and fetches the first pair
+of the next row during the last segment of a row, so output rows follow each
+other without a gap. A write to the mesh table discards the prefetched pair.
+
+Sampler
+-------
+
+For each output pixel the sampler takes the rounded ``(u, v)`` and decides:
+
+1. If ``|v - y| > 4`` the pixel is beyond the reach. It is 0 and counts in
+   ``REACH_MISS``.
+2. Otherwise, if ``u`` is outside 0 to 1023 or ``v`` outside 0 to 767, the pixel
+   is outside the frame and is 0.
+3. Otherwise it reads word ``u >> 2`` of slot ``(g(y) + v - y) mod ROWS``, where
+   ``g(y)`` is the global row of ``y``, and takes lane ``u & 3``.
+
+Each macro's read data goes into a register at its pins, the lane is selected
+beside the macro, and the result is registered again after the ten-way select,
+so the words cross the die in a cycle of their own.
+
+Input stage
+-----------
+
+The input stage always gives the core 768 rows of 1024 pixels per frame.
+Invalid pixels (depth 0) complete what the input leaves short, while
+``s_axis_tready`` is low. The rules, with TUSER above all others (second
+review, case 3):
+
+* A beat with TUSER ends any dropping. If a frame is unfinished, the stage
+  first completes it with invalid pixels and sets ``SHORT_FRAME``. The beat is
+  then taken as pixel (0, 0) of the next frame, once ``CTRL.RUN`` is 1.
+* A TLAST before column 1023 completes the row with invalid pixels and sets
+  ``SHORT_ROW``.
+* After column 1023 without TLAST, further beats are dropped up to and
+  including the next TLAST, and ``LONG_ROW`` is set.
+* After row 767, beats are dropped up to the next TUSER, and ``EXTRA_ROWS`` is
+  set.
+* After a core reset, and between frames, beats without TUSER are dropped and
+  ``DROPPED`` is set.
+
+``DISP_K`` and ``CTRL.SHIFT_RIGHT`` are latched when a TUSER beat is taken.
+With ``CTRL.RUN`` at 0 a TUSER beat is held (not ready) and the frame in
+progress finishes normally.
+
+Output stage
+------------
+
+The output stage holds a 16-entry FIFO. The mesh interpolator starts an output
+pixel only when the FIFO has room for it and every pixel in flight, so the
+pipeline from the mesh to the FIFO never stalls. TUSER marks pixel (0, 0) of
+each frame and TLAST column 1023 of each row. Every ``m_axis_`` output is
+driven from a register.
+
+Latency and throughput
+----------------------
+
+An input row time is 1024 cycles. With the input always valid and the output
+always ready, rectified row ``y + 4`` enters 4 row times after row ``y`` and is
+in the row buffer 1.25 row times later, once its drain ends. Output row ``y``
+then starts and takes one row time, so it leaves about 6.25 row times after
+its input row began to enter, against the limit of 7. The slot margin is 0.75
+row time: output row ``g - 6`` is done about 0.25 row time after row ``g``
+begins to enter, while the drain of row ``g`` waits only until row ``g`` has
+fully entered.
+
+The testbench checks the latency of every output row in every run: the last
+pixel of output row ``y`` must leave within 7 x 1024 cycles of the first pixel
+of input row ``y`` being taken, plus one cycle for every cycle in that time in
+which ``s_axis_tvalid`` was low or ``m_axis_tready`` was low.
+
+Over one full frame, the last output row ends about 5.25 row times after the
+last input row ends, since output rows 763 to 767 can start only after row 767
+is in. That gives 786,432 pixels in about 791,800 cycles, or 132.1 Mpix/s at
+7.518 ns. The specification's limit is 131.5 Mpix/s, so fewer than about
+3,600 cycles may be lost in a frame. Output rows must therefore follow each
+other with no gap, since a gap of a few cycles a row would add up over the
+frame and then stall the input.
+
+Idle and table access
+---------------------
+
+The unit counts frames taken at the input and frames whose last pixel has left
+the output. ``STATUS.IDLE`` is 1 when the two are equal, so no frame is in
+flight. A table access is carried out only while ``CTRL.RUN`` is 0 and the unit
+is idle, and this is decided in the core domain, so an access can never meet
+the first read of a frame (design review R6). Otherwise, or while the core is
+in reset, it ends with SLVERR and changes nothing.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   =========== ========== =========== ===========================================================
+   clock       port       period      use
+   =========== ========== =========== ===========================================================
+   core_clk    core_clk   7.518 ns    everything but the AXI4-Lite slave
+   axi_clk     axi_clk    15.036 ns   the AXI4-Lite slave and its registers
+   shift       both       40 ns       scan shift, mode ``shift``
+   =========== ========== =========== ===========================================================
+
+``axi_clk`` is divided by two from the source of ``core_clk`` outside the
+block, with its rising edges on every other ``core_clk`` edge. The SDC defines
+it as a generated clock of ``core_clk``, and paths between the two are timed
+as synchronous, so there is no asynchronous crossing. The specification's
+limit gives 7.519 ns as the longest period, which is 132.996 MHz. We constrain
+7.518 ns, the period of 133 MHz rounded down, so that the block meets 133 MHz.
+
+The core samples a flop that toggles at every ``axi_clk`` edge, so it knows
+which of its edges follows an ``axi_clk`` edge. It acts on a strobe from the
+AXI domain once, at that edge (design review R11). A signal from the core to
+the AXI domain is held for two core cycles, so exactly one ``axi_clk`` edge
+sees it.
+
+The two ports enter at the south edge, and the chip delivers them with a skew
+that the block cannot see. The SDC adds 100 ps of clock uncertainty to the
+paths between the two clocks, in both directions and for setup and hold, on
+top of the specification's uncertainty, and the integration notes require the
+chip to keep the skew between the ``core_clk`` and ``axi_clk`` pins within
+100 ps at every corner (second review, case 1).
+
+Modes
+-----
+
+Mode ``func`` is the normal mode. Mode ``shift`` shifts the scan chains at
+25 MHz on both clock ports, with ``scan_en`` high. Every flop is scanned, in
+eight chains balanced within one flop and ordered by placement, with a lockup
+latch where a chain passes from ``axi_clk`` to ``core_clk`` flops. The clock
+gates take ``scan_en`` as their test enable, and the synchronized resets are
+held inactive while ``scan_en`` is high.
+
+Resets
+------
+
+Each clock has its own active-low reset, ``core_rst_n`` and ``axi_rst_n``. Each
+goes through a ``dru_reset_sync`` of two flops on its own clock, which both
+asserts and releases the internal reset at that clock's edge (design review
+R5). Both clocks must run while either reset is low.
+
+A core reset alone aborts the frame in progress, holds ``s_axis_tready`` and
+``m_axis_tvalid`` low, ends any pending table access with SLVERR, and clears
+the frame and reach counters. It keeps the AXI registers and the contents of
+both tables. When it ends, the forward shift clears its macros for 256 cycles
+before the input is ready. A table write that a core reset cuts short may leave
+the old or the new word, and software must write it again (second review,
+case 4). An access that is refused leaves the table as it was.
+
+An AXI reset alone returns the registers to their defaults, so ``CTRL.RUN`` is
+0, and the AXI4-Lite port takes no transfer while it lasts. The core finishes
+the frame in progress on the settings that it latched, then holds the next
+TUSER. A table access that was in the core when the AXI reset came is carried
+out, and its response is dropped.
+
+The minimum length of either reset is 4 ``axi_clk`` cycles (8 ``core_clk``
+cycles). That covers the two synchronizer stages, the register that tells the
+AXI domain that the core is in reset, and one full ``axi_clk`` cycle in which
+the AXI side ends a pending access. The 256-cycle clear follows a core reset.
+
+Memories
+--------
+
+.. table:: Memories
+
+   ================= ================================== ====== ======================= ================================================
+   role              macro                              count  ports                   accesses
+   ================= ================================== ====== ======================= ================================================
+   reciprocal table  RM_IHPSG13_1P_256x32_c2_bm_bist    1      A                       one read a pixel; AXI reads and writes when idle
+   shift buffer      RM_IHPSG13_2P_256x32_c2_bm_bist    4      A read, B masked write  two lines of two macros
+   row buffer        RM_IHPSG13_1P_256x64_c2_bm_bist    10     A                       256 writes a row, one read a pixel
+   mesh table        RM_IHPSG13_1P_256x32_c2_bm_bist    1      A                       34 reads a row; AXI reads and writes when idle
+   ================= ================================== ====== ======================= ================================================
+
+The BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+The row buffer writes with every mask bit set, the shift buffer with the mask
+of one lane, and the tables with the mask that ``WSTRB`` gives (design review
+R12). The macros' slow clock-to-output is 5.2 to 5.4 ns, so every read goes
+straight into a register at the macro's pins.
+
+Timing plan
+-----------
+
+After 0.23 ns of setup uncertainty and the 5% derate, about 6.9 ns of the
+7.518 ns cycle is left for cells and wires at the slow corner. A macro read
+leaves about 1.5 ns to its capture register. The macros' address and data
+setup is negative in the slow Liberty, but their hold is 0.85 to 1.08 ns at the
+slow corner and 0.34 to 0.42 ns at the fast one. We therefore clock every macro
+about 0.8 ns ahead of the registers around it, which gives the read path that
+much more, and mend the remaining fast-corner hold with delay cells. The
+multipliers of the disparity converter and the mesh interpolator are pipelined
+to two stages each.
+
+The stream ports are registered at the pins, so the 3.0 ns budgets leave more
+than 4 ns inside the block, and revision B's 3.76 ns and 4.14 ns fit without
+moving a flop.
+
+Size
+----
+
+ROWS sets the window. Each row adds one 93,180 um2 macro and about 150 cells.
+It may be 8 to 10, and is chosen at the first synthesis to come nearest the
+planned 31,000 cells and 16 macros. The measured count, the setting and its
+reason are recorded in the section on area below.
+
+Area and floorplan
+------------------
+
+The macros take 1.416 mm2: ten 784.48 x 118.78 um row buffer macros, four
+702.83 x 136.97 um shift buffer macros and two 416.64 x 118.78 um tables.
+Utilization is cells and macros over the core less the PLL keep-out, which is a
+quarter of the width by a third of the height in the north-east corner, so the
+usable core is 11/12 of the core. At 53%, a core of width ``W`` and height
+``2W/3`` gives
+
+``(11/12) (2/3) W^2 x 0.53 = macro area + cell area``.
+
+The floorplan places the macros by the data flow. The input pins are at the
+west edge at mid-height, the reciprocal table and the disparity converter in
+the south-west, and the four shift buffer macros as two facing pairs in the
+north-west. The row buffer forms a column of facing pairs east of them, with
+70 um pin channels that hold the capture registers and the lane select, and
+the sampler at its east side. The mesh table and the interpolator lie between
+the column and the keep-out, the register file near the AXI4-Lite pins on the
+south edge, and the output stage near the keep-out's south-west corner, so it
+reaches the east pins now and the north edge in revision B. The macros block
+Metal1 to Metal4, so only Metal5 crosses them.
+
+Power grid
+----------
+
+The grid has Metal1 followpins, TopMetal1 straps over the whole core but the
+keep-out, and Metal5 straps across every macro, which join the macros' Metal4
+supply pins to TopMetal1. The block's supply pins are its TopMetal1 straps,
+which the chip joins from TopMetal2. TopMetal2 is not used by the block. The
+static drop must stay within 2% on each of VDD and VSS at the workload's power.
