@@ -1,0 +1,31 @@
+# Muslin-DRU sign-off, revision A
+include = "signoff/muslin_dru.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/muslin_dru/synth/muslin_dru.v"
+def = "build/muslin_dru/final/muslin_dru.def"
+gds = "build/muslin_dru/final/muslin_dru.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/muslin_dru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/muslin_dru_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
