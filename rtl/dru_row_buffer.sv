@@ -1,0 +1,82 @@
+// Row buffer. One 256x64 single-port macro per slot holds a rectified row,
+// four pixels a word. The line drain writes whole words into one slot while
+// the sampler reads a word from another. Each slot captures its read word at
+// the macro pins, together with the lane of that read, and selects the lane
+// next to the macro.
+module dru_row_buffer #(
+  parameter int ROWS = 10
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               scan_en,
+
+  input  logic               write_enable,
+  input  logic [3:0]         write_slot,
+  input  logic [7:0]         write_addr,
+  input  logic [63:0]        write_data,
+
+  input  logic               read_enable,
+  input  logic [3:0]         read_slot,
+  input  logic [7:0]         read_addr,
+  input  logic [1:0]         read_lane,
+
+  output logic [ROWS*16-1:0] slot_data
+);
+
+  // Lane of the read in flight
+  logic [1:0] lane_sampled;
+
+  always_ff @(posedge clk) begin
+    lane_sampled <= read_lane;
+  end
+
+  for (genvar s = 0; s < ROWS; s++) begin : g_slot
+    logic        slot_write;
+    logic        slot_read;
+    logic        read_sampled;
+    logic [63:0] rdata;
+    logic        capture_clk;
+    logic [63:0] capture;
+    logic [1:0]  lane;
+
+    assign slot_write = write_enable && (write_slot == 4'(s));
+    assign slot_read  = read_enable && (read_slot == 4'(s));
+
+    dru_sram_1p #(.BITS(64)) u_ram (
+      .clk   (clk),
+      .enable(slot_write || slot_read),
+      .write (slot_write),
+      .addr  (slot_write ? write_addr : read_addr),
+      .wdata (write_data),
+      .wmask ({64{1'b1}}),
+      .rdata (rdata)
+    );
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        read_sampled <= 1'b0;
+      end else begin
+        read_sampled <= slot_read && !slot_write;
+      end
+    end
+
+    // Capture at the macro pins
+    dru_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_sampled),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture <= rdata;
+      lane    <= lane_sampled;
+    end
+
+    assign slot_data[16*s +: 16] = capture[16*lane +: 16];
+
+    // Window control keeps the drain and the sampler in different slots
+    assert property (@(posedge clk) disable iff (reset) !(slot_write && slot_read));
+  end
+
+endmodule
