@@ -77,15 +77,17 @@ precedence over every other rule.
                                                 unless one has TUSER
    TUSER before the frame's end                 the frame ends there and its missing pixels are 0;    SHORT_FRAME
                                                 the TUSER beat starts the next frame
-   beats after row 767 without TUSER            dropped up to the next TUSER                          EXTRA_ROWS
-   beats without TUSER after a core reset or    dropped                                               DROPPED
-   between frames
-   TUSER while CTRL.RUN is 0 and no frame is    held, not ready, until CTRL.RUN is 1                  none
-   in progress
+   beats after row 767 without TUSER            dropped up to the next TUSER, also while stopped      EXTRA_ROWS
+   beats without TUSER after a core reset,      dropped                                               DROPPED
+   before the first frame
+   TUSER while CTRL.RUN is 0 and no frame is    taken into the input buffer and held there; not       none
+   in progress                                  ready until CTRL.RUN is 1 and the frame starts
    ============================================ ===================================================== ===============
 
 While the block completes a row or a frame with invalid pixels,
-``s_axis_tready`` is low. Invalid pixels take part in the re-projection as
+``s_axis_tready`` is low. LONG_ROW, EXTRA_ROWS and DROPPED are set by a beat
+that is actually dropped, so a missing TLAST followed at once by TUSER sets
+only SHORT_FRAME. Invalid pixels take part in the re-projection as
 depth 0, which is never written.
 
 Registers
@@ -172,5 +174,6 @@ Resets
 Each reset must be held low for at least 4 ``axi_clk`` cycles (8 ``core_clk``
 cycles), with both clocks running. After ``core_rst_n`` rises, ``s_axis_tready``
 stays low for the 256-cycle clear of the shift buffer and a few pipeline
-cycles. After ``axi_rst_n`` rises, the AXI4-Lite port takes an access in the
-first cycle.
+cycles. After ``axi_rst_n`` rises, the two synchronizer stages and the ready
+flops take three ``axi_clk`` cycles. A master may present an access in the first
+cycle after the rise, and it is taken and served once the port is ready.

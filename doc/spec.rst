@@ -243,12 +243,13 @@ review, case 3):
   including the next TLAST, and ``LONG_ROW`` is set.
 * After row 767, beats are dropped up to the next TUSER, and ``EXTRA_ROWS`` is
   set.
-* After a core reset, and between frames, beats without TUSER are dropped and
-  ``DROPPED`` is set.
+* After a core reset, beats without TUSER are dropped up to the first TUSER,
+  and ``DROPPED`` is set.
 
 ``DISP_K`` and ``CTRL.SHIFT_RIGHT`` are latched when a TUSER beat is taken.
-With ``CTRL.RUN`` at 0 a TUSER beat is held (not ready) and the frame in
-progress finishes normally.
+With ``CTRL.RUN`` at 0 the frame in progress finishes normally, and the next
+TUSER beat waits in the input buffer, with ``s_axis_tready`` low, until
+``CTRL.RUN`` is set.
 
 Output stage
 ------------
