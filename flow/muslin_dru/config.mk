@@ -1,0 +1,57 @@
+# Muslin-DRU implementation settings
+
+export DESIGN_NAME = muslin_dru
+export NUM_THREADS ?= 8
+
+# Kit
+# Sign-off reads the technology and cell LEF of the flow's IHP platform, so
+# the layout is made with the same views.
+export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export MACRO_LEFS = $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+
+# Corners
+export SLOW_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Constraints
+export SDC_FILE = constraints/muslin_dru_func.sdc
+export SHIFT_SDC_FILE = constraints/muslin_dru_shift.sdc
+
+# Synthesis
+export RTL_FILE_LIST ?= rtl/files.f
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl*
+
+# Floorplan
+export DIE_WIDTH_UM ?= 2360
+export CORE_MARGIN_UM ?= 10
+export MACRO_HALO_UM ?= 8
+export MACRO_CHANNEL_UM ?= 70
+export MACRO_PAIR_GAP_UM ?= 15
+export MACRO_REGION_GAP_UM ?= 40
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# Power grid
+export TOP_STRAP_WIDTH_UM = 2.2
+export TOP_STRAP_PITCH_UM = 75.6
+export MACRO_STRAP_WIDTH_UM = 2.0
+export MACRO_STRAP_PITCH_UM = 12.0
+
+# Placement
+# The die is sized for 53% at the measured cell area. The tolerance of 8
+# points is about 300,000 um2 of cells on a 2520 um die, so only a die sized
+# for another cell count fails.
+export TARGET_UTILIZATION_PCT = 53
+export UTILIZATION_TOLERANCE_PCT = 8
+export PLACE_DENSITY ?= 0.62
+export SCAN_CHAINS = 8
+
+# Scan
+export SCAN_FLOP = sg13g2_sdfrbp_1
+export LOCKUP_LATCH = sg13g2_dllrq_1

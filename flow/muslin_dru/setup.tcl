@@ -1,0 +1,60 @@
+# Set-up for every stage
+
+set design $::env(DESIGN_NAME)
+set build $::env(BUILD_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# Corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+# LEF
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# Wire values, fitted for the kit's flow
+proc set_wire_values {} {
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    set_layer_rc -via Via1 -resistance 2.0E-3
+    set_layer_rc -via Via2 -resistance 2.0E-3
+    set_layer_rc -via Via3 -resistance 2.0E-3
+    set_layer_rc -via Via4 -resistance 2.0E-3
+    set_layer_rc -via TopVia1 -resistance 0.4E-3
+    set_layer_rc -via TopVia2 -resistance 0.22E-3
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+}
+
+# Supply connections
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Saved stages
+proc load_stage {name} {
+    read_db $::build/$name.odb
+    read_sdc $::env(SDC_FILE)
+    set_wire_values
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
