@@ -70,13 +70,13 @@ module dru_line_drain (
     end
   end
 
-  // Hole fill and depth conversion
+  // Hole fill
   //
   // The held word is finished while the next one sits on drain_rdata. The
   // previous word's last column is stale for word 0 and the next word's first
   // column is stale for word 255, but columns 0 and 1023 are never filled.
   logic [15:0] column [6];
-  logic [63:0] depth_word;
+  logic [63:0] filled_word;
 
   always_comb begin
     column[0] = previous_last;
@@ -85,15 +85,38 @@ module dru_line_drain (
     column[5] = drain_rdata[15:0];
 
     for (int k = 0; k < 4; k++) begin
-      logic [15:0] left, right, code;
+      logic [15:0] left, right;
       logic        outer, hole;
       left  = column[k];
       right = column[k + 2];
       outer = (k == 0 && word_addr == 8'd0) || (k == 3 && word_addr == 8'd255);
       hole  = column[k + 1] == 16'd0 && left != 16'd0 && right != 16'd0 && !outer;
-      code  = hole ? (left < right ? left : right) : column[k + 1];
-      depth_word[16 * k +: 16] = 16'd0 - code;
+      filled_word[16 * k +: 16] = hole ? (left < right ? left : right) : column[k + 1];
     end
+  end
+
+  // The fill and the conversion back to depth take a cycle each, since the
+  // row buffer write data crosses the die to ten macros.
+  logic        filled_valid;
+  logic [7:0]  filled_addr;
+  logic [63:0] filled_data;
+  logic [63:0] depth_word;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      filled_valid <= 1'b0;
+    else
+      filled_valid <= word_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    filled_addr <= word_addr;
+    filled_data <= filled_word;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      depth_word[16 * k +: 16] = 16'd0 - filled_data[16 * k +: 16];
   end
 
   // Row buffer write
@@ -102,18 +125,18 @@ module dru_line_drain (
       rb_write_enable <= 1'b0;
       drain_done      <= 1'b0;
     end else begin
-      rb_write_enable <= word_valid;
+      rb_write_enable <= filled_valid;
       drain_done      <= rb_write_enable && rb_write_addr == 8'd255;
     end
   end
 
   always_ff @(posedge clk) begin
-    rb_write_addr <= word_addr;
+    rb_write_addr <= filled_addr;
     rb_write_data <= depth_word;
   end
 
   start_when_idle: assert property (@(posedge clk)
     drain_start |-> !(drain_read_enable || drain_clear_enable || arrive_valid
-                      || word_valid || rb_write_enable));
+                      || word_valid || filled_valid || rb_write_enable));
 
 endmodule
