@@ -99,7 +99,16 @@ module dru_stream_out (
   );
 
   always_ff @(posedge port_clk) begin
-    {port_frame_end, m_axis_tlast, m_axis_tuser, m_axis_tdata} <= port_word;
+    m_axis_tdata <= port_word[15:0];
+  end
+
+  // The markers are reset so that no control output is unknown before the
+  // first beat.
+  always_ff @(posedge port_clk or posedge reset) begin
+    if (reset)
+      {port_frame_end, m_axis_tlast, m_axis_tuser} <= 3'b000;
+    else
+      {port_frame_end, m_axis_tlast, m_axis_tuser} <= port_word[18:16];
   end
 
   always_ff @(posedge clk or posedge reset) begin
