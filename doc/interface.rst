@@ -87,7 +87,8 @@ precedence over every other rule.
 While the block completes a row or a frame with invalid pixels,
 ``s_axis_tready`` is low. LONG_ROW, EXTRA_ROWS and DROPPED are set by a beat
 that is actually dropped, so a missing TLAST followed at once by TUSER sets
-only SHORT_FRAME. Invalid pixels take part in the re-projection as
+only SHORT_FRAME. When row 767 lacks its TLAST, the beats up to that TLAST set
+LONG_ROW and the beats after it set EXTRA_ROWS. Invalid pixels take part in the re-projection as
 depth 0, which is never written.
 
 Registers
