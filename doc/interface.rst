@@ -80,8 +80,9 @@ precedence over every other rule.
    beats after row 767 without TUSER            dropped up to the next TUSER, also while stopped      EXTRA_ROWS
    beats without TUSER after a core reset,      dropped                                               DROPPED
    before the first frame
-   TUSER while CTRL.RUN is 0 and no frame is    taken into the input buffer and held there; not       none
-   in progress                                  ready until CTRL.RUN is 1 and the frame starts
+   TUSER while CTRL.RUN is 0 and no frame is    taken into the two-entry input buffer, with at most   none
+   in progress                                  one beat after it, and held there; not ready until
+                                                CTRL.RUN is 1 and the frame starts
    ============================================ ===================================================== ===============
 
 While the block completes a row or a frame with invalid pixels,
