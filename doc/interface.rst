@@ -80,13 +80,15 @@ precedence over every other rule.
    beats after row 767 without TUSER            dropped up to the next TUSER, also while stopped      EXTRA_ROWS
    beats without TUSER after a core reset,      dropped                                               DROPPED
    before the first frame
-   TUSER while CTRL.RUN is 0 and no frame is    taken into the two-entry input buffer, with at most   none
-   in progress                                  one beat after it, and held there; not ready until
-                                                CTRL.RUN is 1 and the frame starts
+   TUSER while CTRL.RUN is 0 and no frame is    taken into the input buffer and held there; not       none
+   in progress                                  ready until CTRL.RUN is 1 and the frame starts
    ============================================ ===================================================== ===============
 
 While the block completes a row or a frame with invalid pixels,
-``s_axis_tready`` is low. LONG_ROW, EXTRA_ROWS and DROPPED are set by a beat
+``s_axis_tready`` is low. Since ``s_axis_tready`` comes from a register, the
+two-entry input buffer may take one more beat after the beat that starts the
+padding or the hold. That beat is not lost: it waits in the buffer and is
+handled in order once the padding or hold ends. LONG_ROW, EXTRA_ROWS and DROPPED are set by a beat
 that is actually dropped, so a missing TLAST followed at once by TUSER sets
 only SHORT_FRAME. When row 767 lacks its TLAST, the beats up to that TLAST set
 LONG_ROW and the beats after it set EXTRA_ROWS. Invalid pixels take part in the re-projection as
