@@ -5,18 +5,20 @@ export NUM_THREADS
 
 include tools/tools.mk
 include flow/muslin_dru/config.mk
+-include tests/tests.mk
 
 BUILD_DIR ?= build/muslin_dru
 export BUILD_DIR
 
 FLOW := flow/muslin_dru
+SETUP := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(PNR_HOOKS)
 STAGE := $(FLOW)/run_stage.sh
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 RTL_FILES = $(shell grep -v '^ *\#' $(RTL_FILE_LIST))
 KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)
 
-.PHONY: all synth floorplan pdn global_place place cts route eco image checks check-floorplan \
-        check-floorplan-selftest equiv ci-flow clean
+.PHONY: all synth floorplan pdn global_place place cts global_route route eco final gds views final-image \
+        layout signoff image checks check-floorplan check-floorplan-selftest equiv ci-flow clean
 
 all: place
 
@@ -30,7 +32,7 @@ synth:
 
 # Floorplan, macros, pins and scan flops
 floorplan: synth
-	@STAGE_INPUTS="$(BUILD_DIR)/synth/$(DESIGN_NAME).v $(SDC_FILE) $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl \
+	@STAGE_INPUTS="$(BUILD_DIR)/synth/$(DESIGN_NAME).v $(SDC_FILE) $(SETUP) $(FLOW)/floorplan.tcl \
 	               $(FLOW)/macro_place.tcl $(FLOW)/scan_swap.tcl" \
 	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(DIE_WIDTH_UM) $(CORE_MARGIN_UM) $(MACRO_HALO_UM) \
 	                 $(MACRO_CHANNEL_UM) $(MACRO_PAIR_GAP_UM) $(MACRO_REGION_GAP_UM) \
@@ -39,21 +41,21 @@ floorplan: synth
 
 # Power grid
 pdn: floorplan
-	@STAGE_INPUTS="$(BUILD_DIR)/2_floorplan.def $(SDC_FILE) $(FLOW)/setup.tcl $(FLOW)/pdn.tcl" \
+	@STAGE_INPUTS="$(BUILD_DIR)/2_floorplan.def $(SDC_FILE) $(SETUP) $(FLOW)/pdn.tcl" \
 	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(TOP_STRAP_WIDTH_UM) $(TOP_STRAP_PITCH_UM) \
 	                 $(MACRO_STRAP_WIDTH_UM) $(MACRO_STRAP_PITCH_UM)" \
 	 $(STAGE) pdn $(PNR) $(FLOW)/pdn.tcl
 
 # Global placement and scan chains
 global_place: pdn
-	@STAGE_INPUTS="$(BUILD_DIR)/2_pdn.def $(SDC_FILE) $(FLOW)/setup.tcl $(FLOW)/global_place.tcl \
+	@STAGE_INPUTS="$(BUILD_DIR)/2_pdn.def $(SDC_FILE) $(SETUP) $(FLOW)/global_place.tcl \
 	               $(FLOW)/scan_stitch.tcl" \
 	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(PLACE_DENSITY) $(SCAN_CHAINS) $(LOCKUP_LATCH)" \
 	 $(STAGE) global_place $(PNR) $(FLOW)/global_place.tcl
 
 # Repair, detailed placement, setup report and picture
 place: global_place
-	@STAGE_INPUTS="$(BUILD_DIR)/3_global_place.def $(SDC_FILE) $(FLOW)/setup.tcl $(FLOW)/detail_place.tcl \
+	@STAGE_INPUTS="$(BUILD_DIR)/3_global_place.def $(SDC_FILE) $(SETUP) $(FLOW)/detail_place.tcl \
 	               $(FLOW)/utilization.tcl" \
 	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" \
 	 $(STAGE) detail_place $(PNR) $(FLOW)/detail_place.tcl
@@ -62,23 +64,85 @@ place: global_place
 	     $(BUILD_DIR)/reports/3_place_tns.txt $(BUILD_DIR)/reports/utilization.txt
 
 IMAGE_STAGE ?= 3_place
+IMAGE_WIDTH ?= 800
 image:
 	@STAGE_INPUTS="$(BUILD_DIR)/$(IMAGE_STAGE).def $(FLOW)/image.tcl" STAGE_SETTINGS="$(LEFS)" \
-	 IMAGE_DEF=$(BUILD_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(BUILD_DIR)/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
-	 $(STAGE) image_$(IMAGE_STAGE) openroad -threads $(NUM_THREADS) -no_init -no_splash -exit $(FLOW)/image.tcl
+	 IMAGE_DEF=$(BUILD_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(BUILD_DIR)/$(IMAGE_STAGE).png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	 QT_QPA_PLATFORM=offscreen \
+	 $(STAGE) image_$(subst /,_,$(IMAGE_STAGE)) openroad -threads $(NUM_THREADS) -no_init -no_splash -exit $(FLOW)/image.tcl
 
 # Later stages
-cts: place
-	@STAGE_INPUTS="$(BUILD_DIR)/3_place.def $(SDC_FILE) $(FLOW)/setup.tcl $(FLOW)/cts.tcl" \
-	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" $(STAGE) cts $(PNR) $(FLOW)/cts.tcl
+# Slack and clock arrivals of a saved stage in both modes, a corner a session
+define stage_reports
+	@for mode in func shift; do for corner in slow fast; do \
+	    if [ $$mode = func ]; then sdc=$(SDC_FILE); else sdc=$(SHIFT_SDC_FILE); fi; \
+	    STAGE_INPUTS="$(BUILD_DIR)/$(1).def $$sdc $(SETUP) $(FLOW)/timing_report.tcl" \
+	    STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" CORNERS=$$corner REPORT_STAGE=$(1) REPORT_MODE=$$mode \
+	    REPORT_SDC=$$sdc $(STAGE) report_$(subst /,_,$(1))_$${mode}_$$corner $(PNR) $(FLOW)/timing_report.tcl \
+	    || exit 1; \
+	done; done
+	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/reports/$(subst /,_,$(1))_$(mode)_$(corner).txt))
+endef
 
-route: cts
-	@STAGE_INPUTS="$(BUILD_DIR)/4_cts.def $(SDC_FILE) $(FLOW)/setup.tcl $(FLOW)/route.tcl" \
-	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" $(STAGE) route $(PNR) $(FLOW)/route.tcl
+cts: place
+	@STAGE_INPUTS="$(BUILD_DIR)/3_place.def $(SDC_FILE) $(SETUP) $(FLOW)/cts.tcl $(FLOW)/utilization.tcl" \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" $(STAGE) cts $(PNR) $(FLOW)/cts.tcl
+	$(call stage_reports,4_cts)
+
+global_route: cts
+	@STAGE_INPUTS="$(BUILD_DIR)/4_cts.def $(SDC_FILE) $(SETUP) $(FLOW)/global_route.tcl" \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)" \
+	 $(STAGE) global_route $(PNR) $(FLOW)/global_route.tcl
+	@cat $(BUILD_DIR)/reports/5_1_global_route_worst_slack.txt $(BUILD_DIR)/reports/5_1_global_route_tns.txt
+
+route: global_route
+	@STAGE_INPUTS="$(BUILD_DIR)/5_1_global_route.def $(SDC_FILE) $(SETUP) $(FLOW)/route.tcl" \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS)" \
+	 $(STAGE) route $(PNR) $(FLOW)/route.tcl
 
 eco: route
-	@STAGE_INPUTS="$(BUILD_DIR)/5_route.def $(SDC_FILE) $(FLOW)/setup.tcl $(FLOW)/eco.tcl" \
+	@STAGE_INPUTS="$(BUILD_DIR)/5_2_route.def $(SDC_FILE) $(SETUP) $(FLOW)/eco.tcl" \
 	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" $(STAGE) eco $(PNR) $(FLOW)/eco.tcl
+	@cat $(BUILD_DIR)/reports/5_3_eco_worst_slack.txt $(BUILD_DIR)/reports/5_3_eco_tns.txt
+
+# Final layout, views and picture
+FINAL := $(BUILD_DIR)/final
+MODEL_SDC := $(FINAL)/views/$(DESIGN_NAME)_model.sdc
+
+final: eco
+	@STAGE_INPUTS="$(BUILD_DIR)/5_3_eco.def $(SDC_FILE) $(SETUP) $(FLOW)/final.tcl $(FLOW)/utilization.tcl" \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" $(STAGE) final $(PNR) $(FLOW)/final.tcl
+	$(call stage_reports,final/$(DESIGN_NAME))
+	@cat $(BUILD_DIR)/reports/utilization.txt
+
+gds: final
+	@STAGE_INPUTS="$(FINAL)/$(DESIGN_NAME).def $(FLOW)/gds.py" STAGE_SETTINGS="$(LEFS) $(LAYOUTS) $(GDS_MAP)" \
+	 $(STAGE) gds klayout -zz -r $(FLOW)/gds.py -rd def_file=$(FINAL)/$(DESIGN_NAME).def \
+	     -rd gds_file=$(FINAL)/$(DESIGN_NAME).gds -rd map_file=$(GDS_MAP) \
+	     -rd "lef_files=$(LEFS)" -rd "layout_files=$(LAYOUTS)"
+	@tail -n 1 $(BUILD_DIR)/logs/gds.log
+
+# Liberty views are written one corner a session, from constraints without
+# the ports' driving cell, which would be counted into every arc.
+views: final
+	@mkdir -p $(FINAL)/views
+	@grep -v '^ *set_driving_cell' $(SDC_FILE) > $(MODEL_SDC).new
+	@cmp -s $(MODEL_SDC).new $(MODEL_SDC) && rm $(MODEL_SDC).new || mv $(MODEL_SDC).new $(MODEL_SDC)
+	@for corner in slow fast; do \
+	    STAGE_INPUTS="$(FINAL)/$(DESIGN_NAME).def $(MODEL_SDC) $(SETUP) $(FLOW)/timing_model.tcl" \
+	    STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" CORNERS=$$corner MODEL_SDC=$(MODEL_SDC) \
+	    $(STAGE) timing_model_$$corner $(PNR) $(FLOW)/timing_model.tcl || exit 1; \
+	done
+
+final-image: final
+	@$(MAKE) --no-print-directory image IMAGE_STAGE=final/$(DESIGN_NAME) IMAGE_WIDTH=600
+
+layout: gds views final-image
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: layout
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
 
 # Checks on the global placement
 CHECK_STAGE ?= 3_global_place

@@ -12,6 +12,9 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export MACRO_LEFS = $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+LAYOUTS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+          $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+GDS_MAP = $(PLATFORM_DIR)/sg13g2.map
 
 # Corners
 export SLOW_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -51,6 +54,10 @@ export TARGET_UTILIZATION_PCT = 53
 export UTILIZATION_TOLERANCE_PCT = 8
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS = 8
+
+# Routing
+# Only plain fill cells: the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Scan
 export SCAN_FLOP = sg13g2_sdfrbp_1

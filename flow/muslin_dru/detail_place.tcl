@@ -3,8 +3,14 @@
 source flow/muslin_dru/setup.tcl
 load_stage 3_global_place
 
+# Port buffers
+# Every switching port meets a buffer first. buffer_ports leaves out
+# scan_en, which is under case analysis, so it gets its buffer by hand.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell sg13g2_buf_4 -net scan_en -buffer_name scan_en_port -net_name scan_en_buffered
+
 estimate_parasitics -placement
-repair_design
+repair_limits -cap_margin $capacitance_margin -slew_margin $slew_margin
 detailed_placement
 improve_placement
 

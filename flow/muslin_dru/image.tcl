@@ -6,4 +6,8 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -width 800 $::env(IMAGE_PNG)
+
+# The supply straps would cover the signal wires.
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(IMAGE_PNG)

@@ -1,26 +1,26 @@
-# Global and detailed routing
+# Detailed routing
 
 source flow/muslin_dru/setup.tcl
-load_stage 4_cts
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_wire_values
+load_stage 5_1_global_route
+set reports $build/reports
 
-# Metal2 is crowded by the cells' pins, so it gets the largest adjustment.
-set_global_routing_layer_adjustment Metal1 0.8
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The saved stage keeps no guides, so the nets are routed globally again.
+set_route_layers
+global_route -congestion_report_file $reports/5_2_congestion.rpt
 
-global_route -congestion_report_file $build/reports/5_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing
-repair_antennas
-detailed_placement
-global_route
-
-detailed_route -output_drc $build/reports/5_route_drc.rpt
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+# Fill cells go in ahead of the router. Decap cells break M1.b.
+filler_placement $::env(FILL_CELLS)
 connect_supplies
-save_stage 5_route
+check_placement
+
+detailed_route -output_drc $reports/5_2_route_drc.rpt
+
+save_stage 5_2_route
+
+# Reports
+extract_for_timing $extraction_rules
+report_worst_slack -max -digits 3 > $reports/5_2_route_worst_slack.txt
+report_worst_slack -min -digits 3 >> $reports/5_2_route_worst_slack.txt
+report_tns -digits 3 > $reports/5_2_route_tns.txt
+check_antennas -report_file $reports/5_2_route_antennas.txt

@@ -3,14 +3,20 @@
 set design $::env(DESIGN_NAME)
 set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
+source $::env(PNR_HOOKS)
+source flow/muslin_dru/settings.tcl
 
 # Corners
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
+# A session for one corner's views or reports names it in CORNERS.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
 }
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # LEF
@@ -58,3 +64,16 @@ proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
 }
+
+# Routing layers
+# Signals and clocks stay on Metal1 to Metal5.
+proc set_route_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    foreach {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Extraction rules of the kit's flow, which sign-off uses too
+set extraction_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
