@@ -18,7 +18,7 @@ RTL_FILES = $(shell grep -v '^ *\#' $(RTL_FILE_LIST))
 KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)
 
 .PHONY: all synth floorplan pdn global_place place cts global_route route eco final gds views final-image \
-        layout signoff image checks check-floorplan check-floorplan-selftest equiv ci-flow clean
+        layout signoff own-checks ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean
 
 all: place
 
@@ -139,10 +139,29 @@ final-image: final
 
 layout: gds views final-image
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Whole sign-off: the sign-off command, then the project's own checks on the
+# final layout. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: layout
-	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS)
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: final
+	$(FLOORPLAN_CHECK) $(BUILD_DIR)/final/$(DESIGN_NAME).def
+	$(MAKE) --no-print-directory scan-check xcheck
+
+# Landing check: the bench and its mutants, the flow through global
+# placement with its checks and equivalence proof, and the early sign-off of
+# the placed layout.
+CI_DIR = build/ci
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+ci:
+	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
+	$(MAKE) --no-print-directory ci-flow check-floorplan-selftest
+	$(MAKE) --no-print-directory scan-check xcheck CHECK_NETLIST=$(BUILD_DIR)/3_global_place.v
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def --out $(CI_DIR)/early
 
 # Checks on the global placement
 CHECK_STAGE ?= 3_global_place

@@ -12,6 +12,8 @@ without fill, and utilization counts the macros too.
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
    run                                    stage reached WNS (ns)  TNS (ns) hold (ns) overflow DRC   area (um2) util
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
+   Trial placement, 2,520 um die          placement     +0.751    0        --        --       --    347,312    46.4
+   Placement, 2,360 um die, drain split   placement     +0.873    0        --        --       --    346,115    52.9
    Draft clock tree                       clock tree    +0.849    0        +0.100    --       --    368,579    53.6
    Macro tree and matched insertion delay clock tree    +0.790    0        +0.100    --       --    368,600    53.6
    Port buffers, sign-off timing          GDS           +0.988    0        +0.109    0        --    369,784    53.6
