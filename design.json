@@ -19,24 +19,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "axi_clk", "period_ns": 15.036, "target_ns": 15.036}
+    {
+      "port": "core_clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 15.036,
+      "target_ns": 15.036
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "muslin_dru_tb",
-    "files": ["model/dru_model_pkg.sv", "tb/muslin_dru_tb.sv"],
+    "files": [
+      "model/dru_model_pkg.sv",
+      "tb/dru_tb_pkg.sv",
+      "tb/muslin_dru_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=collisions",
+      "+test=malformed",
+      "+test=tables",
+      "+test=core_reset"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dru_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/muslin_dru/settings.tcl", "sdc": ["constraints/muslin_dru_func.sdc"]},
-  "goal": {"figure": "bench_mpix_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/muslin_dru/settings.tcl",
+    "sdc": [
+      "constraints/muslin_dru_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpix_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

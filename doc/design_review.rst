@@ -34,7 +34,7 @@ are worded in our own terms.
                                                                                                                              transfer, with an access right after release.
    R6   At the rated rate there was no idle window for      serious   Bit ``RUN``, status ``IDLE``, table access only with  Bench run of table writes and reads while
         table loads, and a load could straddle a TUSER.                ``RUN`` = 0 and ``IDLE`` = 1, else SLVERR, decided    running, stopped and idle.
-                                                                       in the core domain; settings latched at TUSER.
+                                                                       in the core domain; settings latched at frame start.
    R7   Macro input hold (0.85 to 1.08 ns slow) was not     serious   Macros clocked about 0.8 ns ahead at the slow         Routed timing at both corners, hold on macro
         covered by a 0.3 ns clock advance.                             corner; remaining fast-corner hold mended with        pins in the run records.
                                                                        delay cells.

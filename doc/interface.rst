@@ -131,9 +131,12 @@ unchanged.
    ===== ============ =============================================================================
 
 CTRL.RUN lets the input take a new frame. Clearing it lets the frame in
-progress finish. DISP_K and CTRL.SHIFT_RIGHT are latched when a frame's TUSER
-beat is taken and hold for that frame, so software may change them at any
-time. SHIFT_RIGHT 0 moves a sample to column ``x - d`` and 1 to ``x + d``.
+progress finish. DISP_K and CTRL.SHIFT_RIGHT are latched when a frame starts,
+which is when its TUSER beat leaves the input buffer with CTRL.RUN set, and
+they hold for that frame, so software may change them at any time. A frame
+held with CTRL.RUN at 0 takes the values that stand when RUN is set, including
+those written in the same write. A write that completes within four core
+cycles of a frame's start may or may not apply to that frame. SHIFT_RIGHT 0 moves a sample to column ``x - d`` and 1 to ``x + d``.
 
 The table formats are given in the Muslin-DRU specification, sections
 "Disparity converter" and "Mesh interpolator". Mesh words 221 to 255 can be
@@ -154,7 +157,8 @@ Where requests meet
                                                           software must write it again
    AXI reset while a table access is in the core          the access completes in the core; its response is dropped
    write to RUN while a frame is in progress              takes effect at the next TUSER; the frame in progress finishes
-   write to DISP_K or SHIFT_RIGHT during a frame          takes effect at the next frame
+   write to DISP_K or SHIFT_RIGHT during a frame          takes effect at the next frame; within four core cycles of a
+                                                          frame's start the order is free
    write of a partial WSTRB to a table word               only the bytes with their strobe set change
    STATUS W1C in the same cycle as a new event on a bit   the bit stays set
    REACH_MISS write in the same cycle as a new miss       the count is cleared; that miss is not counted

@@ -89,13 +89,13 @@ multiply (partial products, then their sum), and the rounding shift with
 saturation. The macro's read data goes straight into a register at its pins.
 ``K`` is taken into the multiply stage when the first pixel of a frame reaches
 it, so every pixel of a frame uses the ``K`` that was latched at that frame's
-TUSER.
+start.
 
 Forward shift
 -------------
 
 Each valid sample moves to the target column ``t = x - d``, or ``t = x + d``
-when ``CTRL.SHIFT_RIGHT`` is set (latched at TUSER). A target outside 0 to 1023
+when ``CTRL.SHIFT_RIGHT`` is set (latched at the frame start). A target outside 0 to 1023
 drops the sample, and since ``d`` is saturated first, a large disparity can
 never wrap back into the row. A sample of depth 0 is dropped too.
 
@@ -246,7 +246,8 @@ review, case 3):
 * After a core reset, beats without TUSER are dropped up to the first TUSER,
   and ``DROPPED`` is set.
 
-``DISP_K`` and ``CTRL.SHIFT_RIGHT`` are latched when a TUSER beat is taken.
+``DISP_K`` and ``CTRL.SHIFT_RIGHT`` are latched when a frame starts, that is
+when its TUSER beat leaves the input buffer with ``CTRL.RUN`` set.
 With ``CTRL.RUN`` at 0 the frame in progress finishes normally, and the next
 TUSER beat waits in the input buffer, with ``s_axis_tready`` low, until
 ``CTRL.RUN`` is set.
@@ -405,10 +406,14 @@ moving a flop.
 Size
 ----
 
-ROWS sets the window. Each row adds one 93,180 um2 macro and about 150 cells.
-It may be 8 to 10, and is chosen at the first synthesis to come nearest the
-planned 31,000 cells and 16 macros. The measured count, the setting and its
-reason are recorded in the section on area below.
+ROWS sets the window. Each row adds one 93,180 um2 macro and about 150 cells,
+and it may be 8 to 10. The first synthesis at ROWS = 10 gave 12,750 cells
+(250,952 um2) with 2,983 flops, and the placed design with scan flops, port
+buffers and repair about 18,800 cells. Every allowed setting is far below the
+planned 31,000 cells, so we keep ROWS at 10, which comes nearest and gives
+the widest reach, and correct the planned size instead: about 13,000
+synthesized cells and about 20,500 cells in the routed block, with the clock
+trees and hold repair. Nothing was added to reach a size.
 
 Area and floorplan
 ------------------

@@ -220,7 +220,7 @@ package dru_model_pkg;
   typedef struct {
     bit       open;        // a frame is in progress and has rows to come
     bit       seen_frame;  // a frame was taken since the core reset
-    bit       dropping;    // a row ran past column 1023, dropping to its TLAST
+    bit       dropping;    // a row ran past column 1023, dropping up to its TLAST
     int       row;
     int       col;
     bit [4:0] sticky;      // STATUS bits 12:8
@@ -253,17 +253,18 @@ package dru_model_pkg;
   function automatic bit input_tuser_seen(inout input_state_t s);
     if (!s.open) return 0;
     set_sticky(s, STATUS_SHORT_FRAME);
-    s.open     = 0;
-    s.dropping = 0;
+    s.open = 0;
     return 1;
   endfunction
 
-  // A TUSER beat is taken only with CTRL.RUN set, any other beat whenever the input is ready
-  function automatic bit input_takes(input beat_t b, input bit run);
-    return !b.user || run;
+  // With CTRL.RUN at 0 a TUSER beat waits in the input buffer, and the input takes nothing more until
+  // RUN is set and the frame starts
+  function automatic bit input_holds(input beat_t b, input bit run);
+    return b.user && !run;
   endfunction
 
-  // One beat taken at the input
+  // One beat taken at the input. A row that runs past column 1023 drops beats up to its TLAST, the last
+  // row of a frame included, and only then do the beats after row 767 count as extra rows.
   function automatic input_step_t input_beat(inout input_state_t s, input beat_t b);
     input_step_t step = '{default: 0};
 
@@ -272,14 +273,15 @@ package dru_model_pkg;
       step.start        = 1;
       s.open            = 1;
       s.seen_frame      = 1;
+      s.dropping        = 0;
       s.row             = 0;
       s.col             = 0;
-    end else if (!s.open) begin
-      set_sticky(s, s.seen_frame ? STATUS_EXTRA_ROWS : STATUS_DROPPED);
-      return step;
     end else if (s.dropping) begin
       set_sticky(s, STATUS_LONG_ROW);
       if (b.last) s.dropping = 0;
+      return step;
+    end else if (!s.open) begin
+      set_sticky(s, s.seen_frame ? STATUS_EXTRA_ROWS : STATUS_DROPPED);
       return step;
     end
 
@@ -295,7 +297,6 @@ package dru_model_pkg;
       s.row++;
       if (s.row == HEIGHT) begin
         s.open           = 0;
-        s.dropping       = 0;
         step.close_after = 1;
       end
     end else begin
@@ -305,7 +306,8 @@ package dru_model_pkg;
     return step;
   endfunction
 
-  // Frames that a sequence of taken beats makes, back to back in frames; returns their number
+  // Frames that a sequence of taken beats starts, back to back in frames with missing pixels 0;
+  // returns their number
   function automatic int normalize_beats(const ref beat_t beats[$], ref depth_t frames[], output bit [4:0] sticky);
     input_state_t s;
     int           count = 0;
