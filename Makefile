@@ -128,9 +128,9 @@ views: final
 	@mkdir -p $(FINAL)/views
 	@grep -v '^ *set_driving_cell' $(SDC_FILE) > $(MODEL_SDC).new
 	@cmp -s $(MODEL_SDC).new $(MODEL_SDC) && rm $(MODEL_SDC).new || mv $(MODEL_SDC).new $(MODEL_SDC)
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 	    STAGE_INPUTS="$(FINAL)/$(DESIGN_NAME).def $(MODEL_SDC) $(SETUP) $(FLOW)/timing_model.tcl" \
-	    STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" CORNERS=$$corner MODEL_SDC=$(MODEL_SDC) \
+	    STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(TYP_LIBS)" CORNERS=$$corner MODEL_SDC=$(MODEL_SDC) \
 	    $(STAGE) timing_model_$$corner $(PNR) $(FLOW)/timing_model.tcl || exit 1; \
 	done
 

@@ -427,6 +427,14 @@ usable core is 11/12 of the core. At 53%, a core of width ``W`` and height
 
 ``(11/12) (2/3) W^2 x 0.53 = macro area + cell area``.
 
+The first placement on the planned die of 2,520 um came to 46.4%, because the
+design has about 0.35 mm2 of cells rather than the planned 0.61 mm2. At RTL
+freeze the routed block had 370,181 um2 of cells (clock trees, port buffers
+and hold repair included, fill excluded). With 1,415,849 um2 of macros, 53%
+needs 3,369,900 um2 of usable core, so a core of 3,676,200 um2, which at 3:2
+is 2,348 x 1,566 um. With the 10 um core margin on each side, the die is
+2,370 x 1,580 um, and the routed block is built to that outline.
+
 The floorplan places the macros by the data flow. The input pins are at the
 west edge at mid-height, the reciprocal table and the disparity converter in
 the south-west, and the four shift buffer macros as two facing pairs in the

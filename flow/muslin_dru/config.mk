@@ -21,6 +21,8 @@ export SLOW_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.
                    $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 export FAST_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 
 # Constraints
 export SDC_FILE = constraints/muslin_dru_func.sdc
@@ -31,7 +33,7 @@ export RTL_FILE_LIST ?= rtl/files.f
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl*
 
 # Floorplan
-export DIE_WIDTH_UM ?= 2360
+export DIE_WIDTH_UM ?= 2370
 export CORE_MARGIN_UM ?= 10
 export MACRO_HALO_UM ?= 8
 export MACRO_CHANNEL_UM ?= 70
