@@ -18,7 +18,7 @@ RTL_FILES = $(shell grep -v '^ *\#' $(RTL_FILE_LIST))
 KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)
 
 .PHONY: all synth floorplan pdn global_place place cts global_route route eco final gds views final-image \
-        layout signoff own-checks ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean
+        layout picture signoff own-checks ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean
 
 all: place
 
@@ -139,6 +139,10 @@ final-image: final
 
 layout: gds views final-image
 
+# The committed picture of the routed block, reduced to 64 colours
+picture: final-image
+	convert $(BUILD_DIR)/final/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME).png
+
 # Whole sign-off: the sign-off command, then the project's own checks on the
 # final layout. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -156,7 +160,7 @@ own-checks: final
 # placement with its checks and equivalence proof, and the early sign-off of
 # the placed layout.
 CI_DIR = build/ci
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
 	$(MAKE) --no-print-directory ci-flow check-floorplan-selftest

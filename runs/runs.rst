@@ -22,4 +22,5 @@ without fill, and utilization counts the macros too.
    First whole sign-off                   sign-off      +0.535    0        +0.104    0        0     373,050    53.7
    Capacitance margin                     GDS           +0.801    0        +0.100    0        0     370,181    53.7
    Whole sign-off with the margins        sign-off      +0.816    0        +0.097    0        0     370,181    53.7
+   Outline at RTL freeze, whole sign-off  sign-off      +0.767    0        +0.104    0        0     371,148    53.2
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
