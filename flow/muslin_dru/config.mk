@@ -49,11 +49,11 @@ export MACRO_STRAP_WIDTH_UM = 2.0
 export MACRO_STRAP_PITCH_UM = 12.0
 
 # Placement
-# The die is sized for 53% at the measured cell area. The tolerance of 8
-# points is about 300,000 um2 of cells on a 2520 um die, so only a die sized
-# for another cell count fails.
+# The die is sized for 53% at the routed cell area. Global placement has no
+# clock tree or hold repair yet and reads about one point lower, so the check
+# allows two points either way (about 67,000 um2 of cells).
 export TARGET_UTILIZATION_PCT = 53
-export UTILIZATION_TOLERANCE_PCT = 8
+export UTILIZATION_TOLERANCE_PCT = 2
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS = 8
 
