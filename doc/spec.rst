@@ -415,6 +415,14 @@ the widest reach, and correct the planned size instead: about 13,000
 synthesized cells and about 20,500 cells in the routed block, with the clock
 trees and hold repair. Nothing was added to reach a size.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``517addf``, after the first whole sign-off and
+the four-state check after reset had called for their last changes. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, and the outline below is derived from the frozen design.
+
 Area and floorplan
 ------------------
 
