@@ -39,3 +39,8 @@ The static drop is 2.1 mV (0.17%) with the supplies fed over the block's
 TopMetal1 pins, at 36.0 mW from the workload run. Clock skew is 0.20 ns,
 latency 1.92 ns and the worst clock slew 74 ps. The kit's density rules were
 not run, and the drop is the block's own share only.
+
+The same ``make signoff`` on a clean clone of commit ``7480405`` rebuilt every
+stage and gave the same layout (20,524 cells, 371,148 um2, 53.2%) and SIGNOFF
+PASS, with the record check passing against ``runs/signoff.csv``. It took
+23 minutes on 8 threads, most of it in the DRC deck.
