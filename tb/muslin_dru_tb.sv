@@ -123,6 +123,9 @@ module muslin_dru_tb;
 
   // input side
   beat_t       source[$];
+  bit          source_offer = 0;
+  beat_t       source_beat;
+  bit          source_late = 0;
   int          source_valid_pct = 100;
   bit          source_pause = 0;
   input_state_t in_state;
@@ -395,13 +398,15 @@ module muslin_dru_tb;
     if (!s_axis_tvalid || taken) begin
       if (source.size() > 0 && !source_pause && !core_in_reset &&
           (source_valid_pct >= 100 || $urandom_range(99) < source_valid_pct)) begin
-        s_axis_tvalid <= 1;
-        s_axis_tdata  <= source[0].data;
-        s_axis_tuser  <= source[0].user;
-        s_axis_tlast  <= source[0].last;
+        source_offer = 1;
+        source_beat  = source[0];
       end else begin
-        s_axis_tvalid <= 0;
+        source_offer = 0;
       end
+    end
+    if (!source_late) begin
+      s_axis_tvalid <= source_offer;
+      if (source_offer) {s_axis_tdata, s_axis_tuser, s_axis_tlast} <= {source_beat.data, source_beat.user, source_beat.last};
     end
 
     // output
@@ -414,6 +419,39 @@ module muslin_dru_tb;
     out_stalled_beat = {m_axis_tdata, m_axis_tuser, m_axis_tlast};
     if (moved && !core_in_reset) note_output(m_axis_tdata, m_axis_tuser, m_axis_tlast);
     m_axis_tready <= !sink_block && (sink_ready_pct >= 100 || $urandom_range(99) < sink_ready_pct);
+  end
+
+  // With source_late set, the source changes its pins a quarter cycle before the rising edge, as a
+  // slow path from the upstream register would. A beat only has to be stable at the edge that takes
+  // it, so the input stage must not sample the port at any other time. The extra time step slows the
+  // simulation by a quarter, so only the malformed rows of the malformed run use it.
+  initial forever begin
+    wait (source_late && (source.size() > 0 || s_axis_tvalid));
+    @(negedge core_clk);
+    #(period_ns / 4.0);
+    s_axis_tvalid = source_offer;
+    if (source_offer) {s_axis_tdata, s_axis_tuser, s_axis_tlast} = {source_beat.data, source_beat.user, source_beat.last};
+  end
+
+  // AXI4-Lite responses, only to transfers that were taken
+  bit axil_write_address = 0;
+  bit axil_write_data = 0;
+  bit axil_read_open = 0;
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      axil_write_address = 0;
+      axil_write_data    = 0;
+      axil_read_open     = 0;
+    end else begin
+      if (s_axil_bvalid && !(axil_write_address && axil_write_data)) fail("BVALID with no write awaiting its response");
+      if (s_axil_rvalid && !axil_read_open) fail("RVALID with no read awaiting its data");
+      if (s_axil_bvalid && s_axil_bready) {axil_write_address, axil_write_data} = 2'b00;
+      if (s_axil_rvalid && s_axil_rready) axil_read_open = 0;
+      if (s_axil_awvalid && s_axil_awready) axil_write_address = 1;
+      if (s_axil_wvalid && s_axil_wready) axil_write_data = 1;
+      if (s_axil_arvalid && s_axil_arready) axil_read_open = 1;
+    end
   end
 
   always @(posedge axi_clk) begin
@@ -734,6 +772,7 @@ module muslin_dru_tb;
     take_sticky();
     input_reset(in_state);
     source.delete();
+    source_offer    = 0;
     s_axis_tvalid   = 0;
     out_x           = 0;
     out_y           = 0;
@@ -991,6 +1030,15 @@ module muslin_dru_tb;
     word_t mesh[256];
     mesh_gentle(mesh, 61);
     start_run(60000, 0, mesh);
+    source_late = 1;
+    fork
+      begin
+        wait (open_frame != null && open_frame.rows_in > 12);
+        source_late = 0;
+        wait (open_frame == null || open_frame.rows_in > 690);
+        source_late = 1;
+      end
+    join_none
 
     // beats after the reset and before any TUSER
     for (int n = 0; n < 50; n++) push_beat(depth_t'(1000 + n), 0, n % 16 == 15);
