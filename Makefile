@@ -18,7 +18,8 @@ RTL_FILES = $(shell grep -v '^ *\#' $(RTL_FILE_LIST))
 KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)
 
 .PHONY: all synth floorplan pdn global_place place cts global_route route eco final gds views final-image \
-        layout picture signoff own-checks ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean
+        layout picture signoff own-checks ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean \
+        revb revb-eco revb-gds revb-image revb-signoff
 
 all: place
 
@@ -143,12 +144,45 @@ layout: gds views final-image
 picture: final-image
 	convert $(BUILD_DIR)/final/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME).png
 
-# Whole sign-off: the sign-off command, then the project's own checks on the
-# final layout. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Revision B
+# An ECO on revision A's routed layout, built in a folder of its own so that
+# no revision A output changes.
+REVB_DIR := build/$(DESIGN_NAME)_revb
+REVB_SDC_FILE := constraints/$(DESIGN_NAME)_revb_func.sdc
+REVB_FINAL := $(REVB_DIR)/final
+
+revb-eco: layout
+	@STAGE_INPUTS="$(FINAL)/$(DESIGN_NAME).odb $(SDC_FILE) $(REVB_SDC_FILE) $(SETUP) $(FLOW)/eco_revb.tcl" \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS)" \
+	 BUILD_DIR=$(REVB_DIR) SDC_FILE=$(REVB_SDC_FILE) REVB_START=$(FINAL)/$(DESIGN_NAME).odb \
+	 $(STAGE) eco_revb $(PNR) $(FLOW)/eco_revb.tcl
+	@cat $(REVB_DIR)/reports/revb_start_ports.txt $(REVB_DIR)/reports/revb_final_ports.txt \
+	     $(REVB_DIR)/reports/revb_final_worst_slack.txt
+
+revb-gds: revb-eco
+	@STAGE_INPUTS="$(REVB_FINAL)/$(DESIGN_NAME).def $(FLOW)/gds.py" STAGE_SETTINGS="$(LEFS) $(LAYOUTS) $(GDS_MAP)" \
+	 BUILD_DIR=$(REVB_DIR) \
+	 $(STAGE) gds klayout -zz -r $(FLOW)/gds.py -rd def_file=$(REVB_FINAL)/$(DESIGN_NAME).def \
+	     -rd gds_file=$(REVB_FINAL)/$(DESIGN_NAME).gds -rd map_file=$(GDS_MAP) \
+	     -rd "lef_files=$(LEFS)" -rd "layout_files=$(LAYOUTS)"
+	@tail -n 1 $(REVB_DIR)/logs/gds.log
+
+revb-image: revb-eco
+	@$(MAKE) --no-print-directory image BUILD_DIR=$(REVB_DIR) IMAGE_STAGE=final/$(DESIGN_NAME) IMAGE_WIDTH=600
+
+revb: revb-gds revb-image
+
+revb-signoff: revb
+	signoff run signoff/$(DESIGN_NAME)_revb.toml $(SIGNOFF_ARGS)
+
+# Whole sign-off: the sign-off command on both revisions, one after the
+# other, then the project's own checks on revision A's final layout.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: layout
+signoff: layout revb
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_revb.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -84,8 +84,8 @@ are worded in our own terms. Bench runs are named as the testbench names them.
        nets.
      - serious
      - Revision B moves no flop and buffers only the 20 output-stream nets.
-     - Revision B's sign-off with the clock tree and placement frozen (not
-       built yet).
+     - Revision B's sign-off, whose frozen check holds the clock tree, the
+       placement of every start cell, the outline and the other pins.
    * - R9
      - A column of five macro pairs is 1,598 um tall and does not fit a 53%
        outline.
