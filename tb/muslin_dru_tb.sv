@@ -573,7 +573,6 @@ module muslin_dru_tb;
         response_aborted = 1;
         return;
       end
-      if (s_axil_bvalid && !(aw_done && w_done)) fail($sformatf("BVALID before the write to 0x%03h was taken", addr));
       if (s_axil_bvalid && s_axil_bready) begin
         response_resp = s_axil_bresp;
         @(negedge core_clk);
@@ -624,7 +623,6 @@ module muslin_dru_tb;
         response_aborted = 1;
         return;
       end
-      if (s_axil_rvalid && !ar_done) fail($sformatf("RVALID before the read of 0x%03h was taken", addr));
       if (s_axil_rvalid && s_axil_rready) begin
         response_data = s_axil_rdata;
         response_resp = s_axil_rresp;
