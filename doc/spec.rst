@@ -312,9 +312,8 @@ Clocks
 ``axi_clk`` is divided by two from the source of ``core_clk`` outside the
 block, with its rising edges on every other ``core_clk`` edge. The SDC defines
 it as a generated clock of ``core_clk``, and paths between the two are timed
-as synchronous, so there is no asynchronous crossing. The specification's
-limit gives 7.519 ns as the longest period, which is 132.996 MHz. We constrain
-7.518 ns, the period of 133 MHz rounded down, so that the block meets 133 MHz.
+as synchronous, so there is no asynchronous crossing. The periods are those
+of 133 MHz rounded down to the picosecond, so that the block meets 133 MHz.
 
 The core samples a flop that toggles at every ``axi_clk`` edge, so it knows
 which of its edges follows an ``axi_clk`` edge. It acts on a strobe from the
@@ -413,7 +412,8 @@ buffers and repair about 18,800 cells. Every allowed setting is far below the
 planned 31,000 cells, so we keep ROWS at 10, which comes nearest and gives
 the widest reach, and correct the planned size instead: about 13,000
 synthesized cells and about 20,500 cells in the routed block, with the clock
-trees and hold repair. Nothing was added to reach a size.
+trees and hold repair. The specification's limits now bound the design at
+26,000 cells, twice the corrected estimate. Nothing was added to reach a size.
 
 RTL freeze
 ----------

@@ -1,7 +1,7 @@
 # Muslin-DRU, the specification's limits for the block muslin_dru.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # ceiling: twice the planned 31,000
+cells = 26000                  # planned size: twice the corrected estimate of about 13,000 synthesized cells
 
 [limits]
 ir_drop_pct = 2                # static drop on each supply net
@@ -16,13 +16,13 @@ top_supply_layer = "TopMetal1"
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 7.519              # 133 MHz
+period_ns = 7.518              # 133 MHz
 uncertainty_ns = [0.05, 0.23]
 
 [[timing.clock]]
 name = "axi_clk"
 modes = ["func"]
-period_ns = 15.038             # core clock divided by two, in phase
+period_ns = 15.036             # core clock divided by two, in phase
 uncertainty_ns = [0.05, 0.23]
 
 # clocks, scan shift
@@ -63,3 +63,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_mpix_per_s"
 min = 131.5
+
+# outline at RTL freeze: 3:2 die for 53% utilization of the core less the PLL keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 3700000
+max = 3790000
