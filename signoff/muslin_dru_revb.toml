@@ -61,8 +61,8 @@ output_pct = [0.0, 55.0]
 [frozen]
 start = "build/muslin_dru/final/muslin_dru.def"
 keep = ["clock_tree", "placement", "outline", "pins"]
-except = ["m_axis_*"]
-reason = "the output stream's pins move from the east edge to the north edge, west of the PLL keep-out"
+except = ["m_axis_*", "input4950"]
+reason = "the output stream's pins move from the east edge to the north edge, west of the PLL keep-out, and the ready input's buffer (input4950) moves from the old pin to the middle of the straight line from the new pin to its loads"
 
 # The ECO may add, resize or move at most 2,000 cells.
 [[goal]]

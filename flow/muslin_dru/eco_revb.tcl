@@ -37,6 +37,31 @@ proc report_stream_ports {file} {
 extract_for_timing $extraction_rules
 report_stream_ports $reports/revb_start_ports.txt
 
+# Worst path from the ready input, before and after
+proc report_ready_path {file} {
+    report_checks -from [get_ports m_axis_tready] -path_delay max -fields {cap slew} -digits 3 > $file
+}
+report_ready_path $reports/revb_start_ready_path.txt
+
+# Clock-gate enables behind the ready input
+# The new pin costs the ready input about 0.1 ns. Where such an enable has
+# less than 0.5 ns and its driver is too weak for the wire to the gate, a
+# buffer beside the driver takes the wire. No cell around these drivers has
+# room to grow, so none is resized.
+set weak_enables {}
+foreach path [find_timing_paths -from [get_ports m_axis_tready] -path_delay max \
+                  -group_path_count 200 -endpoint_path_count 1 -slack_max 0.5] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "GATE"} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
+    if {[get_property $driver slew_max] > 0.3} {
+        lappend weak_enables $net
+    }
+}
+
 # Pins and nets of the output stream
 # West to east, the data bits in order, then the controls. The group ends
 # 20 um west of the PLL keep-out, on Metal2 like the pins of the south edge.
@@ -64,7 +89,7 @@ global_route -start_incremental
 
 set index 0
 set new_buffers {}
-set resized {}
+set moved {}
 foreach name $stream_pins net $stream_nets {
     set pin_x [expr {$east_x - (19 - $index) * $pin_pitch}]
     place_pin -pin_name $name -layer Metal2 -location [list $pin_x $pin_y] -pin_size {0.2 0.72} \
@@ -72,16 +97,30 @@ foreach name $stream_pins net $stream_nets {
     set port_buffer_location [list $pin_x [expr {$pin_y - 12.0}]]
 
     if {$name eq "m_axis_tready"} {
-        # Revision A's input buffer is made larger for the longer wire from
-        # the new pin buffer. A flipped cell keeps its far corner when its
-        # master changes, so its place is set back afterwards.
-        foreach iterm [$net getITerms] {
-            set input_buffer [$iterm getInst]
-            set location [$input_buffer getLocation]
-            $input_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-            $input_buffer setLocation {*}$location
-            lappend resized $input_buffer
+        # Revision A's input buffer sits by the old pin on the east edge,
+        # about 330 um east of its loads, so the path from the north edge
+        # would run there and back. It is made larger and moved to the
+        # middle of the straight line from the new pin buffer to its loads,
+        # where it repeats the long wire.
+        set input_buffer [[lindex [$net getITerms] 0] getInst]
+        set load_x 0.0
+        set load_y 0.0
+        set loads 0
+        foreach iterm [[[$input_buffer findITerm X] getNet] getITerms] {
+            if {[$iterm getInst] eq $input_buffer} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            incr loads
         }
+        set load_x [expr {$load_x / $loads}]
+        set load_y [expr {$load_y / $loads}]
+        $input_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        $input_buffer setLocation [expr {round(($pin_x + $load_x) / 2.0 * $dbu)}] \
+                                  [expr {round(([lindex $port_buffer_location 1] + $load_y) / 2.0 * $dbu)}]
+        lappend moved $input_buffer
         lappend new_buffers [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
             -location $port_buffer_location -buffer_name revb_port_ -net_name revb_port_]
     } else {
@@ -98,6 +137,18 @@ foreach name $stream_pins net $stream_nets {
     }
     incr index
 }
+foreach net $weak_enables {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    lappend new_buffers [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+        -location $location -buffer_name revb_enable_ -net_name revb_enable_]
+}
+
 set new_buffers [lmap buffer $new_buffers {
     if {[catch {get_full_name $buffer} name]} {
         set name $buffer
@@ -105,11 +156,10 @@ set new_buffers [lmap buffer $new_buffers {
     $block findInst $name
 }]
 
-# Room for the new and larger buffers
-# Only the fill cells right around each of them are taken out. The larger
-# input buffer grows over fill from its own origin and is not moved.
+# Room for the new and moved buffers
+# Only the fill cells right around each of them are taken out.
 set fill_removed 0
-foreach buffer [concat $new_buffers $resized] {
+foreach buffer [concat $new_buffers $moved] {
     set box [$buffer getBBox]
     set x0 [expr {[$box xMin] - round(12 * $dbu)}]
     set x1 [expr {[$box xMax] + round(12 * $dbu)}]
@@ -128,11 +178,11 @@ foreach buffer [concat $new_buffers $resized] {
 }
 puts "Fill cells taken out: $fill_removed"
 
-# Only the new buffers move. Every other cell is held in place for the
-# legalizer and gets its own status back after it.
+# Only the new and moved buffers move. Every other cell is held in place
+# for the legalizer and gets its own status back after it.
 set held {}
 foreach inst [$block getInsts] {
-    if {$inst in $new_buffers} {
+    if {$inst in $new_buffers || $inst in $moved} {
         continue
     }
     lappend held $inst [$inst getPlacementStatus]
@@ -146,7 +196,7 @@ check_placement
 
 # Wires of the touched nets
 set touched {}
-foreach inst [concat $new_buffers $resized] {
+foreach inst [concat $new_buffers $moved] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $touched} {
@@ -165,7 +215,7 @@ foreach net $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "Nets rerouted: [llength $touched], buffers added: [llength $new_buffers], resized: [llength $resized]"
+puts "Nets rerouted: [llength $touched], buffers added: [llength $new_buffers], moved: [llength $moved]"
 
 global_route -end_incremental
 detailed_route -output_drc $reports/revb_route_drc.rpt
@@ -183,6 +233,7 @@ write_sdc -map_hpins $final/$design.sdc
 # Reports
 extract_for_timing $extraction_rules
 report_stream_ports $reports/revb_final_ports.txt
+report_ready_path $reports/revb_final_ready_path.txt
 report_worst_slack -max -digits 3 > $reports/revb_final_worst_slack.txt
 report_worst_slack -min -digits 3 >> $reports/revb_final_worst_slack.txt
 report_tns -digits 3 > $reports/revb_final_tns.txt
