@@ -18,7 +18,7 @@ RTL_FILES = $(shell grep -v '^ *\#' $(RTL_FILE_LIST))
 KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)
 
 .PHONY: all synth floorplan pdn global_place place cts global_route route eco final gds views final-image \
-        layout picture signoff own-checks ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean \
+        layout picture signoff own-checks own-checks-revb ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean \
         revb revb-eco revb-gds revb-image revb-signoff
 
 all: place
@@ -176,7 +176,7 @@ revb-signoff: revb
 	signoff run signoff/$(DESIGN_NAME)_revb.toml $(SIGNOFF_ARGS)
 
 # Whole sign-off: the sign-off command on both revisions, one after the
-# other, then the project's own checks on revision A's final layout.
+# other, then the project's own checks on both final layouts.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: layout revb
@@ -184,11 +184,24 @@ signoff: layout revb
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_revb.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-revb || status=1; \
 	exit $$status
 
 own-checks: final
 	$(FLOORPLAN_CHECK) $(BUILD_DIR)/final/$(DESIGN_NAME).def
 	$(MAKE) --no-print-directory scan-check xcheck
+
+# Revision B is held to its own pin rule: the output stream on the north
+# edge, west of the keep-out, and every other pin where revision A has it.
+REVB_FLOORPLAN_CHECK = $(FLOORPLAN_CHECK) --revision-a $(FINAL)/$(DESIGN_NAME).def
+
+own-checks-revb: revb-eco
+	$(REVB_FLOORPLAN_CHECK) $(REVB_FINAL)/$(DESIGN_NAME).def
+	@for case in tests/cases/revb/*.json; do \
+	    $(REVB_FLOORPLAN_CHECK) --case $$case $(REVB_FINAL)/$(DESIGN_NAME).def | tail -n 1 || exit 1; \
+	done
+	$(MAKE) --no-print-directory scan-check xcheck CHECKS_DIR=build/checks_revb \
+	    CHECK_NETLIST=$(REVB_FINAL)/$(DESIGN_NAME).v
 
 # Landing check: the bench and its mutants, the flow through global
 # placement with its checks and equivalence proof, and the early sign-off of

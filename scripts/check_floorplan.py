@@ -153,12 +153,17 @@ def side_of(layout, point):
     return min(distances, key=distances.get)
 
 
-def check_pins(layout, failures):
+def check_pins(layout, failures, revision_a=None):
     width, height = layout.die[2], layout.die[3]
     keepout = layout.keepout()
+    if revision_a:
+        stream_out = ("m_axis_*", "north", lambda x, y: x < keepout[0], "west of the keep-out")
+    else:
+        stream_out = ("m_axis_*", "east", lambda x, y: keepout[1] - 0.25 * height <= y < keepout[1],
+                      "just below the keep-out")
     rules = [
         ("s_axis_*", "west", lambda x, y: 0.35 * height <= y <= 0.65 * height, "at mid-height"),
-        ("m_axis_*", "east", lambda x, y: keepout[1] - 0.25 * height <= y < keepout[1], "just below the keep-out"),
+        stream_out,
         ("s_axil_*", "south", None, ""),
         ("*_rst_n", "south", None, ""),
         ("scan_*", "south", None, ""),
@@ -183,6 +188,15 @@ def check_pins(layout, failures):
                 elif where and not where(*pin["at"]):
                     failures.append(f"pin {name} is not {words}")
                 break
+
+    # Revision B moves only the output stream's pins
+    if revision_a:
+        for name, pin in revision_a.pins.items():
+            if fnmatch.fnmatch(name.replace("\\", ""), "m_axis_*"):
+                continue
+            moved = layout.pins.get(name)
+            if not moved or (moved["layer"], moved["at"]) != (pin["layer"], pin["at"]):
+                failures.append(f"pin {name} is not where revision A has it")
 
 
 def check_macros(layout, channel, failures):
@@ -311,6 +325,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=8)
     parser.add_argument("--channel", type=float, default=70)
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--revision-a", help="revision A's DEF: holds the layout to revision B's pin rule")
     parser.add_argument("--case", help="self-test case (JSON): the check must fail with its message")
     args = parser.parse_args()
 
@@ -323,7 +338,8 @@ def main():
     failures = []
     check_utilization(layout, args.target, args.tolerance, failures)
     check_keepout(layout, failures)
-    check_pins(layout, failures)
+    revision_a = Layout(open(args.revision_a).read(), read_lef_sizes(args.lef)) if args.revision_a else None
+    check_pins(layout, failures, revision_a)
     check_macros(layout, args.channel, failures)
     check_layers(layout, failures)
     check_chains(layout, args.chains, failures)
