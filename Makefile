@@ -6,6 +6,7 @@ export NUM_THREADS
 include tools/tools.mk
 include flow/muslin_dru/config.mk
 -include tests/tests.mk
+-include tests/views.mk
 
 BUILD_DIR ?= build/muslin_dru
 export BUILD_DIR
@@ -19,7 +20,7 @@ KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)
 
 .PHONY: all synth floorplan pdn global_place place cts global_route route eco final gds views final-image \
         layout picture signoff own-checks own-checks-revb ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean \
-        revb revb-eco revb-gds revb-image revb-signoff
+        revb revb-eco revb-gds revb-image revb-views revb-signoff handoff
 
 all: place
 
@@ -108,7 +109,6 @@ eco: route
 
 # Final layout, views and picture
 FINAL := $(BUILD_DIR)/final
-MODEL_SDC := $(FINAL)/views/$(DESIGN_NAME)_model.sdc
 
 final: eco
 	@STAGE_INPUTS="$(BUILD_DIR)/5_3_eco.def $(SDC_FILE) $(SETUP) $(FLOW)/final.tcl $(FLOW)/utilization.tcl" \
@@ -123,17 +123,32 @@ gds: final
 	     -rd "lef_files=$(LEFS)" -rd "layout_files=$(LAYOUTS)"
 	@tail -n 1 $(BUILD_DIR)/logs/gds.log
 
+# Hand-off views of a revision: $(call revision_views,BUILD,FUNC_SDC)
 # Liberty views are written one corner a session, from constraints without
-# the ports' driving cell, which would be counted into every arc.
-views: final
-	@mkdir -p $(FINAL)/views
-	@grep -v '^ *set_driving_cell' $(SDC_FILE) > $(MODEL_SDC).new
-	@cmp -s $(MODEL_SDC).new $(MODEL_SDC) && rm $(MODEL_SDC).new || mv $(MODEL_SDC).new $(MODEL_SDC)
+# the ports' driving cell, which would be counted into every arc. The
+# abstract, the netlists and the resolved constraints of each mode come
+# from sessions of their own.
+define revision_views
+	@mkdir -p $(1)/final/views
+	@{ grep -v '^ *set_driving_cell' $(SDC_FILE); \
+	   if [ $(2) != $(SDC_FILE) ]; then grep -v '^source constraints/' $(2); fi; } > $(1)/final/views/model.sdc.new
+	@cmp -s $(1)/final/views/model.sdc.new $(1)/final/views/model.sdc && rm $(1)/final/views/model.sdc.new \
+	    || mv $(1)/final/views/model.sdc.new $(1)/final/views/model.sdc
 	@for corner in slow typ fast; do \
-	    STAGE_INPUTS="$(FINAL)/$(DESIGN_NAME).def $(MODEL_SDC) $(SETUP) $(FLOW)/timing_model.tcl" \
-	    STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(TYP_LIBS)" CORNERS=$$corner MODEL_SDC=$(MODEL_SDC) \
-	    $(STAGE) timing_model_$$corner $(PNR) $(FLOW)/timing_model.tcl || exit 1; \
+	    STAGE_INPUTS="$(1)/final/$(DESIGN_NAME).odb $(1)/final/views/model.sdc $(SETUP) $(FLOW)/timing_model.tcl" \
+	    STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(TYP_LIBS)" CORNERS=$$corner MODEL_SDC=$(1)/final/views/model.sdc \
+	    BUILD_DIR=$(1) $(STAGE) timing_model_$$corner $(PNR) $(FLOW)/timing_model.tcl || exit 1; \
 	done
+	@for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(2); else sdc=$(SHIFT_SDC_FILE); fi; \
+	    STAGE_INPUTS="$(1)/final/$(DESIGN_NAME).odb $(SDC_FILE) $$sdc $(SETUP) $(FLOW)/abstract.tcl" \
+	    STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" MODE=$$mode MODE_SDC=$$sdc \
+	    BUILD_DIR=$(1) $(STAGE) abstract_$$mode $(PNR) $(FLOW)/abstract.tcl || exit 1; \
+	done
+endef
+
+views: final
+	$(call revision_views,$(BUILD_DIR),$(SDC_FILE))
 
 final-image: final
 	@$(MAKE) --no-print-directory image IMAGE_STAGE=final/$(DESIGN_NAME) IMAGE_WIDTH=600
@@ -170,10 +185,43 @@ revb-gds: revb-eco
 revb-image: revb-eco
 	@$(MAKE) --no-print-directory image BUILD_DIR=$(REVB_DIR) IMAGE_STAGE=final/$(DESIGN_NAME) IMAGE_WIDTH=600
 
-revb: revb-gds revb-image
+revb-views: revb-eco
+	$(call revision_views,$(REVB_DIR),$(REVB_SDC_FILE))
+
+revb: revb-gds revb-image revb-views
 
 revb-signoff: revb
 	signoff run signoff/$(DESIGN_NAME)_revb.toml $(SIGNOFF_ARGS)
+
+# Hand-off folders
+# Each holds one revision's views and the report of its last whole sign-off
+# run, which must have judged this very DEF.
+HANDOFF_DIR = build/handoff
+
+define handoff_folder
+	@test -f build/signoff/$(3)/report.json || { echo "handoff: no sign-off report for $(3), run make signoff first"; exit 1; }
+	@python3 -c 'import hashlib, json, sys; \
+	    report = json.load(open(sys.argv[1])); \
+	    digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	    sys.exit(0 if report["inputs"].get(sys.argv[2]) == digest and not report["not_run"] \
+	             else "handoff: the sign-off report of $(3) is not a whole run of " + sys.argv[2])' \
+	    build/signoff/$(3)/report.json $(1)/final/$(DESIGN_NAME).def
+	@rm -rf $(2) && mkdir -p $(2)/signoff
+	@cp $(1)/final/$(DESIGN_NAME).gds $(1)/final/$(DESIGN_NAME).def $(2)/
+	@cp $(1)/final/views/$(DESIGN_NAME).lef $(1)/final/views/$(DESIGN_NAME).v $(1)/final/views/$(DESIGN_NAME).pg.v $(2)/
+	@cp $(1)/final/views/$(DESIGN_NAME)_func.sdc $(1)/final/views/$(DESIGN_NAME)_shift.sdc $(2)/
+	@for corner in slow typ fast; do \
+	    cp $(1)/final/$(DESIGN_NAME)_$$corner.lib $(1)/final/$(DESIGN_NAME)_$$corner.spef $(2)/; \
+	done
+	@cp build/signoff/$(3)/report.json $(2)/signoff/
+	@rsync -a --include='*/' --include='*.rpt' --include='*.tsv' --exclude='*' build/signoff/$(3)/timing/ $(2)/signoff/timing/
+	@rsync -a --include='*.csv' --include='*.log' --exclude='*' build/signoff/$(3)/ir/ $(2)/signoff/ir/
+	@echo "handoff: $(2)"; ls $(2)
+endef
+
+handoff: layout revb
+	$(call handoff_folder,$(BUILD_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_a,$(DESIGN_NAME))
+	$(call handoff_folder,$(REVB_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b,$(DESIGN_NAME)_revb)
 
 # Whole sign-off: the sign-off command on both revisions, one after the
 # other, then the project's own checks on both final layouts.
