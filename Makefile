@@ -136,7 +136,9 @@ define revision_views
 	    || mv $(1)/final/views/model.sdc.new $(1)/final/views/model.sdc
 	@for corner in slow typ fast; do \
 	    STAGE_INPUTS="$(1)/final/$(DESIGN_NAME).odb $(1)/final/views/model.sdc $(SETUP) $(FLOW)/timing_model.tcl" \
-	    STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(TYP_LIBS)" CORNERS=$$corner MODEL_SDC=$(1)/final/views/model.sdc \
+	    STAGE_SETTINGS="$(PNR) $(VIEW_SLOW_LIBS) $(VIEW_TYP_LIBS) $(VIEW_FAST_LIBS) $(LEFS)" \
+	    SLOW_LIBS="$(VIEW_SLOW_LIBS)" TYP_LIBS="$(VIEW_TYP_LIBS)" FAST_LIBS="$(VIEW_FAST_LIBS)" \
+	    CORNERS=$$corner MODEL_SDC=$(1)/final/views/model.sdc \
 	    BUILD_DIR=$(1) $(STAGE) timing_model_$$corner $(PNR) $(FLOW)/timing_model.tcl || exit 1; \
 	done
 	@for mode in func shift; do \

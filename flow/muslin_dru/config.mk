@@ -24,6 +24,15 @@ export FAST_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.
 export TYP_LIBS = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 
+# Liberty views
+# Sign-off times the block with the cell Liberty of the flow's platform, an
+# older release than the kit's, with flat capacitance ranges and other tables
+# for eleven cells. The views are written with the same files.
+PLATFORM_LIB_DIR = $(PLATFORM_DIR)/lib
+VIEW_SLOW_LIBS = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(wordlist 2,$(words $(SLOW_LIBS)),$(SLOW_LIBS))
+VIEW_TYP_LIBS = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(wordlist 2,$(words $(TYP_LIBS)),$(TYP_LIBS))
+VIEW_FAST_LIBS = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordlist 2,$(words $(FAST_LIBS)),$(FAST_LIBS))
+
 # Constraints
 export SDC_FILE = constraints/muslin_dru_func.sdc
 export SHIFT_SDC_FILE = constraints/muslin_dru_shift.sdc
