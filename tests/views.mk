@@ -1,0 +1,97 @@
+# Checks on the hand-off views of both revisions: each Liberty model's port
+# timing against sign-off, and each abstract's pins against the DEF and GDS
+
+VIEWS_WORK = build/views_work
+VIEWS_CHECK = python3 scripts/check_views.py
+VIEWS_GDS_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_views.py
+VIEW_CORNERS = slow typ fast
+VIEW_REVISIONS = a b
+
+# Sign-off's folder of each corner
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+
+# Build folder, func constraints, sign-off run and Liberty models of each revision
+VIEWS_BUILD_a = $(BUILD_DIR)
+VIEWS_BUILD_b = $(REVB_DIR)
+VIEWS_SDC_a = $(SDC_FILE)
+VIEWS_SDC_b = $(REVB_SDC_FILE)
+VIEWS_SIGNOFF_a ?= build/signoff/$(DESIGN_NAME)
+VIEWS_SIGNOFF_b ?= build/signoff/$(DESIGN_NAME)_revb
+VIEWS_MODELS_a ?= $(VIEWS_BUILD_a)/final
+VIEWS_MODELS_b ?= $(VIEWS_BUILD_b)/final
+
+# The model comes from the router's own extraction and timer, which put a
+# port's slack up to 42 ps from sign-off's at the slow corner once both read
+# the same Liberty and extraction rules, so 50 ps passes that and still
+# catches a lost derate, corner scale or reference latency (0.1 ns or more).
+VIEWS_TOLERANCE_NS = 0.05
+
+.PHONY: check-views check-views-timing check-views-pins check-views-selftest
+
+# $(call view_session,REVISION,CORNER,LIBERTY,OUT): the model's port slack in a wrapper
+view_session = rm -f $(4); \
+    $(VIEWS_CHECK) wrapper $(3) $(dir $(4))wrapper.v > /dev/null && \
+    CORNERS=$(2) MODEL_LIB=$(3) MODEL_LEF=$(VIEWS_BUILD_$(1))/final/views/$(DESIGN_NAME).lef \
+    MODEL_WRAPPER=$(dir $(4))wrapper.v FUNC_SDC=$(VIEWS_SDC_$(1)) MODEL_SLACK=$(4) \
+    SIGNOFF_TSV=$(VIEWS_SIGNOFF_$(1))/timing/func/$(SIGNOFF_CORNER_$(2))/sta.tsv \
+    $(PNR) $(FLOW)/model_check.tcl > $(4:.tsv=.log) 2>&1 \
+    || { tail -n 5 $(4:.tsv=.log); echo "revision $(1) $(2): the model's session failed (see $(4:.tsv=.log))"; }
+
+# $(call view_timing,REVISION,CORNER,MODEL_SLACK): the comparison with sign-off
+view_timing = $(VIEWS_CHECK) timing --model $(3) \
+    --signoff $(VIEWS_SIGNOFF_$(1))/timing/func/$(SIGNOFF_CORNER_$(2))/sta.tsv \
+    --report $(VIEWS_SIGNOFF_$(1))/report.json --layout $(VIEWS_BUILD_$(1))/final/$(DESIGN_NAME).def \
+    --lef $(CELL_LEF) $(MACRO_LEFS) --tolerance $(VIEWS_TOLERANCE_NS) \
+    --label "revision $(1) $(2)" --out $(3:.tsv=_compared.tsv)
+
+# $(call view_pins,REVISION): the abstract against the DEF and GDS
+view_pins = $(VIEWS_GDS_CHECK) pins --lef $(VIEWS_BUILD_$(1))/final/views/$(DESIGN_NAME).lef \
+    --layout $(VIEWS_BUILD_$(1))/final/$(DESIGN_NAME).def --gds $(VIEWS_BUILD_$(1))/final/$(DESIGN_NAME).gds \
+    --map $(GDS_MAP) --label "revision $(1) pins"
+
+check-views:
+	@status=0; \
+	$(MAKE) --no-print-directory check-views-timing || status=1; \
+	$(MAKE) --no-print-directory check-views-pins || status=1; \
+	exit $$status
+
+check-views-timing:
+	@status=0; \
+	$(foreach rev,$(VIEW_REVISIONS),$(foreach corner,$(VIEW_CORNERS), \
+	    mkdir -p $(VIEWS_WORK)/$(rev)/$(corner); \
+	    $(call view_session,$(rev),$(corner),$(VIEWS_MODELS_$(rev))/$(DESIGN_NAME)_$(corner).lib,$(VIEWS_WORK)/$(rev)/$(corner)/model_slack.tsv); \
+	    $(call view_timing,$(rev),$(corner),$(VIEWS_WORK)/$(rev)/$(corner)/model_slack.tsv) || status=1;)) \
+	exit $$status
+
+check-views-pins:
+	@status=0; \
+	$(foreach rev,$(VIEW_REVISIONS),$(call view_pins,$(rev)) || status=1;) \
+	exit $$status
+
+# Each case must make its check fail with the message that it expects.
+# Timing cases change revision A's slow model or its sign-off rows, whose
+# sign-off run is whole; pin cases change revision B's abstract or GDS.
+SELFTEST_DIR = $(VIEWS_WORK)/selftest
+
+check-views-selftest:
+	@mkdir -p $(SELFTEST_DIR); passed=0; failed=0; \
+	for case in tests/cases/views/*.json; do \
+	    name=$$(basename $$case .json); \
+	    kind=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["check"])' $$case); \
+	    if [ $$kind = timing ]; then \
+	        lib=$(VIEWS_MODELS_a)/$(DESIGN_NAME)_slow.lib; \
+	        if grep -q '"liberty"' $$case; then \
+	            $(VIEWS_CHECK) liberty-case $$case $$lib $(SELFTEST_DIR)/$$name.lib; lib=$(SELFTEST_DIR)/$$name.lib; \
+	        fi; \
+	        $(call view_session,a,slow,$$lib,$(SELFTEST_DIR)/$$name.tsv); \
+	        $(call view_timing,a,slow,$(SELFTEST_DIR)/$$name.tsv) --case $$case > $(SELFTEST_DIR)/$$name.out; \
+	    else \
+	        $(call view_pins,b) --case $$case > $(SELFTEST_DIR)/$$name.out; \
+	    fi; \
+	    if [ $$? -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    tail -n 1 $(SELFTEST_DIR)/$$name.out; \
+	done; \
+	echo "check-views-selftest: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
