@@ -226,7 +226,8 @@ handoff: layout revb
 	$(call handoff_folder,$(REVB_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b,$(DESIGN_NAME)_revb)
 
 # Whole sign-off: the sign-off command on both revisions, one after the
-# other, then the project's own checks on both final layouts.
+# other, then the project's own checks on both final layouts and the check
+# of both revisions' views against them.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: layout revb
@@ -235,6 +236,7 @@ signoff: layout revb
 	signoff run signoff/$(DESIGN_NAME)_revb.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
 	exit $$status
 
 own-checks: final
