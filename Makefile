@@ -157,9 +157,10 @@ final-image: final
 
 layout: gds views final-image
 
-# The committed picture of the routed block, reduced to 64 colours
-picture: final-image
+# The committed pictures of both routed revisions, reduced to 64 colours
+picture: final-image revb-image
 	convert $(BUILD_DIR)/final/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME).png
+	convert $(REVB_FINAL)/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME)_revb.png
 
 # Revision B
 # An ECO on revision A's routed layout, built in a folder of its own so that
