@@ -423,6 +423,15 @@ the four-state check after reset had called for their last changes. From
 there on an RTL change needs a reason from a report, a review or a failing
 test, and the outline below is derived from the frozen design.
 
+One change followed a review of the signed-off revisions, and it touches
+assertions only. The assertions of the forward shift, the line drain and the
+row buffer now wait for the first reset, because a simulation from a random
+start state tripped them before any reset. The mesh interpolator gained
+three assertions on its pair handover (a table access discards pairs only
+between frames, the next pair is fetched within eight cycles of one being
+taken, and it is there whenever a segment ends). The synthesized netlist is
+byte for byte the same as before the change.
+
 Area and floorplan
 ------------------
 

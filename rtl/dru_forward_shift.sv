@@ -297,16 +297,24 @@ module dru_forward_shift (
                              && ram_write_addr[shadow_read_ram] == shadow_read_addr);
   end
 
-  read_data_fresh: assert property (@(posedge clk)
+  // A random start state trips the checks, so they wait for the first reset
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  read_data_fresh: assert property (@(posedge clk) disable iff (!checks_armed)
     use_read |-> shadow_held_valid && {shadow_held_ram, shadow_held_addr} == s3_tag
                  && !shadow_held_clash
                  && !(ram_write_enable[shadow_held_ram]
                       && ram_write_addr[shadow_held_ram] == shadow_held_addr));
 
   // Build and drain never share a line
-  build_read_apart: assert property (@(posedge clk)
+  build_read_apart: assert property (@(posedge clk) disable iff (!checks_armed)
     s1_valid |-> !(drain_read_enable && s1_tag[9] == drain_line));
-  build_write_apart: assert property (@(posedge clk)
+  build_write_apart: assert property (@(posedge clk) disable iff (!checks_armed)
     write_valid |-> !(drain_clear_enable && write_tag[9] == drain_line));
 
 endmodule

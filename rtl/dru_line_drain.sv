@@ -135,7 +135,15 @@ module dru_line_drain (
     rb_write_data <= depth_word;
   end
 
-  start_when_idle: assert property (@(posedge clk)
+  // A random start state trips the check, so it waits for the first reset
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  start_when_idle: assert property (@(posedge clk) disable iff (!checks_armed)
     drain_start |-> !(drain_read_enable || drain_clear_enable || arrive_valid
                       || word_valid || filled_valid || rb_write_enable));
 

@@ -412,4 +412,42 @@ module dru_mesh_interp (
     mi_v         <= rounded_coordinate(pixel_base_v, low_v, high_v);
   end
 
+  // Pair handover checks
+  //
+  // A random start state trips them, so they wait for the first reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  // Besides reset, which restarts the frame too, a table access is the only
+  // event that discards the pairs. It must come between frames, where the
+  // pending pairs are those of pixel (0, 0).
+  discard_between_frames: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    tbl_enable && (pair_valid || next_valid) |-> pos_x == 10'd0 && pos_y == 10'd0);
+
+  // Once a pair is taken, the next one is fetched within eight cycles. A
+  // segment issues for at least 64 cycles, so the next pair is always there
+  // when a segment ends.
+  logic [4:0] fetch_cycles;
+
+  always_ff @(posedge clk) begin
+    if (reset || tbl_enable)
+      fetch_cycles <= 5'd0;
+    else if (promote)
+      fetch_cycles <= 5'd1;
+    else if (next_valid)
+      fetch_cycles <= 5'd0;
+    else if (fetch_cycles != 5'd0 && fetch_cycles != 5'd31)
+      fetch_cycles <= fetch_cycles + 5'd1;
+  end
+
+  refetch_bound: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    fetch_cycles <= 5'd8);
+
+  next_pair_at_segment_end: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+    issue && segment_end |-> next_valid);
+
 endmodule

@@ -30,6 +30,14 @@ module dru_row_buffer #(
     lane_sampled <= read_lane;
   end
 
+  // A random start state trips the check below, so it waits for the first reset
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar s = 0; s < ROWS; s++) begin : g_slot
     logic        slot_write;
     logic        slot_read;
@@ -76,7 +84,7 @@ module dru_row_buffer #(
     assign slot_data[16*s +: 16] = capture[16*lane +: 16];
 
     // Window control keeps the drain and the sampler in different slots
-    assert property (@(posedge clk) disable iff (reset) !(slot_write && slot_read));
+    assert property (@(posedge clk) disable iff (reset || !checks_armed) !(slot_write && slot_read));
   end
 
 endmodule
