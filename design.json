@@ -58,7 +58,8 @@
       "+test=collisions",
       "+test=malformed",
       "+test=tables",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,17 +63,17 @@ module muslin_dru_tb;
 
   // Clocks
 
-  real period_ns = 7.518;
+  // Every delay in the bench is a constant. A single delay computed at run time makes the simulator
+  // evaluate all of the design's flops in its active region, which cost a fifth of the run time, so
+  // +period_ns is only checked against PERIOD_NS.
+  localparam real PERIOD_NS = 7.518;
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      core_clk = 1;
-      axi_clk  = ~axi_clk;
-      #(period_ns / 2.0);
-      core_clk = 0;
-    end
+  initial forever begin
+    #(PERIOD_NS / 2.0);
+    core_clk = 1;
+    axi_clk  = ~axi_clk;
+    #(PERIOD_NS / 2.0);
+    core_clk = 0;
   end
 
   // Verdict
@@ -385,7 +385,7 @@ module muslin_dru_tb;
     // reset and clear hold both streams
     if (!core_rst_n && cycle > 4 && cycle - core_reset_start > 4 && (s_axis_tready || m_axis_tvalid))
       fail("s_axis_tready or m_axis_tvalid high during a core reset");
-    if (core_rst_n && cycle - core_release <= 256 && s_axis_tready)
+    if (core_rst_n && !core_in_reset && cycle - core_release <= 256 && s_axis_tready)
       fail($sformatf("s_axis_tready high %0d cycles after a core reset, before the shift buffer clear", cycle - core_release));
 
     // input
@@ -426,9 +426,10 @@ module muslin_dru_tb;
   // it, so the input stage must not sample the port at any other time. The extra time step slows the
   // simulation by a quarter, so only the malformed rows of the malformed run use it.
   initial forever begin
-    wait (source_late && (source.size() > 0 || s_axis_tvalid));
+    wait (source_late);
     @(negedge core_clk);
-    #(period_ns / 4.0);
+    if (source.size() == 0 && !s_axis_tvalid) continue;
+    #(PERIOD_NS / 4.0);
     s_axis_tvalid = source_offer;
     if (source_offer) {s_axis_tdata, s_axis_tuser, s_axis_tlast} = {source_beat.data, source_beat.user, source_beat.last};
   end
@@ -443,7 +444,7 @@ module muslin_dru_tb;
       axil_write_address = 0;
       axil_write_data    = 0;
       axil_read_open     = 0;
-    end else begin
+    end else if (!axi_in_reset) begin
       if (s_axil_bvalid && !(axil_write_address && axil_write_data)) fail("BVALID with no write awaiting its response");
       if (s_axil_rvalid && !axil_read_open) fail("RVALID with no read awaiting its data");
       if (s_axil_bvalid && s_axil_bready) {axil_write_address, axil_write_data} = 2'b00;
@@ -724,15 +725,39 @@ module muslin_dru_tb;
       fail($sformatf("STATUS 0x%08h with a frame in flight, IDLE expected 0", data));
   endtask
 
+  // The waits on bench state poll it at each falling edge, when the rising edge's updates are done.
+  // The simulator evaluates the condition of every wait statement in every delta cycle, and a few
+  // dozen of them took up to a quarter of the run time.
+  task automatic wait_rows_out(input int rows);
+    while (rows_out < rows) @(negedge core_clk);
+  endtask
+
+  task automatic wait_rows_in(input int rows);
+    while (open_frame == null || open_frame.rows_in < rows) @(negedge core_clk);
+  endtask
+
+  task automatic wait_frames_in(input int count);
+    while (frames_in < count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_frames_started(input int count);
+    while (frames_started < count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_frames_out(input int count);
+    while (frames_out < count) @(negedge core_clk);
+  endtask
+
+  // Nothing in flight but a held frame, and fewer than beats beats left at the source
+  task automatic wait_source_below(input int beats);
+    while (frames.size() != held_count || source.size() >= beats) @(negedge core_clk);
+  endtask
+
   task automatic wait_idle(input string where);
-    wait (frames.size() == held_count && source.size() == 0);
+    wait_source_below(1);
     repeat (40) @(posedge core_clk);
     @(posedge axi_clk);
     check_counters(where);
-  endtask
-
-  task automatic wait_rows_out(input int rows);
-    wait (rows_out >= rows);
   endtask
 
   // Stream source
@@ -742,8 +767,7 @@ module muslin_dru_tb;
   endfunction
 
   function automatic void push_rows(const ref depth_t f[], input int first, input int count);
-    for (int y = first; y < first + count && y < HEIGHT; y++)
-      for (int x = 0; x < WIDTH; x++) push_beat(f[y * WIDTH + x], x == 0 && y == 0, x == WIDTH - 1);
+    dru_stimulus::append_rows(source, f, first, count);
   endfunction
 
   function automatic void push_frame(const ref depth_t f[]);
@@ -815,7 +839,7 @@ module muslin_dru_tb;
       axi_rst_n = 0;
       axi_abort();
     end
-    #(period_ns / 4.0);
+    #(PERIOD_NS / 4.0);
     if (stream_before !== {s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata})
       fail("a stream output moved between clock edges as a reset pin fell");
     if (axil_before !== {s_axil_bvalid, s_axil_rvalid})
@@ -860,41 +884,9 @@ module muslin_dru_tb;
     set_ctrl(1, shift_right);
   endtask
 
-  // The model alone: K = 0 and the identity mesh give back the input where it has no holes
   function automatic void check_model();
-    depth_t in_frame[], out_frame[];
-    int     misses, wrong = 0;
-    bit [4:0] sticky;
-    beat_t  beats[$];
-    depth_t normalized[];
-    int     count;
-
-    scene_natural(in_frame, 99);
-    run_frame(in_frame, 0, 0, recommended_recip, identity, out_frame, misses);
-    for (int y = 0; y < HEIGHT; y++)
-      for (int x = 1; x < WIDTH - 1; x++) begin
-        int n = y * WIDTH + x;
-        if (in_frame[n - 1] != 0 && in_frame[n] != 0 && in_frame[n + 1] != 0 && out_frame[n] != in_frame[n]) wrong++;
-        if (in_frame[n] == 0 && in_frame[n - 1] != 0 && in_frame[n + 1] != 0 &&
-            out_frame[n] != (in_frame[n - 1] > in_frame[n + 1] ? in_frame[n - 1] : in_frame[n + 1])) wrong++;
-      end
-    if (wrong != 0 || misses != 0) fail($sformatf("model: identity check has %0d wrong pixels, %0d misses", wrong, misses));
-    if (disparity(60000, 1500, recommended_recip) != 40) fail("model: K 60000 at 1500 mm is not 40 pixels");
-
-    // a short row, a long row, a missing final TLAST and a TUSER that cuts the next frame
-    for (int n = 0; n < 3; n++) beats.push_back(beat_t'{data: 16'd5, user: 0, last: n == 2});
-    for (int y = 0; y < HEIGHT; y++)
-      for (int x = 0; x < (y == 1 ? 10 : y == 2 ? WIDTH + 3 : WIDTH); x++)
-        beats.push_back(beat_t'{data: 16'(x + 1), user: x == 0 && y == 0,
-                          last: (y == 1 && x == 9) || (y == 2 && x == WIDTH + 2) || (x == WIDTH - 1 && y != 2 && y != HEIGHT - 1)});
-    beats.push_back(beat_t'{data: 16'd7, user: 1, last: 0});
-    beats.push_back(beat_t'{data: 16'd8, user: 0, last: 1});
-    beats.push_back(beat_t'{data: 16'd9, user: 1, last: 0});
-    count = normalize_beats(beats, normalized, sticky);
-    if (count != 3 || sticky != 5'b10111 || normalized[WIDTH + 9] != 10 || normalized[WIDTH + 10] != 0 ||
-        normalized[3 * WIDTH] != 1 || normalized[PIXELS] != 7 || normalized[PIXELS + 1] != 8 ||
-        normalized[2 * PIXELS] != 9)
-      fail($sformatf("model: input normalization gave %0d frames, sticky %05b", count, sticky));
+    string problem = dru_model_check::run(recommended_recip, identity);
+    if (problem != "") fail(problem);
     $display("[%0t] model check done", $time);
   endfunction
 
@@ -905,14 +897,14 @@ module muslin_dru_tb;
     real    microseconds, rate;
 
     check_model();
-    mesh_gentle(mesh, 11);
+    dru_stimulus::mesh_gentle(mesh, 11);
     start_run(60000, 0, mesh);
-    scene_natural(scene, 1);
+    dru_stimulus::scene_natural(scene, 1);
     push_frame(scene);
     wait_rows_out(20);
     check_busy();
     wait_idle("workload");
-    microseconds = real'(last_output - first_take) * period_ns / 1000.0;
+    microseconds = real'(last_output - first_take) * PERIOD_NS / 1000.0;
     rate = real'(PIXELS) / microseconds;
     $display("[%0t] frame took %0d cycles from the first input pixel to the last output pixel", $time, last_output - first_take);
     $display("[%0t] worst output row latency less slack: %0d cycles (limit %0d)", $time, worst_latency, LATENCY_LIMIT);
@@ -928,21 +920,21 @@ module muslin_dru_tb;
     bit [23:0] ks[4] = '{60000, 24000, 90000, 30000};
 
     void'($value$plusargs("frames=%d", count));
-    mesh_gentle(mesh, 12);
+    dru_stimulus::mesh_gentle(mesh, 12);
     start_run(ks[0], 0, mesh);
     for (int n = 0; n < count; n++) begin
-      scene_collisions(scene, ks[n % 4], n % 2, recommended_recip, 20 + n);
+      dru_stimulus::scene_collisions(scene, ks[n % 4], n % 2, recommended_recip, 20 + n);
       push_frame(scene);
     end
     for (int n = 1; n < count; n++) begin
-      wait (frames_in >= n);
+      wait_frames_in(n);
       repeat (2000) @(posedge core_clk);
       reg_write(ADDR_DISP_K, 32'(ks[n % 4]));
       set_ctrl(1, n % 2);
     end
 
     // the last frame is cut by a core reset once 24 of its rows are out, to save time
-    wait (frames_out == count - 1);
+    wait_frames_out(count - 1);
     repeat (100) @(posedge core_clk);
     check_busy();
     read_expect(ADDR_FRAME_COUNT, count - 1, OKAY);
@@ -967,19 +959,19 @@ module muslin_dru_tb;
     bit [1:0] resp;
     bit       aborted;
 
-    mesh_reach(mesh, 7, 41);
+    dru_stimulus::mesh_reach(mesh, 7, 41);
     start_run(30000, 1, mesh);
-    scene_collisions(scene, 30000, 1, recommended_recip, 31);
-    scene_holes(holes, 30000, recommended_recip, 42);
-    for (int n = HEIGHT / 2 * WIDTH; n < PIXELS; n++) scene[n] = holes[n];
+    dru_stimulus::scene_collisions(scene, 30000, 1, recommended_recip, 31);
+    dru_stimulus::scene_holes(holes, 30000, recommended_recip, 42);
+    dru_stimulus::copy_rows(scene, holes, HEIGHT / 2, HEIGHT / 2);
     push_frame(scene);
     source[source.size() - 1].last = 0;
-    scene_natural(scene, 43);
+    dru_stimulus::scene_natural(scene, 43);
     push_rows(scene, 0, 10);
 
     fork
       begin
-        wait (open_frame != null && open_frame.rows_in >= HEIGHT / 2);
+        wait_rows_in(HEIGHT / 2);
         source_valid_pct = 85;
         sink_ready_pct   = 85;
         for (int n = 0; n < 4; n++) begin
@@ -1000,7 +992,7 @@ module muslin_dru_tb;
         cleared_from = cycle;
         reg_write(ADDR_REACH_MISS, 32'd1);
         cleared_to = cycle;
-        wait (frames_out >= 1);
+        wait_frames_out(1);
         repeat (100) @(posedge core_clk);
         for (int y = 0; y < HEIGHT; y++) begin
           if (row_first[y] > cleared_to + 2 * WIDTH) least += row_misses[y];
@@ -1026,14 +1018,14 @@ module muslin_dru_tb;
   // missing final TLAST before a TUSER, which the collisions run covers
   task automatic run_malformed();
     word_t mesh[256];
-    mesh_gentle(mesh, 61);
+    dru_stimulus::mesh_gentle(mesh, 61);
     start_run(60000, 0, mesh);
     source_late = 1;
     fork
       begin
-        wait (open_frame != null && open_frame.rows_in > 12);
+        wait_rows_in(13);
         source_late = 0;
-        wait (open_frame == null || open_frame.rows_in > 690);
+        while (open_frame != null && open_frame.rows_in <= 690) @(negedge core_clk);
         source_late = 1;
       end
     join_none
@@ -1045,22 +1037,20 @@ module muslin_dru_tb;
     check_counters("DROPPED cleared");
 
     // frame 1: short and long rows, cut in row 700 by the TUSER of frame 2, which waits while RUN is 0
-    scene_natural(scene, 62);
+    dru_stimulus::scene_natural(scene, 62);
     for (int y = 0; y <= 700; y++) begin
       int cols = y == 3 ? 500 : y == 4 ? 1 : y == 9 ? WIDTH - 1 : y == 700 ? 300 : WIDTH;
       int extra = y == 5 ? 36 : y == 6 ? 1 : y == 10 ? 3 : 0;
-      for (int x = 0; x < cols; x++)
-        push_beat(scene[y * WIDTH + x], x == 0 && y == 0, x == cols - 1 && extra == 0 && y != 700);
+      dru_stimulus::append_row(source, scene, y, cols, extra == 0 && y != 700);
       for (int e = 0; e < extra; e++) push_beat(depth_t'(300 + e), 0, e == extra - 1);
     end
-    wait (frames_in >= 1);
+    wait_frames_in(1);
     set_ctrl(0, 0);
 
     // frame 2 has a one-pixel row
-    scene_natural(scene, 63);
-    for (int y = 0; y < 8; y++)
-      for (int x = 0; x < (y == 2 ? 1 : WIDTH); x++) push_beat(scene[y * WIDTH + x], x == 0 && y == 0, x == WIDTH - 1 || y == 2);
-    wait (frames.size() == held_count && source.size() < 8 * WIDTH);
+    dru_stimulus::scene_natural(scene, 63);
+    for (int y = 0; y < 8; y++) dru_stimulus::append_row(source, scene, y, y == 2 ? 1 : WIDTH, 1);
+    wait_source_below(8 * WIDTH);
     repeat (2000) @(posedge core_clk);
     if (frames_in - held_count != 1) fail("frame 2 started while CTRL.RUN was 0");
     check_counters("frame 1 cut short, frame 2 waiting");
@@ -1070,7 +1060,7 @@ module muslin_dru_tb;
     check_counters("SHORT_ROW cleared");
     set_ctrl(1, 0);
 
-    wait (frames_out >= 1);
+    wait_frames_out(1);
     wait_rows_out(rows_out + 4);
     repeat (100) @(posedge core_clk);
     check_busy();
@@ -1131,8 +1121,8 @@ module muslin_dru_tb;
     end
 
     // tables while stopped and idle, with partial strobes on both
-    mesh_gentle(mesh, 71);
-    mesh_gentle(other, 72);
+    dru_stimulus::mesh_gentle(mesh, 71);
+    dru_stimulus::mesh_gentle(other, 72);
     load_tables(recommended_recip, mesh);
     for (int i = 221; i < 256; i++) write_expect(ADDR_MESH + 12'(4 * i), 32'hA5A5_0000 | 32'(i), OKAY);
     for (int n = 0; n < 16; n++) begin
@@ -1154,11 +1144,11 @@ module muslin_dru_tb;
 
     // Frame 1 runs on partial table words. Its last pixel has no TLAST, so beats up to the next TLAST
     // are dropped as a long row and those after it as extra rows, and the TUSER of frame 2 then waits.
-    scene_natural(scene, 73);
+    dru_stimulus::scene_natural(scene, 73);
     push_frame(scene);
     source[source.size() - 1].last = 0;
     for (int n = 0; n < 600; n++) push_beat(depth_t'(n + 1), 0, n == 99 || n == 450);
-    scene_natural(scene, 74);
+    dru_stimulus::scene_natural(scene, 74);
     push_rows(scene, 0, 12);
 
     // refused while running, and while stopped with the frame in flight
@@ -1205,7 +1195,7 @@ module muslin_dru_tb;
     end
 
     // across the stop: once frame 1 has left, frame 2 waits and the tables are open
-    wait (frames.size() == held_count && source.size() < 12 * WIDTH);
+    wait_source_below(12 * WIDTH);
     repeat (200) @(posedge core_clk);
     if (frames_in - held_count != 1) fail("a frame started after an AXI reset without RUN");
     axil_read(ADDR_FRAME_COUNT, data, resp, aborted);
@@ -1217,6 +1207,8 @@ module muslin_dru_tb;
       fail($sformatf("REACH_MISS %0d after AXI resets, expected %0d (or 0)", data, exp_reach_miss));
     exp_reach_miss = data;
     check_counters("frame 1 done, frame 2 waiting");
+    reg_write(ADDR_REACH_MISS, 32'h0, 4'b0001);
+    check_counters("REACH_MISS cleared by a write of one byte");
     write_expect(ADDR_RECIP + 12'(4 * 101), recommended_recip[101], OKAY);
     verify_tables();
 
@@ -1253,10 +1245,10 @@ module muslin_dru_tb;
       // within a few cycles of a frame's start may or may not apply to it
       if (n == 1) begin
         repeat (32) @(posedge core_clk);
-        scene_natural(scene, 75);
+        dru_stimulus::scene_natural(scene, 75);
         push_rows(scene, 0, 12);
       end
-      wait (frames_started > frames_before);
+      wait_frames_started(frames_before + 1);
       wait_rows_out(rows_out + 3);
       fork
         reset_pulse(1, 1, 4, n);
@@ -1271,9 +1263,9 @@ module muslin_dru_tb;
       frames_before = frames_started;
       reg_write(ADDR_DISP_K, 32'd40000);
       set_ctrl(1, 0);
-      scene_sparse(scene, 76 + n);
+      dru_stimulus::scene_sparse(scene, 76 + n);
       push_rows(scene, 0, 12);
-      wait (frames_started > frames_before);
+      wait_frames_started(frames_before + 1);
       wait_rows_out(rows_out + 4);
       set_ctrl(0, 0);
       reset_pulse(1, 0, 4, n);
@@ -1292,7 +1284,7 @@ module muslin_dru_tb;
       bit        started;
       word_t     status;
 
-      scene_sparse(scene, 80 + n);
+      dru_stimulus::scene_sparse(scene, 80 + n);
       scene[0] = FIRST_DEPTH;
       if (n < 4) begin
         push_rows(scene, 0, 12);
@@ -1330,7 +1322,7 @@ module muslin_dru_tb;
         end
         set_ctrl(1, 0);
       end
-      wait (frames_in > frames_before);
+      wait_frames_in(frames_before + 1);
       wait_rows_out(rows_out + 3);
       set_ctrl(0, 0);
       reset_pulse(1, 0, 4, n % 2);
@@ -1371,9 +1363,9 @@ module muslin_dru_tb;
     // mid-frame and mid-traffic at both phases, each followed by an access in its first cycle and a frame
     for (int n = 0; n < 6; n++) begin
       int frames_before = frames_in;
-      scene_dense_near(scene, 100 + n);
+      dru_stimulus::scene_dense_near(scene, 100 + n);
       push_rows(scene, 0, 40);
-      wait (frames_in > frames_before);
+      wait_frames_in(frames_before + 1);
       wait_rows_out(rows_out + 2 + n);
       repeat ($urandom_range(1023)) @(posedge core_clk);
       fork
@@ -1389,9 +1381,9 @@ module muslin_dru_tb;
 
       // rows 0 and 1 of the next frame must hold nothing of the aborted one
       frames_before = frames_in;
-      scene_sparse(scene, 110 + n);
+      dru_stimulus::scene_sparse(scene, 110 + n);
       push_rows(scene, 0, 12);
-      wait (frames_in > frames_before);
+      wait_frames_in(frames_before + 1);
       wait_rows_out(rows_out + 4);
       reset_pulse(1, 0, 4, !(n % 2));
     end
@@ -1444,9 +1436,9 @@ module muslin_dru_tb;
       // and a frame after it
       frames_before = frames_in;
       set_ctrl(1, 0);
-      scene_sparse(scene, 120 + n);
+      dru_stimulus::scene_sparse(scene, 120 + n);
       push_rows(scene, 0, 10);
-      wait (frames_in > frames_before);
+      wait_frames_in(frames_before + 1);
       wait_rows_out(rows_out + 2);
       set_ctrl(0, 0);
       reset_pulse(1, 0, 4, n % 2);
@@ -1456,9 +1448,86 @@ module muslin_dru_tb;
     wait_idle("core_reset");
   endtask
 
+  // A table access and a frame after a reset: two rows of mesh nodes are written and read back, and
+  // the output rows that the first 12 input rows give are checked against the model
+  task automatic check_after_reset(input string where, input int unsigned seed);
+    word_t mesh[256];
+    int    frames_before = frames_in;
+
+    dru_stimulus::mesh_gentle(mesh, seed);
+    set_ctrl(0, 0);
+    for (int i = 0; i < 2 * MESH_COLUMNS; i++) write_expect(ADDR_MESH + 12'(4 * i), mesh[i], OKAY);
+    for (int i = 0; i < 2 * MESH_COLUMNS; i += 3) read_expect(ADDR_MESH + 12'(4 * i), mesh[i], OKAY);
+    reg_write(ADDR_DISP_K, 32'd60000);
+    repeat (30) @(posedge core_clk);
+    set_ctrl(1, 0);
+    dru_stimulus::scene_natural(scene, seed);
+    push_rows(scene, 0, 12);
+    wait_frames_in(frames_before + 1);
+    wait_rows_out(rows_out + 4);
+    check_busy();
+    $display("[%0t] %s: table access and frame checked", $time, where);
+  endtask
+
+  // From the random start state that +verilator+rand+reset+2 and +verilator+seed+N give, with +seed=N
+  // naming that seed: the core reset alone and then the AXI reset alone, both together, and the core
+  // reset alone again, every one at the minimum length of 4 axi_clk cycles. The AXI side keeps its
+  // random state through the first core reset, so the checks begin after the AXI reset.
+  task automatic run_random_start();
+    int          seed = -1;
+    logic [51:0] start_state;
+
+    void'($value$plusargs("seed=%d", seed));
+    if (seed < 0 || !$test$plusargs($sformatf("verilator+seed+%0d", seed)) || !$test$plusargs("verilator+rand+reset+2"))
+      fail("random_start needs +seed=N, +verilator+seed+N and +verilator+rand+reset+2");
+
+    // the registered outputs show the start state
+    start_state = {m_axis_tdata, s_axil_rdata, s_axil_bresp, s_axil_rresp};
+    $display("[%0t] random start, seed %0d: m_axis_tdata 0x%04h, s_axil_rdata 0x%08h, responses %b", $time, seed,
+             m_axis_tdata, s_axil_rdata, start_state[3:0]);
+    if (start_state == 0) fail("every registered output is 0 before the first reset, so the start state is not random");
+
+    // each reset alone
+    core_rst_n = 1;
+    axi_rst_n  = 1;
+    reset_pulse(1, 0, 4, 0);
+    reset_pulse(0, 1, 4, 1);
+    repeat (4) @(posedge core_clk);
+    outputs_defined = 1;
+    repeat (300) @(posedge core_clk);
+    last_progress = cycle;
+    read_expect(ADDR_CTRL, 0, OKAY);
+    read_expect(ADDR_DISP_K, 0, OKAY);
+    check_counters("core reset, then AXI reset, from the random start");
+    load_tables(recommended_recip, identity);
+    check_after_reset("core reset, then AXI reset, from the random start", 200);
+
+    // both together in mid-frame
+    reset_pulse(1, 1, 4, 0);
+    repeat (300) @(posedge core_clk);
+    read_expect(ADDR_CTRL, 0, OKAY);
+    read_expect(ADDR_DISP_K, 0, OKAY);
+    check_counters("both resets");
+    check_after_reset("both resets", 201);
+
+    // the core reset alone in mid-frame keeps the registers
+    reset_pulse(1, 0, 4, 1);
+    repeat (300) @(posedge core_clk);
+    read_expect(ADDR_CTRL, 1, OKAY);
+    read_expect(ADDR_DISP_K, 60000, OKAY);
+    check_counters("core reset");
+    check_after_reset("core reset", 202);
+
+    reset_pulse(1, 0, 4, 0);
+    repeat (300) @(posedge core_clk);
+    wait_idle("random_start");
+  endtask
+
   // Main
 
   initial begin
+    real period_ns = PERIOD_NS;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("trace_axi=%d", trace_axi));
@@ -1470,9 +1539,11 @@ module muslin_dru_tb;
       shadow_recip[i] = 0;
       shadow_mesh[i]  = 0;
     end
-    $display("[%0t] run %s at %.3f ns", $time, test_name, period_ns);
+    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns < PERIOD_NS - 0.0005 || period_ns > PERIOD_NS + 0.0005))
+      fail($sformatf("+period_ns=%.4f asks for a period other than the bench's %.3f ns", period_ns, PERIOD_NS));
+    $display("[%0t] run %s at %.3f ns", $time, test_name, PERIOD_NS);
 
-    initial_reset();
+    if (test_name != "random_start") initial_reset();
     case (test_name)
       "workload":     run_workload();
       "frames":       run_frames();
@@ -1480,6 +1551,7 @@ module muslin_dru_tb;
       "malformed":    run_malformed();
       "tables":       run_tables();
       "core_reset":   run_core_reset();
+      "random_start": run_random_start();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     $display("[%0t] %0d frames in, %0d frames out, %0d cycles", $time, frames_in, frames_out, cycle);
