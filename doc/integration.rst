@@ -100,22 +100,23 @@ since the ECO touched no clock-tree cell.
 
 .. table:: Clock insertion delay from the pins (ns)
 
-   ========= ========================= ========================= =========================
-   clock     slow                      typical                   fast
-   ========= ========================= ========================= =========================
-   core_clk  1.773 to 1.973, mean 1.879 1.119 to 1.269, mean 1.195 0.740 to 0.858, mean 0.800
-   axi_clk   1.904 to 1.980, mean 1.925 1.191 to 1.232, mean 1.206 0.798 to 0.820, mean 0.810
-   ========= ========================= ========================= =========================
+   ========= =========================== =========================== ===========================
+   clock     slow                        typical                     fast
+   ========= =========================== =========================== ===========================
+   core_clk  1.773 to 1.973, mean 1.879  1.119 to 1.269, mean 1.195  0.740 to 0.858, mean 0.800
+   axi_clk   1.904 to 1.980, mean 1.925  1.191 to 1.232, mean 1.206  0.798 to 0.820, mean 0.810
+   ========= =========================== =========================== ===========================
 
 The table counts the 2,929 ``core_clk`` and 127 ``axi_clk`` register clock
 pins, without the SRAMs. The SRAM clocks are built to arrive about 0.8 ns
 ahead of the registers at the slow corner, which gives the SRAM read path its
-time. Measured on the extracted layout, the SRAM clock pins arrive at 1.056
-to 1.116 ns at the slow corner (mean 1.087 ns), 0.79 ns ahead of the
+time. In the flow's final timing report of the signed-off layout (``make
+final``, extracted wires, one corner a session), the SRAM clock pins arrive
+at 1.056 to 1.116 ns at the slow corner (mean 1.087 ns), 0.79 ns ahead of the
 registers' mean, and at 0.481 to 0.525 ns at the fast corner (mean 0.499 ns),
-0.32 ns ahead. The earliest SRAM clock then leaves the SRAM inputs 0.120 ns
-of hold at the fast corner (``A_DIN`` of the reciprocal table, from the
-AXI4-Lite write data register).
+0.32 ns ahead. Sign-off's fast-corner timing of revision A gives the SRAM
+inputs at least 0.120 ns of hold (``A_DIN`` of the reciprocal table, from
+the AXI4-Lite write data register).
 
 In mode ``shift`` both ports carry the 25 MHz shift clock in phase.
 

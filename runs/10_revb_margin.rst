@@ -114,4 +114,4 @@ buffer until the exception was added:
            fail placement: 1 changes: input4950 (was 2032.32 657.72 R180, is 1730.4 1115.1 MY)
 
 The whole sign-off of both revisions then judged the same layout (see the
-record of the final sign-off).
+closure record).

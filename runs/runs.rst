@@ -24,4 +24,7 @@ without fill, and utilization counts the macros too.
    Whole sign-off with the margins        sign-off      +0.816    0        +0.097    0        0     370,181    53.7
    Outline at RTL freeze, whole sign-off  sign-off      +0.767    0        +0.104    0        0     371,148    53.2
    Revision B by ECO, whole sign-off      sign-off      +0.084    0        +0.104    0        0     371,905    53.2
+   Revision B margin, timing and frozen   sign-off      +0.265    0        +0.104    --       --    371,977    53.2
+   Final sign-off, revision A             sign-off      +0.767    0        +0.104    0        0     371,148    53.2
+   Final sign-off, revision B             sign-off      +0.265    0        +0.104    0        0     371,977    53.2
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
