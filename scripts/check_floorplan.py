@@ -7,6 +7,8 @@ import json
 import re
 import sys
 
+from verdict import verdict
+
 SIDE_LAYERS = {"west": "Metal3", "east": "Metal3", "south": "Metal2", "north": "Metal2"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 FACING_MASTERS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
@@ -343,18 +345,7 @@ def main():
     check_macros(layout, args.channel, failures)
     check_layers(layout, failures)
     check_chains(layout, args.chains, failures)
-    for failure in failures:
-        print(f"FAIL: {failure}")
-
-    if case:
-        expected = [f for f in failures if case["expect"] in f]
-        if expected:
-            print(f"self-test {args.case}: failed as it should ({expected[0]})")
-            return 0
-        print(f"self-test {args.case}: the check did not catch '{case['expect']}'")
-        return 1
-    print(f"floorplan check: {len(failures)} failures" if failures else "floorplan check: all passed")
-    return 1 if failures else 0
+    return verdict(failures, "floorplan check", args.case, case["expect"] if case else None)
 
 
 if __name__ == "__main__":

@@ -9,6 +9,8 @@ import re
 import sys
 from collections import defaultdict, deque
 
+from verdict import verdict
+
 PORT_PATTERN = re.compile(r"(s_axis|m_axis|s_axil)_")
 SIDE_WORDS = {"max": "setup", "min": "hold"}
 
@@ -541,17 +543,7 @@ def run(check, args):
         failures = check(args, case)
     except (CheckError, OSError) as error:
         failures = [f"cannot check: {error}"]
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    if args.case:
-        expected = [f for f in failures if case["expect"] in f]
-        if expected:
-            print(f"self-test {args.case}: failed as it should ({expected[0]})")
-            return 0
-        print(f"self-test {args.case}: the check did not catch '{case['expect']}'")
-        return 1
-    print(f"{args.label}: {len(failures)} failures" if failures else f"{args.label}: all passed")
-    return 1 if failures else 0
+    return verdict(failures, args.label, args.case, case.get("expect"))
 
 
 def main():
