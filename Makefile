@@ -250,9 +250,7 @@ REVB_FLOORPLAN_CHECK = $(FLOORPLAN_CHECK) --revision-a $(FINAL)/$(DESIGN_NAME).d
 
 own-checks-revb: revb-eco
 	$(REVB_FLOORPLAN_CHECK) $(REVB_FINAL)/$(DESIGN_NAME).def
-	@for case in tests/cases/revb/*.json; do \
-	    $(REVB_FLOORPLAN_CHECK) --case $$case $(REVB_FINAL)/$(DESIGN_NAME).def | tail -n 1 || exit 1; \
-	done
+	$(call floorplan_selftest,$(REVB_FLOORPLAN_CHECK),tests/cases/revb/*.json,$(REVB_FINAL)/$(DESIGN_NAME).def)
 	$(MAKE) --no-print-directory scan-check xcheck CHECKS_DIR=build/checks_revb \
 	    CHECK_NETLIST=$(REVB_FINAL)/$(DESIGN_NAME).v
 
@@ -279,10 +277,18 @@ checks: global_place
 check-floorplan: global_place
 	$(FLOORPLAN_CHECK) $(BUILD_DIR)/$(CHECK_STAGE).def
 
-check-floorplan-selftest: global_place
-	@for case in tests/cases/*.json; do \
-	    $(FLOORPLAN_CHECK) --case $$case $(BUILD_DIR)/$(CHECK_STAGE).def | tail -n 1 || exit 1; \
+# Each case must make the check fail with its message; a pipe into tail
+# would hide the exit status, so the output is kept first.
+# $(call floorplan_selftest,CHECK,CASES,DEF)
+define floorplan_selftest
+	@for case in $(2); do \
+	    out=$$($(1) --case $$case $(3)) || { echo "$$out"; exit 1; }; \
+	    echo "$$out" | tail -n 1; \
 	done
+endef
+
+check-floorplan-selftest: global_place
+	$(call floorplan_selftest,$(FLOORPLAN_CHECK),tests/cases/*.json,$(BUILD_DIR)/$(CHECK_STAGE).def)
 
 # Equivalence of the last netlist against the RTL
 equiv: global_place
