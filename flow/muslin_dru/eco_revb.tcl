@@ -58,7 +58,7 @@ foreach path [find_timing_paths -from [get_ports m_axis_tready] -path_delay max 
     set net [[sta::sta_to_db_pin $pin] getNet]
     set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
     if {[get_property $driver slew_max] > 0.3} {
-        lappend weak_enables $net
+        lappend weak_enables $net [[sta::sta_to_db_pin $driver] getInst]
     }
 }
 
@@ -137,12 +137,7 @@ foreach name $stream_pins net $stream_nets {
     }
     incr index
 }
-foreach net $weak_enables {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
+foreach {net driver} $weak_enables {
     set box [$driver getBBox]
     set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     lappend new_buffers [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
