@@ -185,3 +185,24 @@ whole runs of revision A before (commit ``e670fe4``) and after. The
 revision B run measured 18.4 s for the same runs. The figures of the layouts
 themselves did not move: revision A's DEF is the same file as in the
 freeze sign-off, and revision B differs only by the margin ECO.
+
+Release run
+-----------
+
+A clean clone of commit ``13377e6`` ran ``make signoff
+SIGNOFF_ARGS=--release`` in 18 minutes 48 seconds. It rebuilt both layouts
+to the same DEF files (sha256 ``dee33a0a`` and ``58074562``) and passed
+the release bars and the record check at both revisions, and every own
+check after them:
+
+::
+
+   SIGNOFF PASS muslin_dru: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+The lock was not applicable there because the clone had no lock folder
+beside it. The extra DRC rules ran and passed in the runs of ``a2c72d3``.
+The worst slack of the release run equals that of the record runs, so the
+table row gives revision B's figures, the worse of the two.
+

@@ -27,4 +27,5 @@ without fill, and utilization counts the macros too.
    Revision B margin, timing and frozen   sign-off      +0.265    0        +0.104    --       --    371,977    53.2
    Final sign-off, revision A             sign-off      +0.767    0        +0.104    0        0     371,148    53.2
    Final sign-off, revision B             sign-off      +0.265    0        +0.104    0        0     371,977    53.2
+   Release 1.0, clean clone, --release    sign-off      +0.265    0        +0.104    0        0     371,977    53.2
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
