@@ -91,6 +91,12 @@ saturation. The macro's read data goes straight into a register at its pins.
 it, so every pixel of a frame uses the ``K`` that was latched at that frame's
 start.
 
+The macro is read only for a valid pixel of nonzero depth whose table address
+differs from the address of the last read. Neighbouring depths mostly share the
+top eight mantissa bits, so on the workload about three pixels in four reuse
+the word that the macro output still holds. Any table access from the register
+file breaks the chain, and the next pixel reads again.
+
 Forward shift
 -------------
 
@@ -128,12 +134,23 @@ E5            the macro samples the write on port B, with the lane's
 A later sample of the same word must not use the macro's read data while an
 earlier write to that word is pending, and the macro does not define a read and
 a write of one word at the same edge. For a sample read at E2, the writes of
-the three samples before it land at E4, E3 and E2. The merged words of those
-three writes are therefore kept with a tag (line, macro, word), in the write
+the three samples before it land at E4, E3 and E2. The words that those three
+samples left are therefore kept with a tag (line, macro, word), in the write
 register and two history registers, and the compare takes the newest matching
-one instead of the read data. Only the lane select, the compare and the write
-register form a one-cycle loop. A sample that loses writes nothing and leaves
-no tag.
+one instead of the read data. Each of the three holds its sample's word
+whether the sample won or lost. Only the lane select, the compare and the
+write register form a one-cycle loop.
+
+Neighbouring samples mostly land in the same word, so two rules save macro
+accesses. A sample whose word matches a valid sample one, two or three edges
+ahead of it skips its read at E1, because that word is certain to be in one of
+the three registers at E4. A word in the write register is written at E5 only
+if it differs from the macro's copy (its sample or one before it won, and no
+write has carried that yet) and the sample now at E4 is not on the same word.
+If that sample is on the same word, it takes the word over, together with the
+duty to write it, so a run of samples on one word ends in a single write of
+the whole word. The last sample of a row is always followed by one of the other
+line, so a row's last write lands before its line is reported built.
 
 After every core reset the forward shift writes 0 into all four macros through
 port B, one word per cycle in all four at once, which takes 256 cycles. The
@@ -181,7 +198,11 @@ Window control keeps these rules:
   enters only after row ``r`` has drained.
 
 The sampler reads one row buffer macro a cycle, never the slot that the drain
-writes, so single-port macros serve.
+writes, so single-port macros serve. The row buffer keeps the slot and word of
+its last macro read. A request for that same word, with no write to the slot
+since, leaves the macro idle, and the slot's capture register takes the held
+macro output once more. Along a row of output pixels about three requests in
+four are such repeats.
 
 Mesh interpolator
 -----------------
@@ -373,17 +394,19 @@ Memories
    ================= ================================== ====== ======================= ================================================
    role              macro                              count  ports                   accesses
    ================= ================================== ====== ======================= ================================================
-   reciprocal table  RM_IHPSG13_1P_256x32_c2_bm_bist    1      A                       one read a pixel; AXI reads and writes when idle
-   shift buffer      RM_IHPSG13_2P_256x32_c2_bm_bist    4      A read, B masked write  two lines of two macros
-   row buffer        RM_IHPSG13_1P_256x64_c2_bm_bist    10     A                       256 writes a row, one read a pixel
+   reciprocal table  RM_IHPSG13_1P_256x32_c2_bm_bist    1      A                       one read a new word; AXI reads and writes when idle
+   shift buffer      RM_IHPSG13_2P_256x32_c2_bm_bist    4      A read, B write         one read and one write a word run; drain and clear
+   row buffer        RM_IHPSG13_1P_256x64_c2_bm_bist    10     A                       256 writes a row, one read a new word
    mesh table        RM_IHPSG13_1P_256x32_c2_bm_bist    1      A                       34 reads a row; AXI reads and writes when idle
    ================= ================================== ====== ======================= ================================================
 
 The BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
-The row buffer writes with every mask bit set, the shift buffer with the mask
-of one lane, and the tables with the mask that ``WSTRB`` gives (design review
-R12). The macros' slow clock-to-output is 5.2 to 5.4 ns, so every read goes
-straight into a register at the macro's pins.
+The row buffer and the shift buffer write with every mask bit set, and the
+tables with the mask that ``WSTRB`` gives (design review R12). The macros'
+slow clock-to-output is 5.2 to 5.4 ns, so every read goes straight into a
+register at the macro's pins. A macro output holds its last read word while
+the macro is idle and while it writes (``A_REN`` is low on a write), and the
+reuse rules above rest on that.
 
 Timing plan
 -----------

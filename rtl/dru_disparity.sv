@@ -2,10 +2,13 @@
 // top bit set, look up a seed and slope for the reciprocal in a 256-word table
 // and interpolate, then multiply by K and shift back by the exponent with
 // rounding. The pipeline has seven stages and no stalls. The table is read and
-// written over the same macro port while no pixel is in flight.
+// written over the same macro port while no pixel is in flight. A pixel whose
+// table address is the one read last leaves the macro idle, since its output
+// holds that word until the next read.
 module dru_disparity (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        pix_valid,
   input  logic [15:0] pix_depth,
@@ -102,23 +105,37 @@ module dru_disparity (
   end
 
   // Stage 1: table address
+  // The address register keeps the last address read. Any access by the
+  // register file leaves other data at the macro output, so the next pixel
+  // reads again.
   logic       lookup;
+  logic       lookup_new;
+  logic       lookup_held;
   logic [7:0] lookup_addr;
   logic [6:0] fraction1, fraction2, fraction3;
   logic [3:0] lead1, lead2, lead3, lead4, lead5, lead6;
 
+  assign lookup_new = pix_valid && pix_depth != 16'd0
+                      && !(lookup_held && mantissa[14:7] == lookup_addr);
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      lookup <= 1'b0;
+      lookup      <= 1'b0;
+      lookup_held <= 1'b0;
     end else begin
-      lookup <= pix_valid && pix_depth != 16'd0;
+      lookup <= lookup_new;
+      if (tbl_enable)
+        lookup_held <= 1'b0;
+      else if (lookup_new)
+        lookup_held <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_addr <= mantissa[14:7];
-    fraction1   <= mantissa[6:0];
-    lead1       <= lead;
+    if (lookup_new)
+      lookup_addr <= mantissa[14:7];
+    fraction1 <= mantissa[6:0];
+    lead1     <= lead;
   end
 
   // Reciprocal table
@@ -178,10 +195,18 @@ module dru_disparity (
   logic [23:0] scale;
   logic [32:0] product_high, product_low;
 
-  always_ff @(posedge clk) begin
-    if (valid[3] && info[3].first) begin
-      scale <= frame_k;
-    end
+  // K changes only at a frame start
+  logic scale_clk;
+
+  dru_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (valid[3] && info[3].first),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale <= frame_k;
   end
 
   always_ff @(posedge clk) begin

@@ -1,12 +1,15 @@
 // Forward shift. Every live sample moves to its target column (x - d, or x + d
 // when shifting right) in a line of two 2-port macros, and a column keeps the
 // larger code, which is the nearer surface. Each sample is a read-compare-write
-// over five edges, so the merged words of the three writes before it are kept
-// and forwarded, because the read cannot see them yet. After reset all four
-// macros are written with 0 through port B before the first sample comes.
+// over five edges. The words of the three samples before it are kept and
+// forwarded, because the read cannot see their writes yet. A sample whose word
+// is among them skips the read, and a word is written only once the samples
+// that follow each other on it are done. After reset all four macros are
+// written with 0 through port B before the first sample comes.
 module dru_forward_shift (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        dsp_valid,
   input  logic        dsp_live,
@@ -47,16 +50,31 @@ module dru_forward_shift (
   logic        s1_valid, s2_valid, s3_valid;
   logic        s1_row_end, s2_row_end, s3_row_end;
   logic [9:0]  s1_tag, s2_tag, s3_tag;
+  logic [9:0]  issue_tag;
+  logic        issue_forward;
+  logic        s1_forward;
   logic        s1_lane, s2_lane, s3_lane;
   logic [15:0] s1_code, s2_code, s3_code;
+
+  // Forwarded word
+  // When a sample of the same word is one, two or three edges ahead, its word
+  // will sit in the write register or a history register by E4, so the read
+  // is left out.
+  logic write_held;
+
+  assign issue_tag     = {build_line, target[1], target[9:2]};
+  assign issue_forward = (s1_valid && s1_tag == issue_tag) || (s2_valid && s2_tag == issue_tag)
+                         || (s3_valid && s3_tag == issue_tag);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       build_line <= 1'b0;
       s1_valid   <= 1'b0;
+      s1_forward <= 1'b0;
       s1_row_end <= 1'b0;
     end else begin
       s1_valid   <= dsp_valid && dsp_live && in_range;
+      s1_forward <= issue_forward;
       s1_row_end <= dsp_valid && dsp_row_end;
       if (dsp_valid && dsp_row_end)
         build_line <= ~build_line;
@@ -64,7 +82,7 @@ module dru_forward_shift (
   end
 
   always_ff @(posedge clk) begin
-    s1_tag  <= {build_line, target[1], target[9:2]};
+    s1_tag  <= issue_tag;
     s1_lane <= target[0];
     s1_code <= dsp_code;
   end
@@ -101,20 +119,45 @@ module dru_forward_shift (
 
   // Capture registers at the macro pins
   //
-  // They load every cycle with no enable, so that nothing sits between a
-  // macro output and its flop. A macro output only changes after a read.
-  logic [31:0] ram_rdata   [4];
-  logic [31:0] ram_capture [4];
+  // A macro output only changes after a read, so each capture register is
+  // clocked only at the edge after a read of its macro. A clock gate rather
+  // than an enable keeps the path from the macro output to its flop bare.
+  logic        ram_read_enable [4];
+  logic [31:0] ram_rdata    [4];
+  logic [31:0] ram_capture  [4];
+  logic [3:0]  read_sampled;
+  logic [3:0]  capture_clk;
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++)
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      read_sampled <= 4'b0000;
+    else
+      for (int m = 0; m < 4; m++)
+        read_sampled[m] <= ram_read_enable[m];
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : g_capture
+    dru_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_sampled[m]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[m])
+    );
+
+    always_ff @(posedge capture_clk[m]) begin
       ram_capture[m] <= ram_rdata[m];
+    end
   end
 
   // Forwarding select, compare and merge (E4)
-  logic        write_valid;
+  //
+  // The write register and the history hold the word as each of the last
+  // three samples left it, written or not. The write register's word goes to
+  // the macro only if it differs from the macro's copy and the sample behind
+  // it does not take it over.
+  logic        write_dirty;
+  logic        write_store;
   logic [9:0]  write_tag;
-  logic        write_lane;
   logic [31:0] write_word;
   logic        write_row_end;
   logic [1:0]  past_valid;
@@ -126,7 +169,7 @@ module dru_forward_shift (
   logic [15:0] stored_code;
   logic        wins;
 
-  assign hit_write = write_valid && write_tag_match;
+  assign hit_write = write_held && write_tag_match;
   assign hit_past0 = past_valid[0] && past_tag[0] == s3_tag;
   assign hit_past1 = past_valid[1] && past_tag[1] == s3_tag;
   assign use_read  = s3_valid && !hit_write && !hit_past0 && !hit_past1;
@@ -136,26 +179,29 @@ module dru_forward_shift (
   assign stored_word = hit_write ? write_word : older_word;
   assign stored_code = s3_lane ? stored_word[31:16] : stored_word[15:0];
   assign wins        = s3_valid && s3_code > stored_code;
-  assign merged_word = s3_lane ? {s3_code, stored_word[15:0]} : {stored_word[31:16], s3_code};
+  assign merged_word = !wins  ? stored_word :
+                       s3_lane ? {s3_code, stored_word[15:0]} : {stored_word[31:16], s3_code};
+  assign write_store = write_dirty && !(s3_valid && write_tag_match);
 
   // Write register and history, shifted every cycle
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      write_valid   <= 1'b0;
+      write_held    <= 1'b0;
+      write_dirty   <= 1'b0;
       write_row_end <= 1'b0;
       past_valid    <= 2'b00;
       row_built     <= 1'b0;
     end else begin
-      write_valid   <= wins;
+      write_held    <= s3_valid;
+      write_dirty   <= wins || (write_dirty && !write_store);
       write_row_end <= s3_row_end;
-      past_valid    <= {past_valid[0], write_valid};
+      past_valid    <= {past_valid[0], write_held};
       row_built     <= write_row_end;
     end
   end
 
   always_ff @(posedge clk) begin
     write_tag    <= s3_tag;
-    write_lane   <= s3_lane;
     write_word   <= merged_word;
     past_tag[0]  <= write_tag;
     past_word[0] <= write_word;
@@ -178,7 +224,6 @@ module dru_forward_shift (
   end
 
   // Macro ports
-  logic        ram_read_enable  [4];
   logic [7:0]  ram_read_addr    [4];
   logic        ram_write_enable [4];
   logic [7:0]  ram_write_addr   [4];
@@ -189,7 +234,7 @@ module dru_forward_shift (
     for (int m = 0; m < 4; m++) begin
       ram_read_enable[m] = 1'b0;
       ram_read_addr[m]   = drain_read_addr;
-      if (s1_valid && s1_tag[9:8] == 2'(m)) begin
+      if (s1_valid && !s1_forward && s1_tag[9:8] == 2'(m)) begin
         ram_read_enable[m] = 1'b1;
         ram_read_addr[m]   = s1_tag[7:0];
       end else if (drain_read_enable && drain_line == m[1]) begin
@@ -203,11 +248,10 @@ module dru_forward_shift (
       if (clearing) begin
         ram_write_enable[m] = 1'b1;
         ram_write_addr[m]   = clear_addr;
-      end else if (write_valid && write_tag[9:8] == 2'(m)) begin
+      end else if (write_store && write_tag[9:8] == 2'(m)) begin
         ram_write_enable[m] = 1'b1;
         ram_write_addr[m]   = write_tag[7:0];
         ram_wdata[m]        = write_word;
-        ram_wmask[m]        = write_lane ? 32'hffff_0000 : 32'h0000_ffff;
       end else if (drain_clear_enable && drain_line == m[1]) begin
         ram_write_enable[m] = 1'b1;
       end
@@ -315,6 +359,28 @@ module dru_forward_shift (
   build_read_apart: assert property (@(posedge clk) disable iff (!checks_armed)
     s1_valid |-> !(drain_read_enable && s1_tag[9] == drain_line));
   build_write_apart: assert property (@(posedge clk) disable iff (!checks_armed)
-    write_valid |-> !(drain_clear_enable && write_tag[9] == drain_line));
+    write_store |-> !(drain_clear_enable && write_tag[9] == drain_line));
+
+  // A sample that skipped its read finds its word forwarded
+  logic s2_forward, s3_forward;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      s2_forward <= 1'b0;
+      s3_forward <= 1'b0;
+    end else begin
+      s2_forward <= s1_valid && s1_forward;
+      s3_forward <= s2_forward;
+    end
+  end
+
+  skipped_read_forwarded: assert property (@(posedge clk) disable iff (!checks_armed)
+    s3_forward |-> s3_valid && (hit_write || hit_past0 || hit_past1));
+
+  // A word left unwritten is taken over by the next sample
+  dirty_word_handed_on: assert property (@(posedge clk) disable iff (!checks_armed)
+    write_dirty && !write_store |-> s3_valid && hit_write);
+  dirty_word_kept: assert property (@(posedge clk) disable iff (!checks_armed || reset)
+    write_dirty && !write_store |=> write_dirty);
 
 endmodule

@@ -7,6 +7,7 @@
 module dru_line_drain (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        drain_start,
 
@@ -61,7 +62,23 @@ module dru_line_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Data registers
+  // They only move while a line drains, a quarter of the row time, so they
+  // sit behind one clock gate.
+  logic filled_valid;
+  logic busy;
+  logic data_clk;
+
+  assign busy = drain_clear_enable || arrive_valid || word_valid || filled_valid;
+
+  dru_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     arrive_addr <= drain_clear_addr;
     if (arrive_valid) begin
       word_addr     <= arrive_addr;
@@ -97,7 +114,6 @@ module dru_line_drain (
 
   // The fill and the conversion back to depth take a cycle each, since the
   // row buffer write data crosses the die to ten macros.
-  logic        filled_valid;
   logic [7:0]  filled_addr;
   logic [63:0] filled_data;
   logic [63:0] depth_word;
@@ -109,7 +125,7 @@ module dru_line_drain (
       filled_valid <= word_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     filled_addr <= word_addr;
     filled_data <= filled_word;
   end
@@ -130,7 +146,7 @@ module dru_line_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     rb_write_addr <= filled_addr;
     rb_write_data <= depth_word;
   end

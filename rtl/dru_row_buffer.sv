@@ -2,7 +2,8 @@
 // four pixels a word. The line drain writes whole words into one slot while
 // the sampler reads a word from another. Each slot captures its read word at
 // the macro pins, together with the lane of that read, and selects the lane
-// next to the macro.
+// next to the macro. A request for the word that was read last, with no write
+// to its slot since, leaves the macro idle: its output still holds that word.
 module dru_row_buffer #(
   parameter int ROWS = 10
 ) (
@@ -30,6 +31,31 @@ module dru_row_buffer #(
     lane_sampled <= read_lane;
   end
 
+  // Last word read
+  logic       held_valid;
+  logic [3:0] held_slot;
+  logic [7:0] held_addr;
+  logic       read_again;
+
+  assign read_again = held_valid && read_slot == held_slot && read_addr == held_addr;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else if (read_enable && !read_again) begin
+      held_valid <= 1'b1;
+    end else if (write_enable && write_slot == held_slot) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable && !read_again) begin
+      held_slot <= read_slot;
+      held_addr <= read_addr;
+    end
+  end
+
   // A random start state trips the check below, so it waits for the first reset
   logic checks_armed = 1'b0;
 
@@ -41,6 +67,7 @@ module dru_row_buffer #(
   for (genvar s = 0; s < ROWS; s++) begin : g_slot
     logic        slot_write;
     logic        slot_read;
+    logic        slot_macro_read;
     logic        read_sampled;
     logic [63:0] rdata;
     logic        capture_clk;
@@ -49,10 +76,11 @@ module dru_row_buffer #(
 
     assign slot_write = write_enable && (write_slot == 4'(s));
     assign slot_read  = read_enable && (read_slot == 4'(s));
+    assign slot_macro_read = slot_read && !read_again;
 
     dru_sram_1p #(.BITS(64)) u_ram (
       .clk   (clk),
-      .enable(slot_write || slot_read),
+      .enable(slot_write || slot_macro_read),
       .write (slot_write),
       .addr  (slot_write ? write_addr : read_addr),
       .wdata (write_data),
@@ -69,6 +97,8 @@ module dru_row_buffer #(
     end
 
     // Capture at the macro pins
+    // A repeated read captures the held macro output again, so the data path
+    // is the same for both kinds of read.
     dru_clock_gate u_capture_gate (
       .clk         (clk),
       .enable      (read_sampled),

@@ -142,6 +142,7 @@ module muslin_dru #(
   dru_disparity u_disparity (
     .clk               (core_clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .pix_valid         (pix_valid),
     .pix_depth         (pix_depth),
     .pix_x             (pix_x),
@@ -179,6 +180,7 @@ module muslin_dru #(
   dru_forward_shift u_forward_shift (
     .clk                (core_clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .dsp_valid          (dsp_valid),
     .dsp_live           (dsp_live),
     .dsp_code           (dsp_code),
@@ -208,6 +210,7 @@ module muslin_dru #(
   dru_line_drain u_line_drain (
     .clk                (core_clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .drain_start        (drain_start),
     .drain_read_enable  (drain_read_enable),
     .drain_read_addr    (drain_read_addr),
