@@ -1,9 +1,12 @@
 # laypnr's own commands and options, sourced by the flow's set-up
 
 # Clock trees
-# Without a skew limit the tree builder spends skew on timing.
+# Without a skew limit the tree builder spends skew on timing. Left to time
+# data paths, it also deepens the register tree to share more of the clock
+# path between launch and capture, which costs buffers on every clock edge
+# while setup has margin.
 proc build_clock_trees {args} {
-    clock_tree_synthesis {*}$args -max_skew 0.1
+    clock_tree_synthesis {*}$args -max_skew 0.1 -no_timing
 }
 
 # Limits

@@ -13,8 +13,10 @@ SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 PNR = $(PNR_TOOL) -threads $(NUM_THREADS) -no_splash -exit
 export PNR_HOOKS = tools/pnr_hooks.tcl
 
-# Simulation compiles and runs a file list at once.
+# Simulation compiles and runs a file list at once. A build with Verilator's
+# options gives a binary that the caller runs.
 SIM = $(SIM_TOOL) sim
+SIM_VERILATOR = $(SIM_TOOL) verilate
 
 # Equivalence of a netlist against the RTL: tools/equiv.sh NETLIST FOLDER
 EQUIV = tools/equiv.sh
