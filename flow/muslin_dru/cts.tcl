@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 # Register trees, within the leaves' fanout limit of 8
-build_clock_trees -sink_clustering_size 8
+build_clock_trees -sink_clustering_size 8 -buf_list $clock_buffers
 
 # Macro tree, from the core_clk port beside the register tree's root
 set core_net [[$block findBTerm core_clk] getNet]
@@ -36,7 +36,7 @@ set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8
 set port_box [[$block findBTerm core_clk] getBBox]
 $macro_root setLocation [$port_box xMin] [expr {[$port_box yMax] + 20 * [$block getDbUnitsPerMicron]}]
 $macro_root setPlacementStatus PLACED
-build_clock_trees -sink_clustering_size 8 -clk_nets macro_clk
+build_clock_trees -sink_clustering_size 8 -buf_list $clock_buffers -clk_nets macro_clk
 detailed_placement
 
 # Timing with the trees
@@ -142,6 +142,11 @@ puts [format "Clock arrivals, slow: macros %.3f ns, core_clk registers %.3f ns, 
 estimate_parasitics -placement
 repair_limits -cap_margin $capacitance_margin -slew_margin $slew_margin
 repair_timing -setup
+
+# Power recovery
+# Cells that repair made larger than their paths need are sized down again,
+# as long as every path keeps the floor.
+repair_timing -recover_power 100 -setup_margin $recovery_floor
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
