@@ -243,4 +243,34 @@ module dru_disparity (
   assign dsp_row_end     = info[STAGES].row_end;
   assign dsp_frame_end   = info[STAGES].frame_end;
 
+  // A random start state trips the check, so it waits for the first reset
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  // Last macro access, for the check alone
+  logic       shadow_read;
+  logic [7:0] shadow_addr;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      shadow_read <= 1'b0;
+    else if (ram_enable)
+      shadow_read <= !tbl_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ram_enable)
+      shadow_addr <= ram_addr;
+  end
+
+  // A pixel that leaves the macro idle finds its word read last, or being read
+  held_word_read_last: assert property (@(posedge clk) disable iff (!checks_armed || reset)
+    pix_valid && pix_depth != 16'd0 && !lookup_new |->
+      (lookup && !tbl_enable && lookup_addr == mantissa[14:7])
+      || (!lookup && shadow_read && shadow_addr == mantissa[14:7]));
+
 endmodule

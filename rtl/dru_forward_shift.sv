@@ -144,9 +144,13 @@ module dru_forward_shift (
       .gated_clk   (capture_clk[m])
     );
 
+    logic [31:0] capture;
+
     always_ff @(posedge capture_clk[m]) begin
-      ram_capture[m] <= ram_rdata[m];
+      capture <= ram_rdata[m];
     end
+
+    assign ram_capture[m] = capture;
   end
 
   // Forwarding select, compare and merge (E4)

@@ -115,6 +115,26 @@ module dru_row_buffer #(
 
     // Window control keeps the drain and the sampler in different slots
     assert property (@(posedge clk) disable iff (reset || !checks_armed) !(slot_write && slot_read));
+
+    // Last macro access, for the check alone
+    logic       shadow_read;
+    logic [7:0] shadow_addr;
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset)
+        shadow_read <= 1'b0;
+      else if (slot_write || slot_macro_read)
+        shadow_read <= !slot_write;
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot_write || slot_macro_read)
+        shadow_addr <= slot_write ? write_addr : read_addr;
+    end
+
+    // A repeated read finds its word read last from this macro
+    held_word_read_last: assert property (@(posedge clk) disable iff (reset || !checks_armed)
+      slot_read && read_again |-> shadow_read && shadow_addr == read_addr);
   end
 
 endmodule
