@@ -18,7 +18,7 @@ set slew_margin 10
 
 # Power recovery keeps this much setup slack at the slow corner on placement
 # estimates (ns), so that routing and extraction still leave sign-off a margin.
-set recovery_floor 0.5
+set recovery_floor 0.9
 
 # Routing
 # Metal2 is crowded by the cells' pins, so it gets the largest adjustment.
