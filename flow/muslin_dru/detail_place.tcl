@@ -9,6 +9,11 @@ load_stage 3_global_place
 buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sg13g2_buf_4 -net scan_en -buffer_name scan_en_port -net_name scan_en_buffered
 
+# Revision B's ECO moves the ready input's buffer, and its sign-off
+# configuration names it, so the buffer gets a name of its own.
+set ready_net [[[ord::get_db_block] findBTerm m_axis_tready] getNet]
+[[lindex [$ready_net getITerms] 0] getInst] rename m_axis_tready_input
+
 estimate_parasitics -placement
 repair_limits -cap_margin $capacitance_margin -slew_margin $slew_margin
 detailed_placement
