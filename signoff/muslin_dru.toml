@@ -39,3 +39,8 @@ reason = "lockup latch where the scan chain passes from axi_clk to core_clk flop
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "the register file decodes word addresses, so the byte offset bits are not read"
+
+# Release 1.1: workload power at least 20% below release 1.0's 36.03 mW
+[[goal]]
+figure = "power_mw"
+max = 28.8

@@ -61,11 +61,16 @@ output_pct = [0.0, 55.0]
 [frozen]
 start = "build/muslin_dru/final/muslin_dru.def"
 keep = ["clock_tree", "placement", "outline", "pins"]
-except = ["m_axis_*", "input4950"]
-reason = "the output stream's pins move from the east edge to the north edge, west of the PLL keep-out, and the ready input's buffer (input4950) moves from the old pin to the middle of the straight line from the new pin to its loads"
+except = ["m_axis_*", "m_axis_tready_input"]
+reason = "the output stream's pins move from the east edge to the north edge, west of the PLL keep-out, and the ready input's buffer (m_axis_tready_input) moves from the old pin to the middle of the straight line from the new pin to its loads"
 
 # The ECO may add, resize or move at most 2,000 cells.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_resized + cells_moved"
 max = 2000
+
+# Release 1.1: workload power at least 20% below release 1.0's 36.03 mW
+[[goal]]
+figure = "power_mw"
+max = 28.8
