@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/muslin_dru/config.mk
 -include tests/tests.mk
 -include tests/views.mk
+-include tests/power/power.mk
 
 BUILD_DIR ?= build/muslin_dru
 export BUILD_DIR

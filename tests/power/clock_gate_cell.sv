@@ -1,0 +1,18 @@
+// Behavioural model of the kit's latch clock gate, for Verilator runs of the RTL
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = GATE || SCE;
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
