@@ -349,6 +349,28 @@ top of the specification's uncertainty, and the integration notes require the
 chip to keep the skew between the ``core_clk`` and ``axi_clk`` pins within
 100 ps at every corner (second review, case 1).
 
+Register groups that load only now and then sit behind latch clock gates
+(``sg13g2_slgcp_1`` in ``dru_clock_gate``), one gate for each group and
+enable:
+
+.. table:: Clock gates
+
+   ================= ============================================ ================================
+   unit              registers                                    open
+   ================= ============================================ ================================
+   input stage       each skid entry, frame settings              on a push, at a frame start
+   disparity         ``K``                                        when a frame's first pixel takes it
+   forward shift     each macro's capture register                at the edge after its read
+   line drain        words and addresses of the drain             while a line drains
+   row buffer        each slot's capture and lane                 at the edge after a request
+   mesh interpolator pair, pixel, output and table words          as each moves on
+   output stage      each FIFO entry, output port                 on a push, on a pop
+   register file     write address and data, read data, ``K``,    on an access, at a frame's end
+                     table data, counters
+   ================= ============================================ ================================
+
+On the workload about two registers in three are behind a gate.
+
 Modes
 -----
 
@@ -458,6 +480,15 @@ three assertions on its pair handover (a table access discards pairs only
 between frames, the next pair is fetched within eight cycles of one being
 taken, and it is there whenever a segment ends). The synthesized netlist is
 byte for byte the same as before the change.
+
+Release 1.1 cuts the power of the workload and changes the RTL for that
+reason alone, after an analysis of release 1.0's sign-off power run. The
+macros are left idle where their output already holds the word asked for
+(the rules under Disparity converter, Forward shift and Row buffer and
+window), and four more register groups sit behind clock gates (Clocks).
+The change was reviewed once more with concrete cases (Muslin-DRU design
+review, rows P1 and on). Ports, registers, throughput and latency are as
+before.
 
 Area and floorplan
 ------------------
