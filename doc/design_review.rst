@@ -161,3 +161,163 @@ are worded in our own terms. Bench runs are named as the testbench names them.
      - A write cut short by a core reset may leave the old or the new word;
        only refused accesses change nothing.
      - Run ``core_reset``: a core reset in each cycle of a table write.
+
+Release 1.1 power change
+------------------------
+
+The RTL change of release 1.1 (macros left idle where their output holds the
+word, and four more clock gates) was reviewed against the Muslin-DRU
+specification as changed, with concrete cases worked through the RTL cycle
+by cycle. Release 1.0's units and the new ones were also run side by side on
+random and directed input, with every output compared every cycle, and the
+seven bench runs were counted to see which cases they reach. No case gave an
+output that differs from release 1.0's, and no assertion fired wrongly.
+Rows P1 to P18 give the cases. The differential tests that now cover the
+cases the bench does not reach are ``make unit-diff`` (unit tests against
+release 1.0's RTL).
+
+.. list-table:: Findings on the power change
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Columns 92, 93, 92 in three samples in a row (one word, lanes
+       alternating), a loser after a winner, and equal codes. The second and
+       third skip their reads and take the write register's word, the win of
+       the first is handed on, and the last sample of the run writes the
+       whole word once.
+     - none
+     -
+     - Run ``collisions`` (25,051 hand-overs to a losing sample). Equal codes
+       cannot meet at one column in a bench frame, so they run only in the
+       forward shift's unit test.
+   * - P2
+     - A word revisited 3, 4 and 5 samples after the last sample of its run.
+       At 3 the read is skipped, because the run's write lands at the read
+       edge, and the second history register gives the word. At 4 the single
+       write lands one edge before the read.
+     - none
+     -
+     - Assertion ``read_data_fresh``. Runs ``frames`` and ``collisions``.
+   * - P3
+     - Bubbles inside a run: an invalid pixel, depth 0, or a target out of
+       range whose low bits name the same word. A bubble forces the write
+       and leaves nothing to forward.
+     - none
+     -
+     - Run ``collisions``. An out-of-range sample that names the word runs
+       only in the unit test.
+   * - P4
+     - A run at a row end, and the drain right after the row's last write.
+       The next sample is on the other line, so no hand-over crosses a row
+       end, and the last write lands four edges before the drain's first
+       read.
+     - none
+     -
+     - Assertion ``build_write_apart``. Run ``collisions``.
+   * - P5
+     - Core reset with an unwritten word in the write register. The word is
+       lost, but the 256-cycle clear follows.
+     - none
+     -
+     - Run ``core_reset``, as R3.
+   * - P6
+     - Capture registers clocked only at the edge after a read of their
+       macro. Every use of them comes one edge after such a read.
+     - none
+     -
+     - All runs.
+   * - P7
+     - ``dirty_word_handed_on`` and ``dirty_word_kept`` restate the two lines
+       that set ``write_store`` and ``write_dirty``. A copy with the history
+       priority swapped fails five bench runs on output data, and no
+       assertion fires.
+     - minor
+     - A new assertion, ``drain_after_last_write``, holds that the drain
+       never reads a line while a word of it waits unwritten. A copy of the
+       macros' contents, held against every clean word in the write
+       register, lives in the unit test, since a memory in the RTL would be
+       read as one by sign-off's RTL check.
+     - All runs (the assertion). The forward shift's unit test (the
+       content check).
+   * - P8
+     - Row buffer: repeated requests for the held word, a read and a write to
+       different slots in one cycle, requests alternating between two slots,
+       and core reset. Alternating requests read the macro again, because
+       only the last read is held.
+     - none
+     -
+     - All runs. Assertion ``held_word_read_last``.
+   * - P9
+     - A write to the held slot between two requests for the same word. The
+       RTL clears the held word, but no bench run writes the held slot, and a
+       copy without the clear passes all seven runs.
+     - minor
+     - A directed case in the row buffer's unit test. A bench case when the
+       bench is next opened.
+     - The row buffer's unit test.
+   * - P10
+     - Disparity: repeated table addresses with depth-0 pixels and bubbles
+       between, ``K`` through the new gate at each frame start, core reset.
+     - none
+     -
+     - All runs. Runs ``frames`` and ``core_reset``, assertion
+       ``held_word_read_last``.
+   * - P11
+     - A table access between frames, then a first pixel on the held
+       address. The RTL clears the held address on every access, but no run
+       has such a pixel, and a copy without the clear passes all seven runs.
+     - minor
+     - A directed case in the disparity converter's unit test.
+     - The disparity converter's unit test.
+   * - P12
+     - A table access in the middle of a frame. The register file refuses it
+       unless ``RUN`` is 0 and the unit idle (R6), so it cannot happen.
+     - none
+     -
+     - Run ``tables``.
+   * - P13
+     - Line drain: one gate over the data registers, open while a clear,
+       arrival, word or filled stage is valid. Each register loads in the
+       cycle before its value is used. Bench drains are never closer than
+       762 cycles.
+     - none
+     -
+     - All runs, assertion ``start_when_idle``. Drains two cycles apart in
+       the forward shift's unit test.
+   * - P14
+     - Scan: every new clock gate takes ``scan_en`` as its test enable.
+     - none
+     -
+     - The scan shift simulation of the project's own checks.
+   * - P15
+     - The forward shift's pipeline table said that E5 writes with the lane's
+       bit mask.
+     - minor
+     - E5 now writes the whole word, when the write rule asks for it.
+     - Specification.
+   * - P16
+     - The text said that the writes of the three samples before a read land
+       at E4, E3 and E2, and that "the sample now at E4" takes a word over.
+     - minor
+     - The writes that they make, if any, land there, and only a valid
+       sample takes a word over.
+     - Specification.
+   * - P17
+     - Memories said that the reuse rules need the macro output to hold
+       during a write too.
+     - minor
+     - They need it to hold while the macro is idle, since a write to the
+       held macro clears the held word.
+     - Specification.
+   * - P18
+     - The specification's figures: about three pixels in four skip the table
+       read and about three requests in four are repeats.
+     - none
+     -
+     - Run ``workload`` (75.7% and 72.7%).

@@ -127,15 +127,15 @@ E1            target column computed and range-checked, read address
 E2            the macro samples the read
 E3            read word captured in a register at the macro's pins
 E4            lane selected, compared and merged, merged word registered
-E5            the macro samples the write on port B, with the lane's
-              bit mask
+E5            the macro samples the write of the whole word on port B,
+              when the write rule below asks for it
 ============= ==========================================================
 
 A later sample of the same word must not use the macro's read data while an
 earlier write to that word is pending, and the macro does not define a read and
 a write of one word at the same edge. For a sample read at E2, the writes of
-the three samples before it land at E4, E3 and E2. The words that those three
-samples left are therefore kept with a tag (line, macro, word), in the write
+the writes that the three samples before it make, if any, land at E4, E3 and
+E2. The words that those three samples left are therefore kept with a tag (line, macro, word), in the write
 register and two history registers, and the compare takes the newest matching
 one instead of the read data. Each of the three holds its sample's word
 whether the sample won or lost. Only the lane select, the compare and the
@@ -146,9 +146,9 @@ accesses. A sample whose word matches a valid sample one, two or three edges
 ahead of it skips its read at E1, because that word is certain to be in one of
 the three registers at E4. A word in the write register is written at E5 only
 if it differs from the macro's copy (its sample or one before it won, and no
-write has carried that yet) and the sample now at E4 is not on the same word.
-If that sample is on the same word, it takes the word over, together with the
-duty to write it, so a run of samples on one word ends in a single write of
+write has carried that yet) and no valid sample now at E4 is on the same word.
+If a valid sample there is on the same word, it takes the word over, together
+with the duty to write it, so a run of samples on one word ends in a single write of
 the whole word. The last sample of a row is always followed by one of the other
 line, so a row's last write lands before its line is reported built.
 
@@ -427,8 +427,9 @@ The row buffer and the shift buffer write with every mask bit set, and the
 tables with the mask that ``WSTRB`` gives (design review R12). The macros'
 slow clock-to-output is 5.2 to 5.4 ns, so every read goes straight into a
 register at the macro's pins. A macro output holds its last read word while
-the macro is idle and while it writes (``A_REN`` is low on a write), and the
-reuse rules above rest on that.
+the macro is idle, and the reuse rules above rest on that alone: a write to the
+row buffer slot of the held word, and any table access, clear the held word,
+and port A of the shift buffer never writes.
 
 Timing plan
 -----------

@@ -387,4 +387,8 @@ module dru_forward_shift (
   dirty_word_kept: assert property (@(posedge clk) disable iff (!checks_armed || reset)
     write_dirty && !write_store |=> write_dirty);
 
+  // The drain reads a line only once its last word has gone to the macros
+  drain_after_last_write: assert property (@(posedge clk) disable iff (!checks_armed)
+    drain_read_enable |-> !(write_dirty && write_tag[9] == drain_line));
+
 endmodule
