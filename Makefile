@@ -8,6 +8,7 @@ include flow/muslin_dru/config.mk
 -include tests/tests.mk
 -include tests/views.mk
 -include tests/power/power.mk
+-include tests/units/units.mk
 
 BUILD_DIR ?= build/muslin_dru
 export BUILD_DIR
@@ -228,8 +229,9 @@ handoff: layout revb
 	$(call handoff_folder,$(REVB_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b,$(DESIGN_NAME)_revb)
 
 # Whole sign-off: the sign-off command on both revisions, one after the
-# other, then the project's own checks on both final layouts and the check
-# of both revisions' views against them.
+# other, then the project's own checks on both final layouts, the check of
+# both revisions' views against them, and the units' differential tests
+# against release 1.0.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: layout revb
@@ -239,6 +241,7 @@ signoff: layout revb
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
+	$(MAKE) --no-print-directory unit-diff unit-diff-selftest || status=1; \
 	exit $$status
 
 own-checks: final
