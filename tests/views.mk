@@ -23,10 +23,11 @@ VIEWS_MODELS_a ?= $(VIEWS_BUILD_a)/final
 VIEWS_MODELS_b ?= $(VIEWS_BUILD_b)/final
 
 # The model comes from the router's own extraction and timer, which put a
-# port's slack up to 42 ps from sign-off's at the slow corner once both read
-# the same Liberty and extraction rules, so 50 ps passes that and still
-# catches a lost derate, corner scale or reference latency (0.1 ns or more).
-VIEWS_TOLERANCE_NS = 0.05
+# port's slack up to 56 ps from sign-off's at the slow corner once both read
+# the same Liberty and extraction rules (42 ps with release 1.0's shorter
+# register tree), so 75 ps passes that and still catches a lost derate,
+# corner scale or reference latency (0.1 ns or more).
+VIEWS_TOLERANCE_NS = 0.075
 
 .PHONY: check-views check-views-timing check-views-pins check-views-selftest
 
