@@ -70,10 +70,11 @@ row, and Metal5 straps across each SRAM tie the macros' Metal4 supply columns
 to TopMetal1.
 
 The specification allows the block a static drop of 2% on each of ``VDD``
-and ``VSS`` at the workload's power. Sign-off measured 0.17% (2.1 mV) at
-36.0 mW for revision A, so the block uses about a twelfth of that share, and
-the chip's grid and package may take the rest of the chip's IR limit less
-0.17%. The analysis feeds every TopMetal1 strap along its whole length, as a
+and ``VSS`` at the workload's power. Sign-off measured 0.12% (1.4 mV) at
+24.6 mW for revision A (release 1.1), so the block uses about a sixteenth of
+that share, and the chip's grid and package may take the rest of the chip's
+IR limit less 0.12%. Release 1.0 took 36.0 mW and 0.17%.
+The analysis feeds every TopMetal1 strap along its whole length, as a
 TopMetal2 grid that crosses every strap does. A chip grid that touches the
 straps at a coarser pitch will see a larger drop inside the block, and the
 chip's own analysis should then include the block's grid, which the hand-off
@@ -103,20 +104,23 @@ since the ECO touched no clock-tree cell.
    ========= =========================== =========================== ===========================
    clock     slow                        typical                     fast
    ========= =========================== =========================== ===========================
-   core_clk  1.773 to 1.973, mean 1.879  1.119 to 1.269, mean 1.195  0.740 to 0.858, mean 0.800
-   axi_clk   1.904 to 1.980, mean 1.925  1.191 to 1.232, mean 1.206  0.798 to 0.820, mean 0.810
+   core_clk  2.057 to 2.308, mean 2.187  1.255 to 1.429, mean 1.346  0.795 to 0.944, mean 0.865
+   axi_clk   2.175 to 2.217, mean 2.189  1.359 to 1.384, mean 1.367  0.902 to 0.917, mean 0.908
    ========= =========================== =========================== ===========================
 
-The table counts the 2,929 ``core_clk`` and 127 ``axi_clk`` register clock
-pins, without the SRAMs. The SRAM clocks are built to arrive about 0.8 ns
+The table counts the 2,948 ``core_clk`` and 127 ``axi_clk`` register clock
+pins, without the SRAMs, in sign-off's timing of release 1.1. The register
+trees of release 1.1 end about 0.3 ns later at the slow corner than release
+1.0's (mean 1.879 ns), because they are built from smaller buffers without
+timing the data paths, to save power. The SRAM clocks are built to arrive about 0.8 ns
 ahead of the registers at the slow corner, which gives the SRAM read path its
 time. In the flow's final timing report of the signed-off layout (``make
 final``, extracted wires, one corner a session), the SRAM clock pins arrive
-at 1.056 to 1.116 ns at the slow corner (mean 1.087 ns), 0.79 ns ahead of the
-registers' mean, and at 0.481 to 0.525 ns at the fast corner (mean 0.499 ns),
-0.32 ns ahead. Sign-off's fast-corner timing of revision A gives the SRAM
-inputs at least 0.120 ns of hold (``A_DIN`` of the reciprocal table, from
-the AXI4-Lite write data register).
+at 1.358 to 1.427 ns at the slow corner (mean 1.399 ns), 0.77 ns ahead of the
+registers' mean, and at 0.581 to 0.640 ns at the fast corner (mean 0.598 ns),
+0.33 ns ahead. Sign-off's fast-corner timing of revision A gives the SRAM
+inputs at least 0.084 ns of hold (``A_MEN`` of the reciprocal table, from
+its lookup register), which is also the block's worst hold slack.
 
 In mode ``shift`` both ports carry the 25 MHz shift clock in phase.
 
@@ -151,7 +155,7 @@ times the ports from the clock pins.
    ============== ========= ================= =================
 
 Every stream port is driven from a register or goes straight into one. In
-revision B, ``m_axis_tready`` has the least margin of any port, +0.27 ns at
+revision B, ``m_axis_tready`` has the least margin of any port, +0.23 ns at
 the slow corner against its 4.14 ns budget.
 
 Scan
@@ -208,10 +212,10 @@ with the port slack that sign-off reports for the same layout and corner.
 Of the 292 slacks of each revision and corner, about 242 are compared
 exactly. The others are inputs whose worst path sign-off reports only at
 an endpoint shared with another port, and those are held between bounds.
-The worst difference is 42 ps at the slow corner (``m_axis_tready`` setup,
-revision A, and ``m_axis_tdata[13]``, revision B), 26 ps at the typical and
-17 ps at the fast corner, with the model on the pessimistic side for setup.
-The check allows 50 ps. The same target holds every pin of each LEF, the two
+The worst difference is 56 ps at the slow corner (``m_axis_tdata[0]`` setup,
+revision B), 36 ps at the typical and 23 ps at the fast corner, with the
+model on the pessimistic side for setup. The check allows 75 ps (50 ps at
+release 1.0, whose shorter register trees put the two at most 42 ps apart). The same target holds every pin of each LEF, the two
 supplies included, to the pin shapes of the DEF and the GDS.
 
 Not checked

@@ -28,4 +28,16 @@ without fill, and utilization counts the macros too.
    Final sign-off, revision A             sign-off      +0.767    0        +0.104    0        0     371,148    53.2
    Final sign-off, revision B             sign-off      +0.265    0        +0.104    0        0     371,977    53.2
    Release 1.0, clean clone, --release    sign-off      +0.265    0        +0.104    0        0     371,977    53.2
+   Power: table, row buffer, gates        routed        +0.687    0        +0.100    --       --    375,238    53.3
+   Power: shift buffer runs               routed        +0.749    0        +0.100    --       --    373,062    53.3
+   Power trial t1, tree sizes 2 to 8      routed        +0.786    0        +0.083    --       --    371,767    53.2
+   Power trial t2, tree untimed           routed        +1.001    0        +0.101    --       --    372,554    53.2
+   Power trial t3, t1 and t2              routed        +0.912    0        +0.099    --       --    374,401    53.3
+   Power trial t4, buf_2 leaves           routed        +0.490    0        +0.099    --       --    371,622    53.2
+   Power trial t5, recovery floor 0.5 ns  routed        +0.519    0        +0.100    --       --    372,872    53.2
+   Power trial t6, placement by clock     routed        +0.092    0        +0.099    --       --    378,843    53.4
+   Recovery floor 0.5 ns, sign-off timing sign-off      +0.394    0        +0.110    --       --    372,872    53.2
+   Recovery floor 0.9 ns, sign-off timing sign-off      +0.811    0        +0.098    --       --    375,017    53.3
+   Final sign-off, revision A, 1.1        sign-off      +0.774    0        +0.084    0        0     375,517    53.3
+   Final sign-off, revision B, 1.1        sign-off      +0.232    0        +0.084    0        0     376,383    53.3
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
