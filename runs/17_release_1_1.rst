@@ -110,6 +110,20 @@ Other figures of revision A: 12,942 synthesized cells and 20,726 placed,
 machine that also ran the other checks (13.4 s at release 1.0 on a quieter
 one).
 
+Release run
+-----------
+
+Release 1.1 is commit ``083366f``, which changes no built file of commit
+``c203859``. From a clean clone of it with an empty home folder, ``make
+signoff SIGNOFF_ARGS=--release`` rebuilt both layouts and ran everything
+again in 17 minutes 31 seconds: SIGNOFF PASS for revision A (29 checks
+passed) and revision B (30), with the lock check not applicable in the clone
+(no lock folder beside it), the same power, slack and drop as the record
+runs, and every own check passing, the view self-test's 16 cases and the
+unit tests' four broken copies included. ``make handoff`` built both folders
+in 4 seconds. CI passed from a clean clone of the same commit in 3 minutes
+16 seconds.
+
 Not run or not checked: as at release 1.0 (density, a feed only on every
 TopMetal1 strap, random cycles for 129 compare points of the RTL check), and
 power at corners other than the typical one.

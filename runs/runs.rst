@@ -40,4 +40,5 @@ without fill, and utilization counts the macros too.
    Recovery floor 0.9 ns, sign-off timing sign-off      +0.811    0        +0.098    --       --    375,017    53.3
    Final sign-off, revision A, 1.1        sign-off      +0.774    0        +0.084    0        0     375,517    53.3
    Final sign-off, revision B, 1.1        sign-off      +0.232    0        +0.084    0        0     376,383    53.3
+   Release 1.1, clean clone, --release    sign-off      +0.232    0        +0.084    0        0     376,383    53.3
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
