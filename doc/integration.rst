@@ -111,8 +111,10 @@ since the ECO touched no clock-tree cell.
 The table counts the 2,948 ``core_clk`` and 127 ``axi_clk`` register clock
 pins, without the SRAMs, in sign-off's timing of release 1.1. The register
 trees of release 1.1 end about 0.3 ns later at the slow corner than release
-1.0's (mean 1.879 ns), because they are built from smaller buffers without
-timing the data paths, to save power. The SRAM clocks are built to arrive about 0.8 ns
+1.0's (mean 1.879 ns). They are built from smaller buffers and without timing
+the data paths, to save power, and an earlier layout of the same flow ended
+about 0.25 ns sooner, so the insertion delay of a rebuilt block can differ
+by that much. The SRAM clocks are built to arrive about 0.8 ns
 ahead of the registers at the slow corner, which gives the SRAM read path its
 time. In the flow's final timing report of the signed-off layout (``make
 final``, extracted wires, one corner a session), the SRAM clock pins arrive

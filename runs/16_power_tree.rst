@@ -71,9 +71,13 @@ Result
 
 The last column is sign-off's power, IR and timing groups on the layout of
 commit ``4258ab4``: setup slack 0.811 ns at slow and hold slack 0.098 ns at
-fast. The register trees now end later (mean 2.17 ns at slow, 0.92 ns at
-fast, against 1.88 and 0.82 at release 1.0), and the macros keep their lead
-of about 0.77 ns. The integration notes give the new insertion delays.
+fast. On that layout the register trees ended about where release 1.0's did
+(flow's report: mean 1.94 ns at slow and 0.83 ns at fast, against 1.88 and
+0.82 ns). The final layout, built by the same flow after the ready input's
+buffer was renamed, ended later (2.17 and 0.92 ns), so the tree's latency
+varies by about 0.2 ns from one build to the next. The macros keep their
+lead of about 0.77 ns on both. The integration notes give the insertion
+delays of the final layout.
 
 Not tried: a hand-built trunk, clock gates moved up the tree (cloning), and
 a larger skew limit.
