@@ -31,18 +31,22 @@ POWER_PROBE_RUN = +verilator+seed+1 +test=workload +period_ns=7.518
 POWER_PROBE_REV ?=
 POWER_PROBE_SOURCE = $(if $(POWER_PROBE_REV),$(POWER_PROBE_DIR)/source,.)
 
-# The same Verilator options as sign-off's bench, with the kit's SRAM models
-# and a model of the clock gate cell, since the kit's cell models do not
-# build in Verilator.
-POWER_PROBE_OPTIONS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+# Verilator builds of the RTL, here and in the unit tests: the same options
+# as sign-off's bench, with the kit's SRAM models and a model of the clock
+# gate cell, since the kit's cell models do not build in Verilator.
+RTL_VERILATOR_OPTIONS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-    --cc --main --exe --prefix Vbench --top-module muslin_dru_tb -o bench \
-    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-    -I$(POWER_PROBE_SOURCE)/model -I$(POWER_PROBE_SOURCE)/tb -I$(POWER_PROBE_SOURCE)/rtl -I$(POWER_PROBE_SOURCE)
-POWER_PROBE_MODELS = $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) \
+    --x-initial unique --x-assign unique
+RTL_VERILATOR_MODELS = $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) \
     $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     tests/power/clock_gate_cell.sv
+
+POWER_PROBE_OPTIONS = $(RTL_VERILATOR_OPTIONS) \
+    --cc --main --exe --prefix Vbench --top-module muslin_dru_tb -o bench \
+    --output-groups 4 --output-split-cfuncs 1000 \
+    -I$(POWER_PROBE_SOURCE)/model -I$(POWER_PROBE_SOURCE)/tb -I$(POWER_PROBE_SOURCE)/rtl -I$(POWER_PROBE_SOURCE)
+POWER_PROBE_MODELS = $(RTL_VERILATOR_MODELS)
 POWER_PROBE_BENCH = model/dru_model_pkg.sv tb/dru_tb_pkg.sv tb/muslin_dru_tb.sv
 
 power-probe:

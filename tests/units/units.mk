@@ -17,14 +17,9 @@ UNITS_SHARED_row_buffer = rtl/dru_sram_1p.sv rtl/dru_clock_gate.sv
 UNITS_SHARED_disparity = rtl/dru_sram_1p.sv rtl/dru_clock_gate.sv
 UNITS_SHARED_forward_shift = rtl/dru_sram_2p.sv rtl/dru_clock_gate.sv
 
-# The power probe's Verilator options, with the kit's SRAM models read in place
-UNITS_OPTIONS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-    --binary -j $(UNITS_THREADS) --prefix Vbench -o bench --x-initial unique --x-assign unique
-UNITS_MODELS = $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(m).v) \
-    $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    tests/power/clock_gate_cell.sv
+# The RTL's Verilator options and models of tests/power/power.mk
+UNITS_OPTIONS = $(RTL_VERILATOR_OPTIONS) --binary -j $(UNITS_THREADS) --prefix Vbench -o bench
+UNITS_MODELS = $(RTL_VERILATOR_MODELS)
 
 # Registers and macros start at random values, so the tests see the resets work.
 UNITS_PLUSARGS = +verilator+rand+reset+2
