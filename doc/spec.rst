@@ -441,8 +441,8 @@ setup is negative in the slow Liberty, but their hold is 0.85 to 1.08 ns at the
 slow corner and 0.34 to 0.42 ns at the fast one. We therefore clock every macro
 about 0.8 ns ahead of the registers around it, which gives the read path that
 much more, and mend the remaining fast-corner hold with delay cells. On the
-signed-off layout of release 1.1 the lead measures 0.77 ns at the slow
-corner (means of the macro and register clock pins, extracted wires) and the
+signed-off layout of release 1.1 the macros' clock advance is 0.77 ns at the
+slow corner (means of the macro and register clock pins, extracted wires) and the
 macro inputs keep at least 0.084 ns of hold at the fast corner, as the
 integration notes give in detail. The
 multipliers of the disparity converter and the mesh interpolator are pipelined
