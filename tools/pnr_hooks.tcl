@@ -20,8 +20,14 @@ proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
 
-# Setup and hold on extracted wires, rerouted round by round
-proc repair_routed {hold_margin rules args} {
+# Setup and limits on extracted wires, rerouted round by round
+proc repair_routed_setup {setup_margin rules args} {
+    repair_routed_timing -skip_hold -setup_margin $setup_margin -extract_args [list -ext_model_file $rules] \
+        -design_args $args
+}
+
+# Hold as well
+proc repair_routed_hold {hold_margin rules args} {
     repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
         -design_args $args
 }
