@@ -13,6 +13,6 @@ write_verilog $views/$design.v
 
 # The port budgets count from the mean clock arrival, which needs the
 # extracted wires, so the SDC is read after extraction.
-extract_for_timing $extraction_rules
+time_routed_wires $extraction_rules $build/parasitics/abstract_$::env(MODE)
 read_sdc $::env(MODE_SDC)
 write_sdc -map_hpins $views/${design}_$::env(MODE).sdc

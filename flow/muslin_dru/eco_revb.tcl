@@ -34,7 +34,7 @@ proc report_stream_ports {file} {
     close $channel
 }
 
-extract_for_timing $extraction_rules
+time_routed_wires $extraction_rules $build/parasitics/revb_start
 report_stream_ports $reports/revb_start_ports.txt
 
 # Worst path from the ready input, before and after
@@ -43,24 +43,30 @@ proc report_ready_path {file} {
 }
 report_ready_path $reports/revb_start_ready_path.txt
 
-# Clock-gate enables behind the ready input
-# The new pin costs the ready input about 0.1 ns. Where such an enable has
-# less than 0.5 ns and its driver is too weak for the wire to the gate, a
-# buffer beside the driver takes the wire. No cell around these drivers has
-# room to grow, so none is resized.
-set weak_enables {}
+# Weak drivers behind the ready input
+# The new pin costs the ready input about 0.1 ns. Where a path from it has
+# less than 0.5 ns and a driver on it is too weak for its wire, a buffer
+# beside the driver takes the wire. No cell around these drivers has room to
+# grow, so none is resized.
+set weak_drivers {}
 foreach path [find_timing_paths -from [get_ports m_axis_tready] -path_delay max \
                   -group_path_count 200 -endpoint_path_count 1 -slack_max 0.5] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] ne "GATE"} {
-        continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
-    if {[get_property $driver slew_max] > 0.3} {
-        lappend weak_enables $net [[sta::sta_to_db_pin $driver] getInst]
+    foreach point [get_property $path points] {
+        set driver [get_property $point pin]
+        if {[get_property $driver direction] ne "output" || [get_property $driver slew_max] <= 0.45} {
+            continue
+        }
+        set db_pin [sta::sta_to_db_pin $driver]
+        if {$db_pin eq "NULL"} {
+            continue
+        }
+        set net [$db_pin getNet]
+        if {$net ni $weak_drivers} {
+            lappend weak_drivers $net [$db_pin getInst]
+        }
     }
 }
+puts "Weak drivers behind m_axis_tready: [expr {[llength $weak_drivers] / 2}]"
 
 # Pins and nets of the output stream
 # West to east, the data bits in order, then the controls. The group ends
@@ -137,11 +143,11 @@ foreach name $stream_pins net $stream_nets {
     }
     incr index
 }
-foreach {net driver} $weak_enables {
+foreach {net driver} $weak_drivers {
     set box [$driver getBBox]
     set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     lappend new_buffers [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-        -location $location -buffer_name revb_enable_ -net_name revb_enable_]
+        -location $location -buffer_name revb_weak_ -net_name revb_weak_]
 }
 
 set new_buffers [lmap buffer $new_buffers {
@@ -226,7 +232,7 @@ write_verilog $final/$design.v
 write_sdc -map_hpins $final/$design.sdc
 
 # Reports
-extract_for_timing $extraction_rules
+time_routed_wires $extraction_rules $build/parasitics/revb_final
 report_stream_ports $reports/revb_final_ports.txt
 report_ready_path $reports/revb_final_ready_path.txt
 report_worst_slack -max -digits 3 > $reports/revb_final_worst_slack.txt

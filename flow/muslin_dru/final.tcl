@@ -15,7 +15,7 @@ write_sdc -map_hpins $final/$design.sdc
 
 # Reports
 set reports $build/reports
-extract_for_timing $extraction_rules
+time_routed_wires $extraction_rules $build/parasitics/final
 report_worst_slack -max -digits 3 > $reports/6_final_worst_slack.txt
 report_worst_slack -min -digits 3 >> $reports/6_final_worst_slack.txt
 report_tns -digits 3 > $reports/6_final_tns.txt

@@ -3,8 +3,10 @@
 source flow/muslin_dru/setup.tcl
 load_stage 2_pdn
 
-# A first placement orders the chains by location.
+# A first placement shows where the units lie, for the spare groups, and
+# orders the chains by location. Spare flops join the chains.
 global_placement -density $::env(PLACE_DENSITY)
+source flow/muslin_dru/spares.tcl
 source flow/muslin_dru/scan_stitch.tcl
 connect_supplies
 

@@ -19,7 +19,7 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt
 save_stage 5_2_route
 
 # Reports
-extract_for_timing $extraction_rules
+time_routed_wires $extraction_rules $build/parasitics/5_2_route
 report_worst_slack -max -digits 3 > $reports/5_2_route_worst_slack.txt
 report_worst_slack -min -digits 3 >> $reports/5_2_route_worst_slack.txt
 report_tns -digits 3 > $reports/5_2_route_tns.txt

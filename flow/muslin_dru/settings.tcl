@@ -1,5 +1,26 @@
 # Muslin-DRU layout settings by stage
 
+# Spare cells
+# Each group holds these gates, flops on its clock and two tie cells. Groups
+# beside a unit get two flops, the register block's four on axi_clk, and the
+# groups spread over the rest of the rows one each.
+set spare_gates {
+    sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+    sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_buf_8 1
+}
+set spare_units {
+    axil_regs axi_clk 4 window_ctrl core_clk 2 line_drain core_clk 2 forward_shift core_clk 2
+    sampler core_clk 2 stream_in core_clk 2 stream_out core_clk 2
+}
+set spare_spread_flops 1
+set spare_channel_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# A spread group goes into every tile of this size (um) that has enough free
+# rows, unless a group already lies within the distance.
+set spare_tile 390
+set spare_tile_rows 0.15
+set spare_distance 220
+
 # Clock trees
 # Macros are clocked this far ahead of their registers at the slow corner (ns).
 set macro_advance 0.8
@@ -15,6 +36,10 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set hold_margin 0.1
 set capacitance_margin 15
 set slew_margin 10
+
+# On routed wires, setup is repaired to this margin at the slow corner (ns),
+# which leaves room for the metal-only changes that the spares serve.
+set routed_setup_margin 0.4
 
 # Power recovery keeps this much setup slack at the slow corner on placement
 # estimates (ns), so that routing and extraction still leave sign-off a margin.

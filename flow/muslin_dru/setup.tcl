@@ -26,6 +26,15 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 
+# The placement estimates below replace the cut resistance in the database's
+# technology, and a saved stage keeps theirs, so the LEF's is noted first.
+set lef_cut_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set lef_cut_resistance [$layer getName] [$layer getResistance]
+    }
+}
+
 # Wire values, fitted for the kit's flow
 proc set_wire_values {} {
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
@@ -77,3 +86,44 @@ proc set_route_layers {} {
 
 # Extraction rules of the kit's flow, which sign-off uses too
 set extraction_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# Routed wires
+# Sign-off extracts with the LEF's cut resistance and scales the capacitance
+# of each corner, so the flow does the same wherever it times routed wires.
+# The scale goes into the SPEF's capacitance unit, one file a corner.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Rules with a corner's capacitance scale, for steps that extract by themselves
+proc corner_rules {rules corner} {
+    set scaled $::build/rules/$corner.rules
+    file mkdir [file dirname $scaled]
+    exec python3 flow/muslin_dru/scale_rules.py $rules [dict get $::capacitance_scale $corner] $scaled
+    return $scaled
+}
+
+proc use_lef_cut_resistance {} {
+    dict for {name ohms} $::lef_cut_resistance {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+}
+
+proc time_routed_wires {rules spef_prefix} {
+    use_lef_cut_resistance
+    extract_for_timing $rules
+    file mkdir [file dirname $spef_prefix]
+    write_spef $spef_prefix.spef
+    set file [open $spef_prefix.spef]
+    set text [read $file]
+    close $file
+    file delete $spef_prefix.spef
+    foreach corner $::corners {
+        set scaled $text
+        if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT [dict get $::capacitance_scale $corner] PF" scaled]} {
+            error "no C_UNIT in the SPEF of $spef_prefix"
+        }
+        set file [open ${spef_prefix}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner ${spef_prefix}_$corner.spef
+    }
+}

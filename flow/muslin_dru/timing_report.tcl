@@ -6,7 +6,7 @@ read_db $build/$::env(REPORT_STAGE).odb
 read_sdc $::env(REPORT_SDC)
 set_wire_values
 if {[string match *route* $::env(REPORT_STAGE)] || [string match final* $::env(REPORT_STAGE)]} {
-    extract_for_timing $extraction_rules
+    time_routed_wires $extraction_rules $build/parasitics/report_[string map {/ _} $::env(REPORT_STAGE)]_$::env(REPORT_MODE)
 } else {
     estimate_parasitics -placement
 }
