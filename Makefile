@@ -9,12 +9,14 @@ include flow/muslin_dru/config.mk
 -include tests/views.mk
 -include tests/power/power.mk
 -include tests/units/units.mk
+-include eco/eco.mk
 
 BUILD_DIR ?= build/muslin_dru
 export BUILD_DIR
 
 FLOW := flow/muslin_dru
-SETUP := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(PNR_HOOKS)
+REVB_SDC_FILE := constraints/$(DESIGN_NAME)_revb_func.sdc
+SETUP := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(FLOW)/scale_rules.py $(PNR_HOOKS)
 STAGE := $(FLOW)/run_stage.sh
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 RTL_FILES = $(shell grep -v '^ *\#' $(RTL_FILE_LIST))
@@ -53,7 +55,7 @@ pdn: floorplan
 # Global placement and scan chains
 global_place: pdn
 	@STAGE_INPUTS="$(BUILD_DIR)/2_pdn.def $(SDC_FILE) $(SETUP) $(FLOW)/global_place.tcl \
-	               $(FLOW)/scan_stitch.tcl" \
+	               $(FLOW)/spares.tcl $(FLOW)/scan_stitch.tcl" \
 	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(PLACE_DENSITY) $(SCAN_CHAINS) $(LOCKUP_LATCH)" \
 	 $(STAGE) global_place $(PNR) $(FLOW)/global_place.tcl
 
@@ -105,8 +107,8 @@ route: global_route
 	 $(STAGE) route $(PNR) $(FLOW)/route.tcl
 
 eco: route
-	@STAGE_INPUTS="$(BUILD_DIR)/5_2_route.def $(SDC_FILE) $(SETUP) $(FLOW)/eco.tcl" \
-	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" $(STAGE) eco $(PNR) $(FLOW)/eco.tcl
+	@STAGE_INPUTS="$(BUILD_DIR)/5_2_route.def $(SDC_FILE) $(REVB_SDC_FILE) $(SETUP) $(FLOW)/eco.tcl" \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" REVB_SDC_FILE=$(REVB_SDC_FILE) $(STAGE) eco $(PNR) $(FLOW)/eco.tcl
 	@cat $(BUILD_DIR)/reports/5_3_eco_worst_slack.txt $(BUILD_DIR)/reports/5_3_eco_tns.txt
 
 # Final layout, views and picture
@@ -168,7 +170,6 @@ picture: final-image revb-image
 # An ECO on revision A's routed layout, built in a folder of its own so that
 # no revision A output changes.
 REVB_DIR := build/$(DESIGN_NAME)_revb
-REVB_SDC_FILE := constraints/$(DESIGN_NAME)_revb_func.sdc
 REVB_FINAL := $(REVB_DIR)/final
 
 revb-eco: layout
@@ -246,6 +247,7 @@ signoff: layout revb
 
 own-checks: final
 	$(FLOORPLAN_CHECK) $(BUILD_DIR)/final/$(DESIGN_NAME).def
+	$(call floorplan_selftest,$(FLOORPLAN_CHECK),tests/cases/spares/*.json,$(BUILD_DIR)/final/$(DESIGN_NAME).def)
 	$(MAKE) --no-print-directory scan-check xcheck
 
 # Revision B is held to its own pin rule: the output stream on the north
@@ -272,7 +274,8 @@ ci:
 # Checks on the global placement
 CHECK_STAGE ?= 3_global_place
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(LEFS) --target $(TARGET_UTILIZATION_PCT) \
-                  --tolerance $(UTILIZATION_TOLERANCE_PCT) --channel $(MACRO_CHANNEL_UM) --chains $(SCAN_CHAINS)
+                  --tolerance $(UTILIZATION_TOLERANCE_PCT) --channel $(MACRO_CHANNEL_UM) --chains $(SCAN_CHAINS) \
+                  --spares $(FLOW)/settings.tcl
 
 checks: global_place
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR) $(FLOW)/checks.tcl
@@ -292,7 +295,7 @@ define floorplan_selftest
 endef
 
 check-floorplan-selftest: global_place
-	$(call floorplan_selftest,$(FLOORPLAN_CHECK),tests/cases/*.json,$(BUILD_DIR)/$(CHECK_STAGE).def)
+	$(call floorplan_selftest,$(FLOORPLAN_CHECK),tests/cases/*.json tests/cases/spares/*.json,$(BUILD_DIR)/$(CHECK_STAGE).def)
 
 # Equivalence of the last netlist against the RTL
 equiv: global_place

@@ -6,6 +6,7 @@ import fnmatch
 import json
 import re
 import sys
+from collections import Counter
 
 from verdict import verdict
 
@@ -13,6 +14,20 @@ SIDE_LAYERS = {"west": "Metal3", "east": "Metal3", "south": "Metal2", "north": "
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 FACING_MASTERS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
+
+# Hold repair can string ten or more buffers and delay cells between two
+# flops of a chain, so a link is followed through up to this many.
+HOLD_CHAIN_LIMIT = 16
+ROW_ORIENTS = {"N": ("N", "FN"), "FS": ("FS", "S")}
+
+# Spare cells
+SPARE_FLOP = "sg13g2_sdfrbp_1"
+SPARE_TIES = ("sg13g2_tielo", "sg13g2_tiehi")
+SPARE_FLOOR = {"core_clk": 16, "axi_clk": 4}
+SPARE_REACH = 700
+CLOCK_BUFFERS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")
+CLOCK_GATES = ("sg13g2_slgcp", "sg13g2_lgcp")
+NOT_LOGIC = re.compile(r"sg13g2_(fill|decap|antenna|tie|tap)")
 
 
 def read_lef_sizes(paths):
@@ -24,6 +39,48 @@ def read_lef_sizes(paths):
             if size:
                 sizes[block.split()[0]] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+def read_lef_pins(paths):
+    """Signal pin directions by master."""
+    pins = {}
+    for path in paths:
+        text = open(path).read()
+        for block in re.split(r"^MACRO\s+", text, flags=re.M)[1:]:
+            found = pins.setdefault(block.split()[0], {})
+            for name, body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", block, re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", body)
+                if direction and not re.search(r"USE (POWER|GROUND)", body):
+                    found[name] = direction.group(1)
+    return pins
+
+
+def read_spare_settings(path):
+    """The spare cell settings, from their `set` lines in the flow's settings."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"spares: cannot read {path}: {error.strerror}")
+    values = {}
+    for name in ("spare_gates", "spare_units", "spare_spread_flops", "spare_channel_master"):
+        match = re.search(rf"^set {name}\s+(?:\{{([^}}]*)\}}|(\S+))", text, re.M)
+        if not match:
+            sys.exit(f"spares: no {name} in {path}")
+        values[name] = (match.group(1) if match.group(1) is not None else match.group(2)).split()
+    gates, units = values["spare_gates"], values["spare_units"]
+    try:
+        settings = {
+            "gates": {gates[i]: int(gates[i + 1]) for i in range(0, len(gates), 2)},
+            "units": {units[i]: (units[i + 1], int(units[i + 2])) for i in range(0, len(units), 3)},
+            "spread": int(values["spare_spread_flops"][0]),
+            "channel_master": values["spare_channel_master"][0],
+        }
+    except (IndexError, ValueError):
+        sys.exit(f"spares: cannot read the spare settings in {path}")
+    if not settings["gates"] or not settings["units"] or any(
+            clock not in SPARE_FLOOR for clock, _ in settings["units"].values()):
+        sys.exit(f"spares: cannot read the spare settings in {path}")
+    return settings
 
 
 def section(text, name):
@@ -44,7 +101,7 @@ class Layout:
         for x, y, orient, count, step in re.findall(
                 r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+)", text, re.M):
             x0, y0 = int(x) / self.units, int(y) / self.units
-            self.rows.append((x0, y0, x0 + int(count) * int(step) / self.units))
+            self.rows.append((x0, y0, x0 + int(count) * int(step) / self.units, orient, int(step)))
         self.components = {}
         for statement in statements(section(text, "COMPONENTS")):
             words = statement.split()
@@ -260,7 +317,7 @@ def check_chains(layout, chains, failures):
                 found.append(("flop", instance, inverted))
             elif pin == "D" and master.startswith("sg13g2_dllrq"):
                 found.append(("latch", instance, inverted))
-            elif pin == "A" and depth < 8 and master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
+            elif pin == "A" and depth < HOLD_CHAIN_LIMIT and master.startswith(("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")):
                 output = "Y" if master.startswith("sg13g2_inv") else "X"
                 flip = master.startswith("sg13g2_inv")
                 found += next_stage(pin_net.get((instance, output)), inverted != flip, depth + 1)
@@ -306,8 +363,266 @@ def check_chains(layout, chains, failures):
         failures.append(f"{len(missing)} flops are on no chain, such as {sorted(missing)[0]}")
 
 
+def spare_groups(layout, settings, failures):
+    units = "|".join(re.escape(unit) for unit in settings["units"])
+    pattern = re.compile(rf"spare_({units}|tile_\d\d)_\d\d_(\w+)$")
+    groups = {}
+    for name, component in layout.components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = pattern.match(name)
+        if not match:
+            failures.append(f"spare cell {name} belongs to no group")
+            continue
+        if component["master"] != "sg13g2_" + match.group(2):
+            failures.append(f"spare cell {name} is a {component['master']}")
+        groups.setdefault(match.group(1), []).append(name)
+    return groups
+
+
+def group_flops(settings, group):
+    """A group's clock and flop count: its unit's, or a spread group's."""
+    return settings["units"].get(group, ("core_clk", settings["spread"]))
+
+
+def check_spare_mix(layout, settings, groups, failures):
+    for unit in settings["units"]:
+        if unit not in groups:
+            failures.append(f"unit {unit} has no spare group")
+    for group, names in sorted(groups.items()):
+        wanted = Counter(settings["gates"])
+        wanted[SPARE_FLOP] += group_flops(settings, group)[1]
+        wanted.update(SPARE_TIES)
+        found = Counter(layout.components[name]["master"] for name in names)
+        for master in sorted(set(wanted) | set(found)):
+            if found[master] != wanted[master]:
+                failures.append(f"spare group {group} has {found[master]} {master}, not {wanted[master]}")
+
+
+def net_drivers(layout, pins):
+    """The driving pin of each net: a cell output, or else the port."""
+    drivers = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            master = layout.components.get(instance, {}).get("master")
+            if pins.get(master, {}).get(pin) == "OUTPUT":
+                drivers[net] = (instance, pin)
+            elif instance == "PIN":
+                drivers.setdefault(net, (instance, pin))
+    return drivers
+
+
+def clock_root(layout, drivers, pin_net, net):
+    """Follows a clock net back to its port; returns the port, the clock gates passed and where a trace stops."""
+    gates = []
+    for _ in range(64):
+        if net not in drivers:
+            return None, gates, f"undriven net {net}" if net else "an open pin"
+        instance, pin = drivers[net]
+        if instance == "PIN":
+            return pin, gates, None
+        master = layout.components[instance]["master"]
+        if master.startswith(CLOCK_GATES):
+            gates.append(instance)
+            net = pin_net.get((instance, "CLK"))
+        elif master.startswith(CLOCK_BUFFERS):
+            net = pin_net.get((instance, "A"))
+        else:
+            return None, gates, f"{instance} ({master})"
+    return None, gates, f"net {net}, too deep"
+
+
+def check_spare_clocks(layout, settings, groups, drivers, pin_net, failures):
+    flops = Counter()
+    for group, names in sorted(groups.items()):
+        clock = group_flops(settings, group)[0]
+        for name in sorted(names):
+            if layout.components[name]["master"] != SPARE_FLOP:
+                continue
+            root, gates, stop = clock_root(layout, drivers, pin_net, pin_net.get((name, "CLK")))
+            if root is None:
+                failures.append(f"spare flop {name} has a clock that stops at {stop}")
+            elif root != clock:
+                failures.append(f"spare flop {name} is clocked from {root}, not {clock}")
+            elif gates:
+                failures.append(f"spare flop {name} is clocked through the clock gate {gates[0]}")
+            if root and not gates:
+                flops[root] += 1
+    for clock, least in SPARE_FLOOR.items():
+        if flops[clock] < least:
+            failures.append(f"{flops[clock]} spare flops on {clock}, fewer than {least}")
+    return flops
+
+
+def macro_channels(layout, master, channel):
+    """Gaps of the channel's height, within 1 um, between facing macros, over their common x extent."""
+    boxes = {name: layout.box(name) for name, c in layout.components.items() if c["master"] == master and c["at"]}
+    channels = []
+    for lower, low in boxes.items():
+        for upper, up in boxes.items():
+            x0, x1 = max(low[0], up[0]), min(low[2], up[2])
+            if abs(up[1] - low[3] - channel) <= 1 and x1 > x0:
+                channels.append((lower, upper, (x0, low[3], x1, up[1])))
+    return channels
+
+
+def on_row(layout, name):
+    x, y, orient = layout.components[name]["at"]
+    right = layout.box(name)[2]
+    for x0, y0, x1, row_orient, step in layout.rows:
+        if (abs(y - y0) < 1e-6 and x0 <= x and right <= x1 + 1e-6 and orient in ROW_ORIENTS.get(row_orient, ())
+                and round((x - x0) * layout.units) % step == 0):
+            return True
+    return False
+
+
+def spare_misplaced(layout, name, core, keepout, channels):
+    """Why a spare cell is out of place, if it is."""
+    if not layout.components[name]["at"]:
+        return ["not placed"]
+    box = layout.box(name)
+    reasons = [] if on_row(layout, name) else ["not on a row"]
+    if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+        reasons.append("outside the core")
+    if overlap(box, keepout):
+        reasons.append("in the keep-out")
+    reasons += [f"in the macro channel between {lower} and {upper}" for lower, upper, gap in channels
+                if overlap(box, gap)]
+    return reasons
+
+
+def check_spare_places(layout, settings, channel, groups, failures):
+    core, keepout = layout.core(), layout.keepout()
+    channels = macro_channels(layout, settings["channel_master"], channel)
+    for group, names in sorted(groups.items()):
+        misplaced = {}
+        for name in sorted(names):
+            for reason in spare_misplaced(layout, name, core, keepout, channels):
+                misplaced.setdefault(reason, []).append(name)
+        for reason, cells in misplaced.items():
+            failures.append(f"spare group {group} has {len(cells)} of its {len(names)} cells {reason}, "
+                            f"such as {cells[0]}")
+
+
+def spare_pin_nets(layout, pins, name, group):
+    """The nets an unused spare cell has on its pins; None for an open output."""
+    master = layout.components[name]["master"]
+    low, high = f"spare_{group}_low", f"spare_{group}_high"
+    if master == "sg13g2_tielo":
+        return {"L_LO": low}
+    if master == "sg13g2_tiehi":
+        return {"L_HI": high}
+    if master == SPARE_FLOP:
+        return {"D": low, "RESET_B": high}
+    return {pin: low if direction == "INPUT" else None for pin, direction in pins.get(master, {}).items()}
+
+
+def check_spare_ties(layout, pins, pin_net, groups, in_use, failures):
+    used = []
+    for group, names in sorted(groups.items()):
+        for name in sorted(names):
+            wanted = spare_pin_nets(layout, pins, name, group)
+            wrong = [(pin, pin_net.get((name, pin)), net) for pin, net in wanted.items()
+                     if pin_net.get((name, pin)) != net]
+            if in_use and any(found for _, found, _ in wrong):
+                used.append(name)
+                continue
+            for pin, found, net in wrong:
+                if net is None:
+                    failures.append(f"spare cell {name} drives {found} from {pin}")
+                else:
+                    failures.append(f"spare cell {name} has {pin} on {found or 'no net'}, not {net}")
+    if in_use:
+        print(f"spares: {len(used)} cells in use" + (f": {', '.join(used)}" if used else ""))
+
+
+def is_logic(name, master):
+    return master.startswith("sg13g2_") and not NOT_LOGIC.match(master) and not name.startswith("spare_")
+
+
+def check_spare_spread(layout, groups, failures):
+    """Manhattan distance from each logic cell's origin to the mean origin of the nearest group."""
+    centres = {}
+    for group, names in groups.items():
+        places = [layout.components[name]["at"] for name in names if layout.components[name]["at"]]
+        if places:
+            centres[group] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+    farthest, far = (0.0, None, None), []
+    if not centres:
+        return farthest
+    for name, component in layout.components.items():
+        if not component["at"] or not is_logic(name, component["master"]):
+            continue
+        x, y = component["at"][:2]
+        distance, group = min((abs(x - cx) + abs(y - cy), group) for group, (cx, cy) in centres.items())
+        farthest = max(farthest, (distance, name, group))
+        if distance > SPARE_REACH:
+            far.append(name)
+    if far:
+        failures.append(f"{len(far)} logic cells lie over {SPARE_REACH} um from a spare group, "
+                        f"the farthest {farthest[1]} at {farthest[0]:.0f} um from {farthest[2]}")
+    return farthest
+
+
+def check_spares(layout, pins, settings, channel, in_use, failures):
+    groups = spare_groups(layout, settings, failures)
+    if not groups:
+        failures.append("no spare cells")
+        return
+    pin_net = {(i, p): n for n, connections in layout.nets.items() for i, p in connections}
+    check_spare_mix(layout, settings, groups, failures)
+    flops = check_spare_clocks(layout, settings, groups, net_drivers(layout, pins), pin_net, failures)
+    check_spare_places(layout, settings, channel, groups, failures)
+    check_spare_ties(layout, pins, pin_net, groups, in_use, failures)
+    distance, cell, group = check_spare_spread(layout, groups, failures)
+    cells = sum(len(names) for names in groups.values())
+    print(f"spares: {len(groups)} groups, {cells} cells, flops {flops['core_clk']} on core_clk and "
+          f"{flops['axi_clk']} on axi_clk, farthest logic {distance:.0f} um from a group ({cell}, {group})")
+
+
+def move_group(text, group, x, y):
+    """Moves a spare group as a whole to the row site nearest a point, on a row of its own orientation."""
+    cells = re.compile(rf"^(\s*- spare_{re.escape(group)}_\d\d_\S+ \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( )"
+                       r"(-?\d+) (-?\d+)( \) (\S+))", re.M)
+    found = cells.findall(text)
+    if not found:
+        sys.exit(f"self-test: no spare group {group} to move")
+    left, bottom = min(int(f[1]) for f in found), int(found[0][2])
+    span = max(int(f[1]) for f in found) - left + 20000
+    rows = [(int(rx), int(ry), int(rx) + int(count) * int(step), int(step)) for rx, ry, orient, count, step
+            in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+)", text, re.M)
+            if orient == found[0][4] and int(rx) <= x and x + span <= int(rx) + int(count) * int(step)]
+    if not rows:
+        sys.exit(f"self-test: no row for spare group {group}")
+    row = min(rows, key=lambda r: abs(r[1] - y))
+    dx, dy = row[0] + (x - row[0]) // row[3] * row[3] - left, row[1] - bottom
+    return cells.sub(lambda m: f"{m[1]}{int(m[2]) + dx} {int(m[3]) + dy}{m[4]}", text)
+
+
+def remove_component(text, name):
+    text, count = re.subn(rf"^\s*- {re.escape(name)} \S+ [^;]*;\n", "", text, count=1, flags=re.M)
+    if not count:
+        sys.exit(f"self-test: nothing named {name} to remove")
+    return re.sub(rf" \( {re.escape(name)} \S+ \)", "", text)
+
+
+def resize(text, name, master):
+    text, count = re.subn(rf"^(\s*- {re.escape(name)} )\S+", rf"\g<1>{master}", text, count=1, flags=re.M)
+    if not count:
+        sys.exit(f"self-test: nothing named {name} to resize")
+    return text
+
+
+def reconnect(text, pin, target):
+    """Moves a pin to the net of another pin, or of a port as "PIN name"."""
+    if f" ( {pin} )" not in text or f"( {target} )" not in text:
+        sys.exit(f"self-test: no net on {pin} or {target}")
+    text = text.replace(f" ( {pin} )", "", 1)
+    return text.replace(f"( {target} )", f"( {target} ) ( {pin} )", 1)
+
+
 def mutate(text, case):
-    """Applies a self-test case: moves a component to a place given as shares of the die."""
+    """Applies a self-test case: places given as shares of the die, components removed or resized, pins moved."""
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     for pattern, (share_x, share_y) in case.get("move", {}).items():
         x, y = int(die[2] * share_x), int(die[3] * share_y)
@@ -316,6 +631,14 @@ def mutate(text, case):
         text, count = regex.subn(rf"\g<1>{x} {y}\g<2>", text, count=1)
         if not count:
             sys.exit(f"self-test: nothing named {pattern} to move")
+    for group, (share_x, share_y) in case.get("move_group", {}).items():
+        text = move_group(text, group, int(die[2] * share_x), int(die[3] * share_y))
+    for name in case.get("remove", []):
+        text = remove_component(text, name)
+    for name, master in case.get("resize", {}).items():
+        text = resize(text, name, master)
+    for pin, target in case.get("reconnect", {}).items():
+        text = reconnect(text, pin, target)
     return text
 
 
@@ -328,8 +651,14 @@ def main():
     parser.add_argument("--channel", type=float, default=70)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--revision-a", help="revision A's DEF: holds the layout to revision B's pin rule")
+    parser.add_argument("--spares", metavar="SETTINGS", help="the flow's settings: holds the spare cells to them")
+    parser.add_argument("--spares-in-use", action="store_true",
+                        help="a metal-only change: spare cells wired into the logic are exempt from the tie rule")
     parser.add_argument("--case", help="self-test case (JSON): the check must fail with its message")
     args = parser.parse_args()
+    if args.spares_in_use and not args.spares:
+        parser.error("--spares-in-use needs --spares")
+    spares = read_spare_settings(args.spares) if args.spares else None
 
     text = open(args.def_file).read()
     case = json.load(open(args.case)) if args.case else None
@@ -345,6 +674,8 @@ def main():
     check_macros(layout, args.channel, failures)
     check_layers(layout, failures)
     check_chains(layout, args.chains, failures)
+    if spares:
+        check_spares(layout, read_lef_pins(args.lef), spares, args.channel, args.spares_in_use, failures)
     return verdict(failures, "floorplan check", args.case, case["expect"] if case else None)
 
 
