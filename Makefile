@@ -199,6 +199,100 @@ revb: revb-gds revb-image revb-views
 revb-signoff: revb
 	signoff run signoff/$(DESIGN_NAME)_revb.toml $(SIGNOFF_ARGS)
 
+# Revisions A1 and B1
+# CTRL.KEEP_HOLES by metal only, on the spare cells of revision A's and
+# revision B's routed layouts. The nets that the change starts from are
+# found in each start netlist by simulation.
+REVA1_DIR := build/$(DESIGN_NAME)_reva1
+REVB1_DIR := build/$(DESIGN_NAME)_revb1
+ECO_LIBERTY := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# $(call keep_holes_eco,START_BUILD,BUILD,FUNC_SDC)
+# The edits, then the routes of the changed nets with every other wire held,
+# spliced into the edited layout.
+define keep_holes_eco
+	@STAGE_INPUTS="$(1)/final/$(DESIGN_NAME).v $(FLOW)/eco_points.py" STAGE_SETTINGS="$(ECO_LIBERTY)" \
+	 BUILD_DIR=$(2) $(STAGE) eco_points python3 $(FLOW)/eco_points.py $(1)/final/$(DESIGN_NAME).v \
+	     --liberty $(ECO_LIBERTY) --out $(2)/eco_points.tcl
+	@STAGE_INPUTS="$(1)/final/$(DESIGN_NAME).odb $(2)/eco_points.tcl $(3) $(SDC_FILE) $(SETUP) \
+	               $(FLOW)/eco_keep_holes.tcl" \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" \
+	 BUILD_DIR=$(2) SDC_FILE=$(3) ECO_START=$(1)/final/$(DESIGN_NAME).odb ECO_POINTS=$(2)/eco_points.tcl \
+	 $(STAGE) eco_keep_holes $(PNR) $(FLOW)/eco_keep_holes.tcl
+	@STAGE_INPUTS="$(2)/eco_edited.def $(2)/eco_changed.txt $(SETUP) $(FLOW)/eco_route.tcl" \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" BUILD_DIR=$(2) \
+	 $(STAGE) eco_route $(PNR) $(FLOW)/eco_route.tcl
+	@STAGE_INPUTS="$(2)/eco_edited.def $(2)/eco_routed.def $(2)/eco_changed.txt $(2)/eco_held.txt \
+	               $(FLOW)/eco_splice.py" \
+	 STAGE_SETTINGS="" BUILD_DIR=$(2) \
+	 $(STAGE) eco_splice python3 $(FLOW)/eco_splice.py $(2)/eco_edited.def $(2)/eco_routed.def \
+	     $(2)/eco_changed.txt $(2)/eco_held.txt $(2)/eco_spliced.def
+	@STAGE_INPUTS="$(2)/eco_spliced.def $(3) $(SDC_FILE) $(SETUP) $(FLOW)/eco_final.tcl" \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" BUILD_DIR=$(2) SDC_FILE=$(3) \
+	 $(STAGE) eco_final $(PNR) $(FLOW)/eco_final.tcl
+	@cat $(2)/reports/eco_final_worst_slack.txt
+endef
+
+# The patched RTL, synthesized as revision A's RTL is, is what both
+# revisions' netlists are proved against.
+ECO_SYNTH_DIR := build/eco_synth
+ECO_FILE_LIST := $(ECO_SYNTH_DIR)/files.f
+
+eco-synth: eco-sources
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@sed 's|^rtl/|build/eco/rtl/|' $(RTL_FILE_LIST) > $(ECO_FILE_LIST).new
+	@cmp -s $(ECO_FILE_LIST).new $(ECO_FILE_LIST) && rm $(ECO_FILE_LIST).new || mv $(ECO_FILE_LIST).new $(ECO_FILE_LIST)
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_SYNTH_DIR) RTL_FILE_LIST=$(ECO_FILE_LIST)
+
+reva1-eco: layout
+	$(call keep_holes_eco,$(BUILD_DIR),$(REVA1_DIR),$(SDC_FILE))
+
+revb1-eco: revb
+	$(call keep_holes_eco,$(REVB_DIR),$(REVB1_DIR),$(REVB_SDC_FILE))
+
+# $(call final_gds,BUILD)
+define final_gds
+	@STAGE_INPUTS="$(1)/final/$(DESIGN_NAME).def $(FLOW)/gds.py" STAGE_SETTINGS="$(LEFS) $(LAYOUTS) $(GDS_MAP)" \
+	 BUILD_DIR=$(1) \
+	 $(STAGE) gds klayout -zz -r $(FLOW)/gds.py -rd def_file=$(1)/final/$(DESIGN_NAME).def \
+	     -rd gds_file=$(1)/final/$(DESIGN_NAME).gds -rd map_file=$(GDS_MAP) \
+	     -rd "lef_files=$(LEFS)" -rd "layout_files=$(LAYOUTS)"
+	@tail -n 1 $(1)/logs/gds.log
+endef
+
+reva1-gds: reva1-eco
+	$(call final_gds,$(REVA1_DIR))
+
+revb1-gds: revb1-eco
+	$(call final_gds,$(REVB1_DIR))
+
+reva1-image: reva1-eco
+	@$(MAKE) --no-print-directory image BUILD_DIR=$(REVA1_DIR) IMAGE_STAGE=final/$(DESIGN_NAME) IMAGE_WIDTH=600
+
+revb1-image: revb1-eco
+	@$(MAKE) --no-print-directory image BUILD_DIR=$(REVB1_DIR) IMAGE_STAGE=final/$(DESIGN_NAME) IMAGE_WIDTH=600
+
+reva1-views: reva1-eco
+	$(call revision_views,$(REVA1_DIR),$(SDC_FILE))
+
+revb1-views: revb1-eco
+	$(call revision_views,$(REVB1_DIR),$(REVB_SDC_FILE))
+
+reva1: eco-synth reva1-gds reva1-image reva1-views
+
+revb1: eco-synth revb1-gds revb1-image revb1-views
+
+# The metal-only levels use some spares and run the patched RTL.
+own-checks-reva1: reva1-eco eco-synth
+	$(FLOORPLAN_CHECK) --spares-in-use $(REVA1_DIR)/final/$(DESIGN_NAME).def
+	$(MAKE) --no-print-directory scan-check xcheck CHECKS_DIR=build/checks_reva1 \
+	    CHECK_NETLIST=$(REVA1_DIR)/final/$(DESIGN_NAME).v RTL_FILE_LIST=$(ECO_FILE_LIST)
+
+own-checks-revb1: revb1-eco eco-synth
+	$(REVB_FLOORPLAN_CHECK) --spares-in-use $(REVB1_DIR)/final/$(DESIGN_NAME).def
+	$(MAKE) --no-print-directory scan-check xcheck CHECKS_DIR=build/checks_revb1 \
+	    CHECK_NETLIST=$(REVB1_DIR)/final/$(DESIGN_NAME).v RTL_FILE_LIST=$(ECO_FILE_LIST)
+
 # Hand-off folders
 # Each holds one revision's views and the report of its last whole sign-off
 # run, which must have judged this very DEF.
