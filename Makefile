@@ -230,6 +230,8 @@ define keep_holes_eco
 	@STAGE_INPUTS="$(2)/eco_spliced.def $(3) $(SDC_FILE) $(SETUP) $(FLOW)/eco_final.tcl" \
 	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" BUILD_DIR=$(2) SDC_FILE=$(3) \
 	 $(STAGE) eco_final $(PNR) $(FLOW)/eco_final.tcl
+	@python3 scripts/eco_nets.py $(1)/final/$(DESIGN_NAME).def $(2)/final/$(DESIGN_NAME).def \
+	    --changed $(2)/eco_changed.txt > $(2)/reports/eco_nets.txt
 	@cat $(2)/reports/eco_final_worst_slack.txt
 endef
 
@@ -293,6 +295,35 @@ own-checks-revb1: revb1-eco eco-synth
 	$(MAKE) --no-print-directory scan-check xcheck CHECKS_DIR=build/checks_revb1 \
 	    CHECK_NETLIST=$(REVB1_DIR)/final/$(DESIGN_NAME).v RTL_FILE_LIST=$(ECO_FILE_LIST)
 
+# The flow's routed-wire timing against sign-off, on each level's final
+# layout at each corner: as release 1.1 timed it (old), as the flow times it
+# now (new), and now with sign-off's cell Liberty (newlib). It reads the
+# last whole sign-off run of each level.
+FLOW_TIMING_DIR = build/flow_timing
+FLOW_TIMING_LEVELS = a:$(BUILD_DIR):$(SDC_FILE):$(DESIGN_NAME) b:$(REVB_DIR):$(REVB_SDC_FILE):$(DESIGN_NAME)_revb \
+    a1:$(REVA1_DIR):$(SDC_FILE):$(DESIGN_NAME)_reva1 b1:$(REVB1_DIR):$(REVB_SDC_FILE):$(DESIGN_NAME)_revb1
+
+flow-timing:
+	@rm -rf $(FLOW_TIMING_DIR)
+	@for entry in $(FLOW_TIMING_LEVELS); do \
+	    level=$${entry%%:*}; rest=$${entry#*:}; build=$${rest%%:*}; rest=$${rest#*:}; sdc=$${rest%%:*}; \
+	    mkdir -p $(FLOW_TIMING_DIR)/$$level; \
+	    for method in old new newlib; do \
+	        for corner in slow typ fast; do \
+	            out=$(FLOW_TIMING_DIR)/$$level/$${method}_$$corner; \
+	            ( if [ $$method = newlib ]; then \
+	                  export SLOW_LIBS="$(VIEW_SLOW_LIBS)" TYP_LIBS="$(VIEW_TYP_LIBS)" FAST_LIBS="$(VIEW_FAST_LIBS)"; \
+	              fi; \
+	              CHECK_ODB=$$build/final/$(DESIGN_NAME).odb CHECK_SDC=$$sdc CHECK_METHOD=$${method%lib} \
+	              CHECK_LABEL=$$method CORNERS=$$corner CHECK_OUT=$$out BUILD_DIR=$$build \
+	              $(PNR) $(FLOW)/extraction_check.tcl > $$out.log 2>&1 ) & \
+	        done; \
+	        wait; \
+	    done; \
+	done
+	@python3 scripts/flow_timing_table.py $(FLOW_TIMING_DIR) --signoff build/signoff \
+	    --levels $(foreach entry,$(FLOW_TIMING_LEVELS),$(word 1,$(subst :, ,$(entry)))=$(word 4,$(subst :, ,$(entry))))
+
 # Hand-off folders
 # Each holds one revision's views and the report of its last whole sign-off
 # run, which must have judged this very DEF.
@@ -319,22 +350,28 @@ define handoff_folder
 	@echo "handoff: $(2)"; ls $(2)
 endef
 
-handoff: layout revb
+handoff: layout revb reva1 revb1
 	$(call handoff_folder,$(BUILD_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_a,$(DESIGN_NAME))
 	$(call handoff_folder,$(REVB_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b,$(DESIGN_NAME)_revb)
+	$(call handoff_folder,$(REVA1_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_a1,$(DESIGN_NAME)_reva1)
+	$(call handoff_folder,$(REVB1_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b1,$(DESIGN_NAME)_revb1)
 
-# Whole sign-off: the sign-off command on both revisions, one after the
-# other, then the project's own checks on both final layouts, the check of
-# both revisions' views against them, and the units' differential tests
-# against release 1.0.
+# Whole sign-off: the sign-off command on the four levels, one after the
+# other, then the project's own checks on their final layouts, the check of
+# their views against them, and the units' differential tests against
+# release 1.0.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: layout revb
+signoff: layout revb reva1 revb1
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_revb.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_reva1.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_revb1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
+	$(MAKE) --no-print-directory own-checks-reva1 || status=1; \
+	$(MAKE) --no-print-directory own-checks-revb1 || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
 	$(MAKE) --no-print-directory unit-diff unit-diff-selftest || status=1; \
 	exit $$status

@@ -522,6 +522,47 @@ south edge, and the output stage near the keep-out's south-west corner, so it
 reaches the east pins now and the north edge in revision B. The macros block
 Metal1 to Metal4, so only Metal5 crosses them.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late change of function can
+be made in the metal masks alone. They sit in groups, each with two
+inverters, two 2-input NANDs, two 2-input NORs, an AND-OR-invert
+(``a21oi``), an OR-AND-invert (``o21ai``), two 2:1 muxes, an XOR, a strong
+buffer (``buf_8``), scan flops and one tie-low and one tie-high cell. With
+these a group can build an enable register, a select, a toggle or a small
+decode, and drive a new net across the die.
+
+A group goes beside each unit whose registers a change is most likely to
+touch, at the median of the unit's registers after the first global
+placement: the register block (four flops on ``axi_clk``), the window and
+frame control, the line drain, the forward shift, the sampler and both
+stream ends (two flops on ``core_clk`` each). The rest of the rows get a
+group with one ``core_clk`` flop in every 390 um tile whose rows are at
+least 15% free, unless a group already lies within 220 um. No group goes into
+the channels between the row buffer's facing macros, which its buses fill.
+This gives 22 groups of 339 cells, 1.6% of the placed cells and 5,371 um2
+(1.4% of the cell area), with 27 flops on ``core_clk`` and 4 on ``axi_clk``.
+Every logic cell then lies within 700 um of a group (628 um at most, in the
+northern row buffer channel), which a strong buffer drives within a few
+hundred picoseconds.
+
+The groups are placed before the scan chains are stitched and stay fixed.
+Their gates and tie cells are ``dont_touch``, so no repair resizes, moves or
+uses them. Inputs are tied low, flop resets tied high, and outputs are left
+open. The spare flops hang on their clock's tree from the start and lie on
+the scan chains, so a change that takes one adds no clock sink and the flop
+stays scanned. The floorplan check holds the groups to this mix, their flops
+to their clock's ungated tree, every cell to a row outside the keep-out and
+the row buffer's channels, the 700 um reach, and unused spares to their tie
+cells.
+
+The RTL does not change. Sign-off's equivalence and RTL checks compare the
+layout with scan_en held at 0, where a spare flop's output reaches only the
+next flop's scan input, so they prove the same 3,074 registers as before and
+pass with the spares in place. Mutants and coverage run on the RTL alone. The spares cost 0.17 mW of the workload's
+power in sign-off's power run, mostly in the flops' clock pins.
+
 Power grid
 ----------
 

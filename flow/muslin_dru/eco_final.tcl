@@ -22,17 +22,18 @@ report_tns -digits 3 > $reports/eco_final_tns.txt
 report_check_types -max_slew -max_capacitance -max_fanout > $reports/eco_final_limits.txt
 check_antennas -report_file $reports/eco_final_antennas.txt
 
-# The spare flops taken, setup and hold at their D pins
+# Setup and hold of the paths through each spare taken
 set file [open $reports/eco_paths.txt w]
 set mapping [open $reports/eco_mapping.txt]
 foreach line [split [string trim [read $mapping]] "\n"] {
     lassign $line name master
-    if {[string match *sdfrbp* $master]} {
-        foreach type {max min} {
-            set path [lindex [find_timing_paths -to [get_pins $name/D] -path_delay $type] 0]
-            puts $file [format "%-30s D %s slack %7.3f ns" $name $type [get_property $path slack]]
-        }
+    set output [expr {[string match *sdfrbp* $master] ? "Q_N" : [string match {*_mux2_*} $master] || [string match {*_buf_*} $master] || [string match {*_xor2_*} $master] ? "X" : "Y"}]
+    set slacks {}
+    foreach type {max min} {
+        set path [lindex [find_timing_paths -through [get_pins $name/$output] -path_delay $type -sort_by_slack] 0]
+        lappend slacks [expr {$path eq "" ? "untimed" : [format %.3f [get_property $path slack]]}]
     }
+    puts $file [format "%-30s %-4s setup %7s hold %7s" $name $output {*}$slacks]
 }
 close $mapping
 close $file

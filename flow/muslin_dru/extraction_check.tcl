@@ -17,5 +17,5 @@ if {$::env(CHECK_METHOD) eq "old"} {
 set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
 set file [open $::env(CHECK_OUT).txt w]
-puts $file [format "%s %s setup %.3f hold %.3f" $::env(CHECK_METHOD) $corners $setup $hold]
+puts $file [format "%s %s setup %.3f hold %.3f" $::env(CHECK_LABEL) $corners $setup $hold]
 close $file
