@@ -161,10 +161,16 @@ final-image: final
 
 layout: gds views final-image
 
-# The committed pictures of both routed revisions, reduced to 64 colours
-picture: final-image revb-image
+# The committed pictures of both routed revisions, reduced to 64 colours,
+# and of revision A1's change: spare groups (blue, orange where taken) and
+# the changed nets' wires (red).
+PICTURE_PYTHON ?= /usr/bin/python3
+picture: final-image revb-image reva1-eco
 	convert $(BUILD_DIR)/final/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME).png
 	convert $(REVB_FINAL)/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME)_revb.png
+	$(PICTURE_PYTHON) scripts/eco_picture.py $(REVA1_DIR)/final/$(DESIGN_NAME).def --lef $(CELL_LEF) $(MACRO_LEFS) \
+	    --changed $(REVA1_DIR)/eco_changed.txt --mapping $(REVA1_DIR)/reports/eco_mapping.txt --out $(REVA1_DIR)/change.png
+	convert $(REVA1_DIR)/change.png -colors 64 runs/$(DESIGN_NAME)_reva1.png
 
 # Revision B
 # An ECO on revision A's routed layout, built in a folder of its own so that
@@ -391,13 +397,14 @@ own-checks-revb: revb-eco
 	$(MAKE) --no-print-directory scan-check xcheck CHECKS_DIR=build/checks_revb \
 	    CHECK_NETLIST=$(REVB_FINAL)/$(DESIGN_NAME).v
 
-# Landing check: the bench and its mutants, the flow through global
-# placement with its checks and equivalence proof, and the early sign-off of
-# the placed layout.
+# Landing check: the bench and its mutants, the patched design's bench for
+# revisions A1 and B1, the flow through global placement with its checks and
+# equivalence proof, and the early sign-off of the placed layout.
 CI_DIR = build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
+	$(MAKE) --no-print-directory eco-rtl-checks
 	$(MAKE) --no-print-directory ci-flow check-floorplan-selftest
 	$(MAKE) --no-print-directory scan-check xcheck CHECK_NETLIST=$(BUILD_DIR)/3_global_place.v
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def --out $(CI_DIR)/early

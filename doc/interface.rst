@@ -103,10 +103,10 @@ unchanged.
 
 .. table:: Register map
 
-   ============= =============== ====== =========================================================================
+   ============= =============== ====== ===============================================================================
    address       name            access description
-   ============= =============== ====== =========================================================================
-   0x000         CTRL            RW     bit 0 RUN, bit 1 SHIFT_RIGHT; reset 0
+   ============= =============== ====== ===============================================================================
+   0x000         CTRL            RW     bit 0 RUN, bit 1 SHIFT_RIGHT, bit 2 KEEP_HOLES (revisions A1 and B1); reset 0
    0x004         STATUS          RO/W1C bit 0 IDLE (RO), bit 1 CORE_RESET (RO), bits 8 to 12 sticky (W1C)
    0x008         DISP_K          RW     bits 23:0, the disparity constant K; reset 0
    0x00C         REACH_MISS      RO/WC  output pixels beyond the reach since the last clear; any write clears it
@@ -114,7 +114,7 @@ unchanged.
    0x400 - 0x7FC RECIP_TABLE     RW     256 words of the reciprocal table, word i at 0x400 + 4i
    0x800 - 0xBFC MESH_TABLE      RW     256 words of the mesh table, node (i, j) at 0x800 + 4 (17 j + i)
    other         none                   SLVERR, read data 0
-   ============= =============== ====== =========================================================================
+   ============= =============== ====== ===============================================================================
 
 .. table:: STATUS bits
 
@@ -138,6 +138,18 @@ held with CTRL.RUN at 0 takes the values that stand when RUN is set, including
 those written in the same write. A write that completes within four core
 cycles of a frame's start may or may not apply to that frame. SHIFT_RIGHT 0 moves a sample to column ``x - d`` and 1 to ``x + d``.
 
+CTRL.KEEP_HOLES exists in revisions A1 and B1 only. Revisions A and B read
+bit 2 as 0 and ignore writes to it. A single-column hole is an empty column of
+a re-projected row whose two neighbours both hold a sample. With KEEP_HOLES at
+0 the hole takes the depth of the farther neighbour, as in revisions A and B.
+With KEEP_HOLES at 1 it stays empty, so every output pixel that samples it is
+0, and a filter after the block can fill it in its own way. KEEP_HOLES is
+latched with DISP_K and SHIFT_RIGHT and holds for every row of its frame,
+also for the rows still in the block when the next frame starts. An AXI reset
+alone clears it for the next frame, while the frame in progress keeps the
+value it latched. A core reset alone leaves it as written, and the first frame
+after the reset takes it up.
+
 The table formats are given in the Muslin-DRU specification, sections
 "Disparity converter" and "Mesh interpolator". Mesh words 221 to 255 can be
 written and read back but are not used.
@@ -157,7 +169,7 @@ Where requests meet
                                                           software must write it again
    AXI reset while a table access is in the core          the access completes in the core; its response is dropped
    write to RUN while a frame is in progress              takes effect at the next TUSER; the frame in progress finishes
-   write to DISP_K or SHIFT_RIGHT during a frame          takes effect at the next frame; within four core cycles of a
+   write to DISP_K, SHIFT_RIGHT or KEEP_HOLES in a frame  takes effect at the next frame; within four core cycles of a
                                                           frame's start the order is free
    write of a partial WSTRB to a table word               only the bytes with their strobe set change
    STATUS W1C in the same cycle as a new event on a bit   the bit stays set

@@ -571,3 +571,104 @@ keep-out, and Metal5 straps across every macro, which join the macros' Metal4
 supply pins to TopMetal1. The block's supply pins are its TopMetal1 straps,
 which the chip joins from TopMetal2. TopMetal2 is not used by the block. The
 static drop must stay within 2% on each of VDD and VSS at the workload's power.
+
+Revisions A1 and B1
+-------------------
+
+Revisions A1 and B1 are revisions A and B with one more function, added by a
+change of the metal layers alone. Software can turn off the fill of
+single-column holes in the line drain, so that a color pipeline after the
+block can run its own filter on the unfilled depth.
+
+The function is bit 2 of CTRL, KEEP_HOLES. With KEEP_HOLES at 0 the block
+works exactly as revisions A and B. With KEEP_HOLES at 1 a single-column hole
+stays empty, so its rectified depth is 0, and so is every output pixel that
+samples it. Revisions A and B read the bit as 0 and ignore writes to it.
+
+.. table:: CTRL in revisions A1 and B1
+
+   ===== ============ ====== ======= ====================================================
+   bit   name         access reset   function
+   ===== ============ ====== ======= ====================================================
+   0     RUN          RW     0       the input may take a new frame
+   1     SHIFT_RIGHT  RW     0       samples move to ``x + d`` instead of ``x - d``
+   2     KEEP_HOLES   RW     0       single-column holes stay empty
+   ===== ============ ====== ======= ====================================================
+
+All three bits are cleared by the AXI reset. KEEP_HOLES is latched together
+with ``DISP_K`` and ``CTRL.SHIFT_RIGHT`` when a frame starts, in the input
+stage's frame settings register (``frame_keep_holes``), and it holds for every
+row of that frame. A write during a frame therefore takes effect at the next
+frame's start, and a frame held with ``CTRL.RUN`` at 0 takes the value written
+together with RUN. As for the other two, a write that completes within four
+core cycles of a frame's start may or may not apply to that frame.
+
+The line drain cannot use the latched bit directly, because a frame's last row
+can drain after the next frame has begun. The input may run one row ahead of
+the drain (Row buffer and window), so with frames back to back, row 0 of the
+next frame enters, and the input stage latches that frame's settings, while
+row 767 of the frame before still waits for its drain. The drain therefore
+notes the bit for each of the two lines of the shift buffer. At the first
+pixel of every input row, the note of the line that the row goes into takes
+the frame's bit (``line_keep[fill_line]``, with ``fill_line`` alternating from
+line 0 after a core reset, like the build line of the forward shift). The fill
+uses the note of the line being drained (``line_keep[drain_line]``). A line's
+note is written again only when the row after next enters that line, which
+waits until the line has drained, so every row is drained with the bit of its
+own frame.
+
+For example, take frame 4 with KEEP_HOLES at 1 and frame 5 with KEEP_HOLES at
+0, back to back. Row 767 of frame 4 goes into line 1 and notes 1 there. One
+row time later row 0 of frame 5 goes into line 0 and notes 0, and line 1 then
+drains with its note still at 1, so row 767 keeps its holes and row 0 of frame
+5 fills them.
+
+An AXI reset alone clears CTRL, so KEEP_HOLES reads 0 and the next frame
+latches 0. The frame in progress keeps the bit that it latched, because neither
+the latched bit nor the line notes have a reset. A core reset alone abandons
+the frame in progress as in revisions A and B, and the AXI register keeps its
+value, so the first frame after the reset takes it up. The core reset returns
+both the filling and the draining line to line 0, and the first row after the
+reset writes its note before its line can drain.
+
+The testbench runs ``keep_holes`` and ``keep_holes_resets`` test the bit.
+Both use the identity mesh and scenes with holes of one, two and three
+columns, and compare every output pixel with the reference model, which
+latches KEEP_HOLES for each frame. Every row that they check must have pixels
+that KEEP_HOLES changes, so that no row can pass with either setting. The
+tables run writes all ones but RUN to CTRL and reads back 0x6.
+
+.. table:: Runs that test KEEP_HOLES
+
+   ======================================================== ===================================
+   case                                                     run
+   ======================================================== ===================================
+   reset value, read-back and byte strobes of CTRL          ``keep_holes``, ``tables``
+   frames that fill, then keep, on a write in mid-frame     ``keep_holes``
+   frames that keep, then fill, after an AXI reset          ``keep_holes_resets``
+   row 767 drained after the next frame has started         ``keep_holes``, ``keep_holes_resets``
+   held frame, with the bit written together with RUN       ``keep_holes_resets``
+   AXI reset alone in mid-frame with the bit set            ``keep_holes_resets``
+   core reset alone in mid-frame with the bit set           ``keep_holes_resets``
+   core reset after an odd number of rows                   ``keep_holes_resets``
+   access in the first cycle after each reset               ``keep_holes_resets``
+   ======================================================== ===================================
+
+After the core reset that follows an odd number of rows, the input pauses
+after row 0 of the next frame until that row has drained. Row 0 then drains
+before row 1 notes its bit, so a line counter that kept its count through the
+reset would show as a wrong row 0.
+
+The frozen design's RTL, reference model and testbench stay as they are. The
+change to each is a patch (``eco/``) that make applies to a copy, and the
+patched RTL, synthesized as revision A's is, is the netlist that both
+revisions' layouts are proved equal to. In the layout, the change takes 32
+spare cells of five groups and connects them by Metal1 to Metal4 and Via1
+to Via3 alone, on revision A's and revision B's routed databases:
+``cfg_keep_holes`` and its read-back beside the register block, the frame
+register, ``fill_line`` and the two line notes around the input stage, where
+the frame start and the row start are, and the drained line's note and the
+four hole terms beside the line drain. No cell is added, removed, moved or
+resized, and the base layers, the clock tree, the pins and the masks from
+Via4 up stay as they were.
+

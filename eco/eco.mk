@@ -1,0 +1,107 @@
+# Revisions A1 and B1: CTRL.KEEP_HOLES on patched copies of the RTL, model and testbench
+
+.PHONY: eco-sources eco-rtl-checks eco-function-checks eco-bench eco-bench-locked eco-bench-sim
+
+ECO_DIR = build/eco
+ECO_PARTS = rtl model tb
+ECO_CORES ?= 4
+
+# Patched copies
+# A copy is made afresh when its patch or a file of its source changes. With
+# --fuzz=0 a hunk whose context no longer matches exactly fails the build.
+define eco_copy
+$(ECO_DIR)/$(1)/.patched: eco/$(1).patch $(wildcard $(1)/*)
+	@rm -rf $(ECO_DIR)/$(1) && mkdir -p $(ECO_DIR)/$(1)
+	@cp -p $(1)/* $(ECO_DIR)/$(1)/
+	@patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) -i $(CURDIR)/eco/$(1).patch \
+	    > $(ECO_DIR)/$(1).patch.log 2>&1 \
+	    || { cat $(ECO_DIR)/$(1).patch.log; echo "eco: eco/$(1).patch does not apply to $(1)/"; exit 1; }
+	@touch $$@
+	@echo "eco: $(ECO_DIR)/$(1) patched"
+endef
+
+$(foreach part,$(ECO_PARTS),$(eval $(call eco_copy,$(part))))
+
+# The design's description names the patched copies and adds the runs of the new bit.
+# Runs are separated by commas, since a run may have several plusargs.
+ECO_RUNS = +test=keep_holes,+test=keep_holes_resets
+ECO_PATCHED = def patched: if test("^(rtl|model|tb)/") then $$dir + "/" + . else . end;
+ECO_DESIGN = .files |= map(patched) | .model |= patched | .bench.files |= map(patched) \
+    | .bench.plusargs += ($$runs | split(","))
+
+$(ECO_DIR)/design.json: design.json eco/eco.mk $(foreach part,$(ECO_PARTS),$(ECO_DIR)/$(part)/.patched)
+	@jq --arg dir $(ECO_DIR) --arg runs '$(ECO_RUNS)' '$(ECO_PATCHED) $(ECO_DESIGN)' design.json > $@.new
+	@mv $@.new $@
+	@echo "eco: $@"
+
+eco-sources: $(ECO_DIR)/design.json
+
+# Sign-off of the patched design
+eco-rtl-checks: eco-sources
+	signoff run signoff/$(DESIGN_NAME)_reva1.toml -j $(ECO_CORES) --only lock,design,bench --out $(ECO_DIR)/signoff_rtl
+
+eco-function-checks: eco-sources
+	signoff run signoff/$(DESIGN_NAME)_reva1.toml -j $(ECO_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $(ECO_DIR)/signoff_function
+
+# Bench runs outside sign-off
+# eco-bench runs the patched bench in Verilator, ECO_TESTS naming the runs,
+# and eco-bench-locked runs the released bench and model on the patched RTL.
+# eco-bench-sim runs the patched bench in the simulator, four-state.
+ECO_TESTS ?= workload frames collisions malformed tables core_reset random_start keep_holes keep_holes_resets
+ECO_RTL = $(addprefix $(ECO_DIR)/,$(shell grep -v '^ *\#' $(RTL_FILE_LIST)))
+ECO_VERILATOR_OPTIONS = $(RTL_VERILATOR_OPTIONS) --cc --main --exe --prefix Vbench --top-module muslin_dru_tb -o bench \
+    --output-groups 4 --output-split-cfuncs 1000
+
+# Plusargs of a run as design.json gives them; sign-off adds the first seed itself.
+eco_plusargs = +test=$$test $$(case $$test in random_start) echo "+seed=10 +verilator+rand+reset+2 +verilator+seed+10";; \
+    *) echo "+verilator+seed+1";; esac) +period_ns=7.518
+
+# $(call eco_verilate,FOLDER,BENCH FILES)
+eco_verilate = mkdir -p $(1) && \
+    $(SIM_VERILATOR) $(ECO_VERILATOR_OPTIONS) --Mdir $(1)/obj $(RTL_VERILATOR_MODELS) $(ECO_RTL) $(2) \
+        > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; echo "eco: $(1) does not build"; exit 1; }; \
+    $(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(ECO_CORES) OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(1)/compile.log 2>&1 \
+        || { tail -n 20 $(1)/compile.log; echo "eco: $(1) does not compile"; exit 1; }
+
+# A run passes as in sign-off: a zero exit, BENCH PASS and no BENCH FAIL.
+# $(call eco_run_all,FOLDER,COMMAND)
+eco_run_all = status=0; \
+    for test in $(ECO_TESTS); do \
+        log=$(1)/$$test.log; \
+        start=$$(date +%s.%N); \
+        if $(2) $(eco_plusargs) > $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+        then verdict=pass; else verdict=FAIL; status=1; fi; \
+        seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+        figure=$$(sed -n 's/^FIGURE mpix_per_s //p' $$log); \
+        printf "eco: %-18s %s in %5.1f s%s\n" $$test $$verdict $$seconds "$${figure:+, $$figure Mpix/s}"; \
+        [ $$verdict = pass ] || { grep -m 5 'ERROR\|BENCH FAIL\|Error' $$log; echo "eco: see $$log"; }; \
+    done; \
+    exit $$status
+
+eco-bench: eco-sources
+	@$(call eco_verilate,$(ECO_DIR)/bench,$(addprefix $(ECO_DIR)/,$(POWER_PROBE_BENCH)))
+	@$(call eco_run_all,$(ECO_DIR)/bench,$(ECO_DIR)/bench/obj/bench)
+
+eco-bench-locked: ECO_TESTS = workload frames collisions malformed tables core_reset random_start
+eco-bench-locked: eco-sources
+	@$(call eco_verilate,$(ECO_DIR)/bench_locked,$(POWER_PROBE_BENCH))
+	@$(call eco_run_all,$(ECO_DIR)/bench_locked,$(ECO_DIR)/bench_locked/obj/bench)
+
+# The random start asks for Verilator's own plusargs, so the simulator leaves it out.
+ECO_SIM_TESTS ?= $(filter-out random_start,$(ECO_TESTS))
+
+eco-bench-sim: eco-sources
+	@mkdir -p $(ECO_DIR)/sim
+	@status=0; \
+	for test in $(ECO_SIM_TESTS); do \
+	    log=$(ECO_DIR)/sim/$$test.log; \
+	    start=$$(date +%s.%N); \
+	    if $(SIM_NETLIST) muslin_dru_tb $$log $(ECO_RTL) $(addprefix $(ECO_DIR)/,$(POWER_PROBE_BENCH)) \
+	           +test=$$test +period_ns=7.518 > /dev/null && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+	    then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    printf "eco: %-18s %s in the simulator in %5.1f s\n" $$test $$verdict $$seconds; \
+	    [ $$verdict = pass ] || { grep -m 5 'ERROR\|BENCH FAIL\|rror' $$log; echo "eco: see $$log"; }; \
+	done; \
+	exit $$status

@@ -1,0 +1,368 @@
+--- a/tb/dru_tb_pkg.sv
++++ b/tb/dru_tb_pkg.sv
+@@ -27,6 +27,7 @@
+     bit        rect_ready[];
+     bit [23:0] k;
+     bit        shift_right;
++    bit        keep_holes;
+     word_t     recip[256];
+     word_t     mesh[256];
+     longint    row_start[];
+@@ -55,11 +56,24 @@
+     function void expected_row(int y, output depth_t row[WIDTH], output int misses);
+       for (int r = y - REACH; r <= y + REACH; r++) begin
+         if (r < 0 || r >= HEIGHT || rect_ready[r]) continue;
+-        rectify_row(pixels, r, k, shift_right, recip, rect);
++        rectify_row(pixels, r, k, shift_right, keep_holes, recip, rect);
+         rect_ready[r] = 1;
+       end
+       output_row(rect, mesh, y, row, misses);
+     endfunction
++
++    // Pixels of rectified row y that KEEP_HOLES changes
++    function int hole_pixels(int y);
++      bit [15:0] code[WIDTH];
++      depth_t    kept[WIDTH], filled[WIDTH];
++      int        count = 0;
++
++      shift_row(pixels, y, k, shift_right, recip, code);
++      drain_row(code, 1, kept);
++      drain_row(code, 0, filled);
++      for (int x = 0; x < WIDTH; x++) if (kept[x] != filled[x]) count++;
++      return count;
++    endfunction
+   endclass
+ 
+   // Scenes, meshes and beats are made by static methods of a class. The sign-off build compiles the
+@@ -372,7 +386,7 @@
+       beat_t    beats[$];
+ 
+       dru_stimulus::scene_natural(in_frame, 99);
+-      run_frame(in_frame, 0, 0, recip, identity, out_frame, misses);
++      run_frame(in_frame, 0, 0, 0, recip, identity, out_frame, misses);
+       for (int y = 0; y < HEIGHT; y++)
+         for (int x = 1; x < WIDTH - 1; x++) begin
+           int n = y * WIDTH + x;
+@@ -398,6 +412,25 @@
+         return $sformatf("model: input normalization gave %0d frames, sticky %05b", count, sticky);
+       return "";
+     endfunction
++
++    // The hole fill of one line with and without KEEP_HOLES: a hole at column 5, a gap at columns 10
++    // and 11, and empty columns 0 and 1023
++    static function string keep_holes();
++      bit [15:0] code[WIDTH];
++      depth_t    filled[WIDTH], kept[WIDTH];
++      int        wrong = 0;
++
++      for (int t = 0; t < WIDTH; t++)
++        code[t] = t == 0 || t == 5 || t == 10 || t == 11 || t == WIDTH - 1 ? 0 : 16'(1000 + t);
++      drain_row(code, 0, filled);
++      drain_row(code, 1, kept);
++      for (int t = 0; t < WIDTH; t++) begin
++        if (kept[t] != depth_code(code[t])) wrong++;
++        if (filled[t] != (t == 5 ? depth_code(1004) : depth_code(code[t]))) wrong++;
++      end
++      if (wrong != 0) return $sformatf("model: the hole fill with and without KEEP_HOLES has %0d wrong pixels", wrong);
++      return "";
++    endfunction
+   endclass
+ 
+ endpackage
+--- a/tb/muslin_dru_tb.sv
++++ b/tb/muslin_dru_tb.sv
+@@ -111,6 +111,7 @@
+   // register shadows, as the last accepted writes left them
+   bit          reg_run = 0;
+   bit          reg_shift_right = 0;
++  bit          reg_keep_holes = 0;
+   bit [23:0]   reg_k = 0;
+   longint      run_changed = 0;
+   longint      settings_changed = 0;
+@@ -159,6 +160,12 @@
+   longint      row_first[HEIGHT];
+   longint      row_last[HEIGHT];
+ 
++  // KEEP_HOLES runs
++  bit          count_holes = 0;
++  int          rows_kept = 0;
++  int          rows_filled = 0;
++  longint      changed_pixels = 0;
++
+   // resets
+   bit          core_in_reset = 1;
+   longint      core_reset_start = 0;
+@@ -217,6 +224,7 @@
+     if (held_frame == null) return;
+     held_frame.k           = reg_k;
+     held_frame.shift_right = reg_shift_right;
++    held_frame.keep_holes  = reg_keep_holes;
+     held_frame.recip       = shadow_recip;
+     held_frame.mesh        = shadow_mesh;
+     last_row_start = -1;
+@@ -256,6 +264,7 @@
+       if (cycle - settings_changed < 24) $display("[%0t] note: frame %0d started right after a settings write", $time, frames_in);
+       f.k           = reg_k;
+       f.shift_right = reg_shift_right;
++      f.keep_holes  = reg_keep_holes;
+       f.recip       = shadow_recip;
+       f.mesh        = shadow_mesh;
+       frames.push_back(f);
+@@ -280,6 +289,16 @@
+     end
+   endfunction
+ 
++  // Every row that a KEEP_HOLES run checks must have pixels that the bit changes, or the row would pass
++  // with either setting. The runs use the identity mesh, so all of these pixels reach the output.
++  function automatic void note_holes(dru_frame_record f, int y);
++    int changed = f.hole_pixels(y);
++    if (changed == 0) fail($sformatf("frame %0d row %0d has no pixel that KEEP_HOLES changes", f.number, y));
++    if (f.keep_holes) rows_kept++;
++    else rows_filled++;
++    changed_pixels += changed;
++  endfunction
++
+   function automatic void check_output_row(dru_frame_record f, int y);
+     depth_t expected[WIDTH];
+     int     misses, wrong = 0;
+@@ -306,6 +325,7 @@
+       end
+     end
+     if (wrong > 0) fail($sformatf("frame %0d output row %0d has %0d wrong pixels", f.number, y, wrong));
++    if (count_holes) note_holes(f, y);
+ 
+     latency = cycle - f.row_start[y];
+     slack   = stall_count - f.row_stall[y];
+@@ -487,9 +509,10 @@
+       ADDR_CTRL: begin
+         if (strb[0]) begin
+           run_changed = cycle;
+-          if (reg_shift_right != data[1]) settings_changed = cycle;
++          if (reg_shift_right != data[1] || reg_keep_holes != data[2]) settings_changed = cycle;
+           reg_run         = data[0];
+           reg_shift_right = data[1];
++          reg_keep_holes  = data[2];
+           if (data[0]) release_held_frame();
+         end
+       end
+@@ -683,8 +706,8 @@
+     write_expect(addr, data, OKAY, strb);
+   endtask
+ 
+-  task automatic set_ctrl(input bit run, input bit shift_right);
+-    reg_write(ADDR_CTRL, {30'd0, shift_right, run});
++  task automatic set_ctrl(input bit run, input bit shift_right, input bit keep_holes = 0);
++    reg_write(ADDR_CTRL, {29'd0, keep_holes, shift_right, run});
+   endtask
+ 
+   task automatic load_tables(const ref word_t recip[256], const ref word_t mesh[256]);
+@@ -816,6 +839,7 @@
+     if (reg_run) run_changed = cycle;
+     reg_run         = 0;
+     reg_shift_right = 0;
++    reg_keep_holes  = 0;
+     reg_k           = 0;
+     settings_changed = cycle;
+     exp_sticky      = 0;
+@@ -1090,7 +1114,7 @@
+     read_expect(ADDR_REACH_MISS, 0, OKAY);
+     read_expect(ADDR_FRAME_COUNT, 0, OKAY);
+     reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+-    read_expect(ADDR_CTRL, 32'h2, OKAY);
++    read_expect(ADDR_CTRL, 32'h6, OKAY);
+     reg_write(ADDR_CTRL, 32'h0);
+     reg_write(ADDR_DISP_K, 32'hFFFF_FFFF);
+     read_expect(ADDR_DISP_K, 32'h00FF_FFFF, OKAY);
+@@ -1523,6 +1547,183 @@
+     wait_idle("random_start");
+   endtask
+ 
++  // KEEP_HOLES
++
++  // The later frame must start no more than a row time after the last row of the earlier one began, so
++  // that the whole drain of that row falls in the later frame, and must have the other setting.
++  function automatic void check_handover(dru_frame_record earlier, dru_frame_record later);
++    longint gap = later.row_start[0] - earlier.row_start[HEIGHT - 1];
++    $display("[%0t] frame %0d (KEEP_HOLES %0d) started %0d cycles after row 767 of frame %0d (KEEP_HOLES %0d) began",
++             $time, later.number, later.keep_holes, gap, earlier.number, earlier.keep_holes);
++    if (gap > WIDTH + 8)
++      fail($sformatf("frame %0d started %0d cycles after row 767 of frame %0d began, so that row drained first",
++                     later.number, gap, earlier.number));
++    if (later.keep_holes == earlier.keep_holes)
++      fail($sformatf("frames %0d and %0d both have KEEP_HOLES %0d", earlier.number, later.number, later.keep_holes));
++  endfunction
++
++  // Reciprocal table word of a nonzero depth
++  function automatic int recip_index(depth_t depth);
++    int e = 15;
++    while (!depth[e]) e--;
++    return int'(8'((depth << (15 - e)) >> 7));
++  endfunction
++
++  // The last beats taken are nonzero depths on one reciprocal table word
++  function automatic bit same_word_taken(int beats);
++    int base = in_state.row * WIDTH + in_state.col;
++    if (open_frame == null || in_state.col < beats) return 0;
++    for (int n = 1; n <= beats; n++) begin
++      depth_t depth = open_frame.pixels[base - n];
++      if (depth == 0 || recip_index(depth) != recip_index(open_frame.pixels[base - 1])) return 0;
++    end
++    return 1;
++  endfunction
++
++  function automatic void report_holes(string where);
++    $display("[%0t] %s: %0d rows with holes kept, %0d with holes filled, %0d pixels that KEEP_HOLES changes",
++             $time, where, rows_kept, rows_filled, changed_pixels);
++    if (rows_kept == 0 || rows_filled == 0)
++      fail($sformatf("%s: no row checked with holes kept, or none with holes filled", where));
++  endfunction
++
++  // Read-back and byte strobes of the bit, then a frame that fills its holes and one that keeps them,
++  // back to back. The second setting is written in mid-frame, together with SHIFT_RIGHT.
++  task automatic run_keep_holes();
++    string problem = dru_model_check::keep_holes();
++    if (problem != "") fail(problem);
++
++    // reset value, read-back and byte strobes
++    read_expect(ADDR_CTRL, 0, OKAY);
++    reg_write(ADDR_CTRL, 32'h4);
++    read_expect(ADDR_CTRL, 32'h4, OKAY);
++    reg_write(ADDR_CTRL, 32'hFFFF_FFFB, 4'b1110);
++    read_expect(ADDR_CTRL, 32'h4, OKAY);
++    reg_write(ADDR_CTRL, 32'hFFFF_FFFB, 4'b0001);
++    read_expect(ADDR_CTRL, 32'h3, OKAY);
++    set_ctrl(0, 0);
++    read_expect(ADDR_CTRL, 0, OKAY);
++
++    // frame 0 fills, frame 1 keeps, on the setting written in mid-frame 0 together with SHIFT_RIGHT
++    count_holes = 1;
++    start_run(60000, 0, identity);
++    dru_stimulus::scene_holes(scene, 60000, recommended_recip, 51);
++    push_frame(scene);
++    dru_stimulus::scene_holes(scene, 60000, recommended_recip, 52);
++    push_rows(scene, 0, 16);
++    wait_rows_out(300);
++    set_ctrl(1, 1, 1);
++    read_expect(ADDR_CTRL, 32'h7, OKAY);
++    wait_frames_in(2);
++    check_handover(frames[0], frames[1]);
++
++    // back to filling, which no frame here takes up; frame 1 keeps its holes
++    wait_frames_out(1);
++    wait_rows_out(rows_out + 4);
++    set_ctrl(1, 0, 0);
++    wait_rows_out(rows_out + 6);
++    check_busy();
++    reset_pulse(1, 0, 4, 1);
++    repeat (300) @(posedge core_clk);
++    report_holes("keep_holes");
++    wait_idle("keep_holes");
++  endtask
++
++  // A frame that keeps its holes goes on keeping them through an AXI reset, which clears the bit for
++  // the frame after. A core reset keeps the bit, and the frame after the reset takes it up. Each reset
++  // is followed by an access in its first cycle.
++  task automatic run_keep_holes_resets();
++    depth_t held_depth;
++    int     other_word;
++
++    count_holes = 1;
++    load_tables(recommended_recip, identity);
++    reg_write(ADDR_DISP_K, 32'd60000);
++    repeat (30) @(posedge core_clk);
++
++    // frame 0 waits for RUN and takes KEEP_HOLES from the same write
++    dru_stimulus::scene_holes(scene, 60000, recommended_recip, 61);
++    push_frame(scene);
++    dru_stimulus::scene_holes(scene, 60000, recommended_recip, 62);
++    push_rows(scene, 0, 12);
++    wait_frames_in(1);
++    repeat (200) @(posedge core_clk);
++    set_ctrl(1, 0, 1);
++
++    // AXI reset alone in frame 0, then RUN and K alone for frame 1
++    wait_rows_out(100);
++    fork
++      reset_pulse(0, 1, 4, 0);
++      begin
++        wait (!axi_rst_n);
++        wait (axi_rst_n);
++        read_expect(ADDR_CTRL, 0, OKAY);
++      end
++    join
++    check_busy();
++    reg_write(ADDR_DISP_K, 32'd60000);
++    set_ctrl(1, 0);
++    wait_frames_in(2);
++    check_handover(frames[0], frames[1]);
++    wait_frames_out(1);
++    wait_rows_out(rows_out + 4);
++
++    // core reset alone in frame 1 with the bit set for the next frame; frame 2 takes it up
++    set_ctrl(1, 0, 1);
++    wait_rows_out(rows_out + 2);
++    fork
++      reset_pulse(1, 0, 4, 1);
++      begin
++        wait (!core_rst_n);
++        wait (core_rst_n);
++        read_expect(ADDR_CTRL, 32'h5, OKAY);
++      end
++    join
++    dru_stimulus::scene_holes(scene, 60000, recommended_recip, 63);
++    push_rows(scene, 0, 20);
++    wait_frames_in(3);
++    if (!frames[0].keep_holes) fail("frame 2 after a core reset does not keep its holes");
++    wait_rows_out(rows_out + 8);
++
++    // Core reset alone in frame 2 after an odd number of rows, so that line 1 would be next without the
++    // reset. Row 0 of frame 3 goes to line 0 instead, and the input pauses after it, so that the row
++    // drains before row 1 of frame 3 notes its setting.
++    //
++    // The reset also comes after a run of depths on one reciprocal table word, a table read then leaves
++    // another word at the table's output, and the first depths of frame 3 are on the word of the run.
++    // The converter must read its word again, because neither the reset nor the read leaves it there.
++    while (open_frame == null || open_frame.rows_started % 2 == 0 || in_state.col < 100 || !same_word_taken(8))
++      @(negedge core_clk);
++    held_depth = open_frame.pixels[in_state.row * WIDTH + in_state.col - 1];
++    $display("[%0t] core reset in row %0d of frame 2, after depth %0d on table word %0d", $time,
++             open_frame.rows_started - 1, held_depth, recip_index(held_depth));
++    fork
++      reset_pulse(1, 0, 4, 0);
++      begin
++        wait (!core_rst_n);
++        wait (core_rst_n);
++        read_expect(ADDR_CTRL, 32'h5, OKAY);
++      end
++    join
++    set_ctrl(0, 0, 0);
++    other_word = recip_index(held_depth) ^ 128;
++    read_expect(ADDR_RECIP + 12'(4 * other_word), shadow_recip[other_word], OKAY);
++    set_ctrl(1, 0, 0);
++    dru_stimulus::scene_holes(scene, 60000, recommended_recip, 64);
++    for (int x = 0; x < 100; x++) scene[x] = 0;
++    for (int x = 100; x < 116; x++) scene[x] = held_depth;
++    push_rows(scene, 0, 1);
++    wait_frames_in(4);
++    while (source.size() > 0) @(negedge core_clk);
++    repeat (2000) @(posedge core_clk);
++    push_rows(scene, 1, 11);
++    wait_rows_out(rows_out + 4);
++    reset_pulse(1, 0, 4, 1);
++    repeat (300) @(posedge core_clk);
++    report_holes("keep_holes_resets");
++    wait_idle("keep_holes_resets");
++  endtask
++
+   // Main
+ 
+   initial begin
+@@ -1552,6 +1753,8 @@
+       "tables":       run_tables();
+       "core_reset":   run_core_reset();
+       "random_start": run_random_start();
++      "keep_holes":   run_keep_holes();
++      "keep_holes_resets": run_keep_holes_resets();
+       default:        fail($sformatf("no run named %s", test_name));
+     endcase
+     $display("[%0t] %0d frames in, %0d frames out, %0d cycles", $time, frames_in, frames_out, cycle);
