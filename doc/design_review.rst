@@ -321,3 +321,67 @@ release 1.0's RTL).
      - none
      -
      - Run ``workload`` (75.7% and 72.7%).
+
+KEEP_HOLES change, revisions A1 and B1
+--------------------------------------
+
+The change that adds CTRL.KEEP_HOLES (the specification's section Revisions
+A1 and B1, and the patches of RTL, model and testbench that make applies to
+copies) was reviewed against the specification with concrete cases worked
+through the patched RTL cycle by cycle and run on copies of the patches:
+frames back to back with the bit alternating 1, 0, 1 and row 767 of each
+drained after row 0 of the next had started, a write in mid-frame and a sweep
+of writes from 24 cycles before to 24 cycles after a frame's start, a held
+frame released with the bit written together with RUN, each reset alone and
+both together in mid-frame with the bit set after odd and even numbers of
+rows, read-back, byte strobes and reset value, short, long and one-pixel
+rows, extra rows and a frame cut short, and scan. No case showed a fault in
+the design, the model or the mapping onto spare cells. Nine faults planted
+in copies of the patched RTL (the frame's bit used directly, the other line's
+note, the note indexed by the filling line, both notes written at every row
+start, no reset on the line counter, the bit not latched at a frame's start,
+no read-back, bit 2 written without its strobe, bit 2 kept through an AXI
+reset) each fail run ``keep_holes`` or ``keep_holes_resets``. Sign-off's
+random mutants of the patched design did not land on the new logic, so these
+copies are the only mutant evidence for it.
+
+.. list-table:: Findings on the KEEP_HOLES change
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The testbench notes a frame's settings when its TUSER beat is taken at
+       the pins, or at the RUN write that releases a held frame, while the
+       block latches them when the beat leaves the input buffer, as the
+       interface specification says. Frame 0 cut in row 50 by frame 1's
+       TUSER, and KEEP_HOLES written 5,000 cycles into the padding: the block
+       gives frame 1 the new bit, the testbench expects the old one and
+       reports 33 wrong pixels. DISP_K behaves the same way (282 pixels), and
+       a held frame released during padding gives a false latency error. The
+       rule is older than this change.
+     - minor
+     - None in the design. The testbench is locked, and its patch keeps the
+       rule. No run writes settings in that window, so none fails today.
+     - None. Shown by a review run outside the testbench.
+   * - K2
+     - In the four-state simulator, every run of the locked testbench on the
+       frozen RTL, and of the patched testbench on the patched RTL, fails four
+       cycles after the first reset: "X on m_axis_tdata ... with TVALID 0".
+       The output port's data register has no reset, and the check ignores
+       TVALID. Sign-off runs the testbench two-state, where it passes.
+     - minor
+     - None. The check is the locked testbench's, and its patch keeps it as
+       it is. It stays a listed miss of ``make eco-bench-sim``.
+     - ``make eco-bench-sim``, which fails on this check.
+   * - K3
+     - The run record gave the scan shift and the four-state check for
+       revision A1 only.
+     - note
+     - Both run on revision B1 too (``own-checks-revb1`` in ``make
+       signoff``), and the record of the final sign-off gives them.
+     - ``make signoff``.
