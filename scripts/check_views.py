@@ -95,8 +95,12 @@ def write_wrapper(liberty, verilog):
     print(f"wrapper: {verilog}, {len(ports)} ports of {cell}")
 
 
-def mutate_liberty(text, change):
-    """Applies a self-test case to one pin's timing groups of a Liberty model."""
+def mutate_liberty(text, change, tolerance):
+    """Applies a self-test case to one pin's timing groups of a Liberty model.
+
+    A case shifts the arcs of one timing type by a multiple of the check's
+    tolerance, so the faults follow the tolerance when it changes.
+    """
     pin = change["pin"]
     found = [g for g in groups(text, "pin") if g[0] == pin]
     if len(found) != 1:
@@ -111,11 +115,12 @@ def mutate_liberty(text, change):
             continue
         if not kind or kind.group(1) != change["timing_type"]:
             continue
+        shift = change["add_tolerances"] * tolerance
         for table in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
             for _, table_open, table_close, _ in groups(text, table, open_at, close_at):
                 values = text[table_open:table_close + 1]
                 shifted = re.sub(r"-?\d+\.?\d*(?:[eE]-?\d+)?",
-                                 lambda m: f"{float(m.group(0)) + change['add']:.5f}",
+                                 lambda m: f"{float(m.group(0)) + shift:.5f}",
                                  values[values.index("values"):])
                 edits.append((table_open, table_close + 1, values[:values.index("values")] + shifted))
     if not edits:
@@ -558,6 +563,7 @@ def main():
     liberty_case.add_argument("case")
     liberty_case.add_argument("liberty")
     liberty_case.add_argument("out")
+    liberty_case.add_argument("--tolerance", type=float, required=True, help="the timing check's, in ns")
 
     timing = commands.add_parser("timing", help="the model's port slack against sign-off's")
     timing.add_argument("--model", required=True, help="port slack of the model's session")
@@ -585,7 +591,7 @@ def main():
             return 0
         if args.command == "liberty-case":
             change = json.load(open(args.case))["liberty"]
-            open(args.out, "w").write(mutate_liberty(open(args.liberty).read(), change))
+            open(args.out, "w").write(mutate_liberty(open(args.liberty).read(), change, args.tolerance))
             return 0
     except CheckError as error:
         print(f"FAIL: {error}")

@@ -1,11 +1,11 @@
-# Checks on the hand-off views of both revisions: each Liberty model's port
+# Checks on the hand-off views of every level: each Liberty model's port
 # timing against sign-off, and each abstract's pins against the DEF and GDS
 
 VIEWS_WORK = build/views_work
 VIEWS_CHECK = python3 scripts/check_views.py
 VIEWS_GDS_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_views.py
 VIEW_CORNERS = slow typ fast
-VIEW_REVISIONS = a b
+VIEW_REVISIONS = a b a1 b1
 
 # Sign-off's folder of each corner
 SIGNOFF_CORNER_slow = slow_1p08V_125C
@@ -15,19 +15,30 @@ SIGNOFF_CORNER_fast = fast_1p32V_m40C
 # Build folder, func constraints, sign-off run and Liberty models of each revision
 VIEWS_BUILD_a = $(BUILD_DIR)
 VIEWS_BUILD_b = $(REVB_DIR)
+VIEWS_BUILD_a1 = $(REVA1_DIR)
+VIEWS_BUILD_b1 = $(REVB1_DIR)
 VIEWS_SDC_a = $(SDC_FILE)
 VIEWS_SDC_b = $(REVB_SDC_FILE)
+VIEWS_SDC_a1 = $(SDC_FILE)
+VIEWS_SDC_b1 = $(REVB_SDC_FILE)
 VIEWS_SIGNOFF_a ?= build/signoff/$(DESIGN_NAME)
 VIEWS_SIGNOFF_b ?= build/signoff/$(DESIGN_NAME)_revb
+VIEWS_SIGNOFF_a1 ?= build/signoff/$(DESIGN_NAME)_reva1
+VIEWS_SIGNOFF_b1 ?= build/signoff/$(DESIGN_NAME)_revb1
 VIEWS_MODELS_a ?= $(VIEWS_BUILD_a)/final
 VIEWS_MODELS_b ?= $(VIEWS_BUILD_b)/final
+VIEWS_MODELS_a1 ?= $(VIEWS_BUILD_a1)/final
+VIEWS_MODELS_b1 ?= $(VIEWS_BUILD_b1)/final
 
-# The model comes from the router's own extraction and timer, which put a
-# port's slack up to 56 ps from sign-off's at the slow corner once both read
-# the same Liberty and extraction rules (42 ps with release 1.0's shorter
-# register tree), so 75 ps passes that and still catches a lost derate,
-# corner scale or reference latency (0.1 ns or more).
-VIEWS_TOLERANCE_NS = 0.075
+# On the layouts of revisions A, B, A1 and B1, with routed wires timed as
+# sign-off times them, the model's port slack lies at most 59 ps from
+# sign-off's at the slow corner (m_axis_tdata[14] setup, revisions B and B1),
+# 33 ps at the typical and 19 ps at the fast one. The worst ports are the
+# stream outputs, where the model is pessimistic for setup and hold alike.
+# Ports that sign-off only bounds stay within 8 ps of their bounds. Each ECO
+# level's worst figure is within 1 ps of its base's, but a new base layout
+# has moved it by 14 ps before, so we allow 70 ps.
+VIEWS_TOLERANCE_NS = 0.070
 
 .PHONY: check-views check-views-timing check-views-pins check-views-selftest
 
@@ -74,6 +85,10 @@ check-views-pins:
 # Each case must make its check fail with the message that it expects.
 # Timing cases change revision A's slow model or its sign-off rows, whose
 # sign-off run is whole; pin cases change revision B's abstract or GDS.
+# A Liberty case shifts one arc by twice the tolerance on a port whose slack
+# sign-off gives exactly. On a bounded port the same fault would mostly go
+# unseen, since the bounds there are often open on one side and up to 1.4 ns
+# wide, so the one bounded case (setup_above_bounds) needs 22 tolerances.
 SELFTEST_DIR = $(VIEWS_WORK)/selftest
 
 check-views-selftest:
@@ -84,7 +99,8 @@ check-views-selftest:
 	    if [ $$kind = timing ]; then \
 	        lib=$(VIEWS_MODELS_a)/$(DESIGN_NAME)_slow.lib; \
 	        if grep -q '"liberty"' $$case; then \
-	            $(VIEWS_CHECK) liberty-case $$case $$lib $(SELFTEST_DIR)/$$name.lib; lib=$(SELFTEST_DIR)/$$name.lib; \
+	            $(VIEWS_CHECK) liberty-case $$case $$lib $(SELFTEST_DIR)/$$name.lib --tolerance $(VIEWS_TOLERANCE_NS); \
+	            lib=$(SELFTEST_DIR)/$$name.lib; \
 	        fi; \
 	        $(call view_session,a,slow,$$lib,$(SELFTEST_DIR)/$$name.tsv); \
 	        $(call view_timing,a,slow,$(SELFTEST_DIR)/$$name.tsv) --case $$case > $(SELFTEST_DIR)/$$name.out; \
