@@ -41,4 +41,20 @@ without fill, and utilization counts the macros too.
    Final sign-off, revision A, 1.1        sign-off      +0.774    0        +0.084    0        0     375,517    53.3
    Final sign-off, revision B, 1.1        sign-off      +0.232    0        +0.084    0        0     376,383    53.3
    Release 1.1, clean clone, --release    sign-off      +0.232    0        +0.084    0        0     376,383    53.3
+   Spares, first build, sign-off timing   sign-off      +0.303    0        +0.083    --       --    378,874    53.4
+   Routed repair on scaled rules, 0.4 ns  sign-off      +0.670    0        +0.116    --       --    379,266    53.4
+   Repair to revision B's budgets         routed        +0.549    0        +0.101    --       0     379,475    53.4
+   Revision B on spares, flow timing      routed        -0.166    --       +0.101    --       0     --         --
+   Revision B, weak drivers buffered      sign-off      +0.290    0        +0.116    --       0     380,309    53.5
+   Whole sign-off, revision A on spares   sign-off      +0.680    0        +0.116    0        0     379,475    53.4
+   Whole sign-off, revision B on spares   sign-off      +0.290    0        +0.116    0        0     380,309    53.5
+   A1, route with every wire free         sign-off      --        --       --        --       0     379,475    53.4
+   A1, every other net held               routed        --        --       --        --       4     379,475    53.4
+   A1, nets with frozen wires held        sign-off      +0.299    0        +0.101    --       0     379,475    53.4
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
+
+The A1 rows are revision A1's ECO: the first failed sign-off's frozen check
+on ten nets' Metal5 wires and Via4 (record of the KEEP_HOLES change), and
+the second left four router violations; their slack was not judged. The
+last A1 row gives the flow's timing after the change; its sign-off figures
+are in the record of the final sign-off.
