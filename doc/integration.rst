@@ -1,19 +1,26 @@
 Muslin-DRU integration notes
 ============================
 
-Muslin-DRU is delivered as a hard block in two revisions. Revision A has the
+Muslin-DRU is delivered as a hard block in four revisions. Revision A has the
 output stream on the east edge. Revision B is the same layout with the output
 stream's 20 pins moved to the north edge, built by an ECO on revision A, with
-tighter stream budgets. These notes are written for the chip's physical
-designer and cover both. Ports and registers are given in the Muslin-DRU
-interface specification, and the figures below come from the whole sign-off
-runs named in the README.
+tighter stream budgets. Revisions A1 and B1 are revisions A and B with one
+more function, CTRL.KEEP_HOLES, which a metal-only change adds on the block's
+spare cells. A1 and B1 differ from A and B only in Metal1 to Metal4 and Via1
+to Via3, so a chip built with revision A can move to A1 with new masks for
+those seven layers alone, and likewise from B to B1. A1 has the pins and
+budgets of A, and B1 those of B.
+
+These notes are written for the chip's physical designer and cover all four.
+Ports and registers are given in the Muslin-DRU interface specification, and
+the figures below come from the whole sign-off runs of release 1.2 unless a
+sentence names another source.
 
 Outline and keep-out
 --------------------
 
-Both revisions have the same outline. Coordinates are in micrometres from the
-die's lower-left corner.
+All four revisions have the same outline. Coordinates are in micrometres
+from the die's lower-left corner.
 
 .. table:: Outline
 
@@ -45,8 +52,8 @@ Metal2.
    pins                        edge    layer   position (um)
    =========================== ======= ======= ====================================
    ``s_axis_*`` (20)           west    Metal3  y = 690.06 to 706.02
-   ``m_axis_*`` (20), rev. A   east    Metal3  y = 793.38 to 851.34
-   ``m_axis_*`` (20), rev. B   north   Metal2  x = 1720.80 to 1757.28
+   ``m_axis_*`` (20), A, A1    east    Metal3  y = 793.38 to 851.34
+   ``m_axis_*`` (20), B, B1    north   Metal2  x = 1720.80 to 1757.28
    ``s_axil_*`` (106)          south   Metal2  x = 1205.28 to 1744.80
    ``core_clk``, ``axi_clk``   south   Metal2  x = 1171.68 and 1170.72
    ``core_rst_n``              south   Metal2  x = 1133.28
@@ -58,7 +65,8 @@ In revision B the output stream's pins stand four tracks (1.92 um) apart, in
 the order ``m_axis_tdata[0]`` to ``[15]``, ``tuser``, ``tlast``, ``tvalid``
 and ``tready`` from west to east, and the group ends 20 um west of the
 keep-out. Every other pin of revision B is exactly where revision A has it,
-which the project's floorplan check holds.
+which the project's floorplan check holds. The pins of A1 and B1 are those of
+A and B, which sign-off's frozen check holds.
 
 Power
 -----
@@ -69,11 +77,13 @@ joins them from TopMetal2. Below them the block has Metal1 rails on every
 row, and Metal5 straps across each SRAM tie the macros' Metal4 supply columns
 to TopMetal1.
 
-The specification allows the block a static drop of 2% on each of ``VDD``
-and ``VSS`` at the workload's power. Sign-off measured 0.12% (1.4 mV) at
-24.6 mW for revision A (release 1.1), so the block uses about a sixteenth of
-that share, and the chip's grid and package may take the rest of the chip's
-IR limit less 0.12%. Release 1.0 took 36.0 mW and 0.17%.
+The specification allows the block a static drop of 2% on each of ``VDD`` and
+``VSS`` at the workload's power. Sign-off measured 0.14% (1.72 mV) at 25.1 mW
+for revision A, so the block uses about a fourteenth of that share, and the
+chip's grid and package may take the rest of the chip's IR limit less 0.14%.
+Revision B gave the same drop at 25.2 mW, and revisions A1 and B1 gave 0.14%
+(1.72 mV) at 25.1 and 25.2 mW. Release 1.1 took 24.6 mW and 0.12%, and release
+1.0 36.0 mW and 0.17%.
 The analysis feeds every TopMetal1 strap along its whole length, as a
 TopMetal2 grid that crosses every strap does. A chip grid that touches the
 straps at a coarser pitch will see a larger drop inside the block, and the
@@ -95,34 +105,79 @@ for hold, on top of the specification's 0.23 ns and 50 ps. A larger skew can
 break hold on those paths inside the block, which the timing model does not
 show, and can let the core misread the phase of ``axi_clk``.
 
-Each clock has one tree inside the block. The insertion delay from the pin to
-the registers, and the skew between them, are the same in both revisions,
-since the ECO touched no clock-tree cell.
+Each clock has one tree inside the block, and the 31 spare flops hang on it
+like any register, 27 on ``core_clk`` and 4 on ``axi_clk``. The insertion
+delay from the pins to the registers of revision A is given below.
 
 .. table:: Clock insertion delay from the pins (ns)
 
    ========= =========================== =========================== ===========================
    clock     slow                        typical                     fast
    ========= =========================== =========================== ===========================
-   core_clk  2.057 to 2.308, mean 2.187  1.255 to 1.429, mean 1.346  0.795 to 0.944, mean 0.865
-   axi_clk   2.175 to 2.217, mean 2.189  1.359 to 1.384, mean 1.367  0.902 to 0.917, mean 0.908
+   core_clk  2.103 to 2.450, mean 2.249  1.300 to 1.515, mean 1.401  0.847 to 0.998, mean 0.921
+   axi_clk   2.221 to 2.302, mean 2.232  1.387 to 1.424, mean 1.395  0.925 to 0.945, mean 0.933
    ========= =========================== =========================== ===========================
 
-The table counts the 2,948 ``core_clk`` and 127 ``axi_clk`` register clock
-pins, without the SRAMs, in sign-off's timing of release 1.1. The register
-trees of release 1.1 end about 0.3 ns later at the slow corner than release
-1.0's (mean 1.879 ns). They are built from smaller buffers and without timing
-the data paths, to save power, and an earlier layout of the same flow ended
-about 0.25 ns sooner, so the insertion delay of a rebuilt block can differ
-by that much. The SRAM clocks are built to arrive about 0.8 ns
-ahead of the registers at the slow corner, which gives the SRAM read path its
-time. In the flow's final timing report of the signed-off layout (``make
-final``, extracted wires, one corner a session), the SRAM clock pins arrive
-at 1.358 to 1.427 ns at the slow corner (mean 1.399 ns), 0.77 ns ahead of the
-registers' mean, and at 0.581 to 0.640 ns at the fast corner (mean 0.598 ns),
-0.33 ns ahead. Sign-off's fast-corner timing of revision A gives the SRAM
-inputs at least 0.084 ns of hold (``A_MEN`` of the reciprocal table, from
-its lookup register), which is also the block's worst hold slack.
+The table counts the 2,975 ``core_clk`` and 131 ``axi_clk`` register clock
+pins, the spare flops and the lockup latch included and the SRAMs left out,
+in sign-off's timing of revision A at each corner. The means are the mean
+register arrivals that sign-off reports. The earliest ``core_clk`` pins are
+spare flops in the tile groups, and the latest ``axi_clk`` pin is the
+lockup latch.
+
+The tree was built again with the spares in place, and its registers now end
+about 0.06 ns later at the slow corner than release 1.1's (mean 2.187 ns over
+2,948 pins). Release 1.0's mean was 1.879 ns. The register trees are built
+from smaller buffers and without timing the data paths, to save power, and an
+earlier layout of release 1.1's flow ended about 0.25 ns sooner, so the
+insertion delay of a rebuilt block can differ by that much.
+
+Revision B's ECO touched no clock-tree cell, which sign-off's frozen check
+holds. Its new and rerouted wires delay 19 register clock pins by up to
+10 ps, and every figure of the table stays the same but the earliest
+``core_clk`` pin at the slow corner (2.105 ns).
+
+Revisions A1 and B1 have the trees of A and B. Sign-off's frozen check finds
+no change to their clock-tree cells or to any wire from Via4 up, and no clock
+net is among the nets that the metal-only change adds or reroutes. The new
+wires run beside the tree's nets, however, and add to their capacitance, so
+the ``core_clk`` register pins arrive somewhat later. In revision A1 they
+arrive up to 26 ps later than in revision A at the slow corner, 16 ps at the
+typical and 12 ps at the fast corner, and in revision B1 up to 12, 7 and 4 ps
+later than in revision B. The ``axi_clk`` pins move by less than 1 ps.
+
+.. table:: Mean ``core_clk`` register arrival of the metal-only revisions (ns)
+
+   ========= ======== ======== ========
+   revision  slow     typical  fast
+   ========= ======== ======== ========
+   A1        2.259    1.407    0.925
+   B1        2.253    1.403    0.922
+   ========= ======== ======== ========
+
+The timing models of each revision include its own tree.
+
+The SRAM clocks are built to arrive about 0.8 ns ahead of the registers at the
+slow corner, which gives the SRAM read path its time. Sign-off's endpoint
+tables do not give the SRAM clock pins, so these come from the flow's final
+timing report of the signed-off layout of revision A (``make final``,
+extracted wires with sign-off's corner scale, one corner a session). The flow
+reads the kit's newer cell Liberty, which is slower than the one sign-off
+reads, so every arrival there is later than in the insertion delay table. In
+that report the 20 SRAM clock pins arrive at 1.510 to 1.592 ns at the slow
+corner (mean 1.560 ns), 0.84 ns ahead of the registers' mean of 2.401 ns in
+the same report, and at 0.627 to 0.666 ns at the fast corner (mean 0.648 ns),
+0.34 ns ahead of 0.985 ns. Sign-off's own slow-corner path report has the
+clock pin of row buffer slot 7's SRAM at 1.371 ns, 0.88 ns ahead of its
+register mean.
+
+Sign-off's fast-corner timing of revision A gives the SRAM inputs at least
+0.119 ns of hold (``A_DIN[2]`` of row buffer slot 2's SRAM, from
+``u_line_drain.rb_write_data[2]``). The block's worst hold slack is 0.116 ns,
+on the output stage's ``u_stream_out.g_entry[7].word[4]`` from the sampler's
+``u_sampler.smp_depth[4]``. Revision B has the same two figures. In
+revisions A1 and B1 the SRAM inputs have 0.124 and 0.121 ns of hold on the
+same SRAM pin, and the worst hold slack is the same 0.116 ns.
 
 In mode ``shift`` both ports carry the 25 MHz shift clock in phase.
 
@@ -141,14 +196,14 @@ Port timing
 -----------
 
 Budgets count from the mean clock arrival at the block's registers (the
-table above), with each input driven by ``sg13g2_buf_4`` and each output
-loaded with 20 fF. The Liberty models include the clock trees, so the chip
-times the ports from the clock pins.
+insertion delay table under Clocks), with each input driven by
+``sg13g2_buf_4`` and each output loaded with 20 fF. The Liberty models include
+the clock trees, so the chip times the ports from the clock pins.
 
 .. table:: Port budgets, mode ``func``, input and output
 
    ============== ========= ================= =================
-   ports          clock     revision A        revision B
+   ports          clock     revisions A, A1   revisions B, B1
    ============== ========= ================= =================
    ``s_axis_*``   core_clk  3.0 ns            3.76 ns
    ``m_axis_*``   core_clk  3.0 ns            4.14 ns
@@ -156,26 +211,97 @@ times the ports from the clock pins.
    resets, scan   own clock 40% of period     40% of period
    ============== ========= ================= =================
 
-Every stream port is driven from a register or goes straight into one. In
-revision B, ``m_axis_tready`` has the least margin of any port, +0.23 ns at
-the slow corner against its 4.14 ns budget.
+Every stream port is driven from a register or goes straight into one. The
+table gives the port with the least setup margin, at the slow corner, and
+the one with the least hold margin, at the fast corner, in sign-off's timing
+of each revision.
+
+.. table:: Least port slack in sign-off (ns)
+
+   ========= ================================= =================================
+   revision  setup, slow corner                hold, fast corner
+   ========= ================================= =================================
+   A         ``s_axis_tvalid``, +1.274         ``s_axil_awaddr[4]``, +0.137
+   B         ``m_axis_tready``, +0.290         ``s_axil_awaddr[4]``, +0.137
+   A1        ``s_axis_tvalid``, +1.287         ``s_axil_awaddr[4]``, +0.137
+   B1        ``m_axis_tready``, +0.285         ``s_axil_awaddr[4]``, +0.137
+   ========= ================================= =================================
+
+In revision B, ``m_axis_tready`` has the least margin of any port, +0.290 ns
+against its 4.14 ns budget, on its path to the output stage's ``stored[4]``.
+The flow's timing at the end of revision B's ECO puts it at +0.125 ns,
+because the flow reads the slower cell Liberty. The stream and AXI4-Lite
+port slacks of revisions A1 and B1 are within 31 and 20 ps of those of A and
+B. The largest change is on ``s_axis_tready`` at the slow corner, whose
+register is clocked 26 and 9 ps later.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
-382 flops and chain 7 holds 381, and chain 0 has one lockup latch where it
-passes from ``axi_clk`` to ``core_clk`` flops. ``scan_en`` enables shifting,
-opens every clock gate and holds the synchronized resets inactive. The shift
-clock is 25 MHz on both clock pins in phase, with 40% of its period for the
-scan ports. Outside test ``scan_en`` must be tied low.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds 389
+flops and chains 1 to 7 hold 388 each, 31 spare flops among them, and
+chain 0 has one lockup latch where it passes from ``axi_clk`` to
+``core_clk`` flops. ``scan_en`` enables shifting, opens every clock gate and
+holds the synchronized resets inactive. The shift clock is 25 MHz on both
+clock pins in phase, with 40% of its period for the scan ports. Outside test
+``scan_en`` must be tied low.
+
+An unused spare flop has its D input tied low, so it captures 0. In
+revisions A1 and B1 the five spare flops that the metal-only change takes
+keep their places on the chains, and the chains are the same in all four
+revisions.
+
+Spare cells
+-----------
+
+The base layers of every revision carry 339 spare cells in 22 groups (1.6% of
+the placed cells), so that a later change of function can be made in the
+metal layers. Each group has two inverters, two NAND2, two NOR2, an
+``a21oi``, an ``o21ai``, two ``mux2``, an ``xor2``, a ``buf_8``, a tie-low
+and a tie-high cell, and one, two or four scan flops (``sg13g2_sdfrbp_1``).
+
+.. table:: Spare groups, with the place of each group's first cell (um)
+
+   ================================== ================= ======================
+   group                              place             flops
+   ================================== ================= ======================
+   ``spare_axil_regs``                1128.0, 113.4     4 on ``axi_clk``
+   ``spare_window_ctrl``              1143.4, 275.9     2 on ``core_clk``
+   ``spare_line_drain``               748.8, 1111.3     2 on ``core_clk``
+   ``spare_forward_shift``            418.6, 1028.2     2 on ``core_clk``
+   ``spare_sampler``                  1619.0, 748.4     2 on ``core_clk``
+   ``spare_stream_in``                394.1, 446.0      2 on ``core_clk``
+   ``spare_stream_out``               1692.0, 778.7     2 on ``core_clk``
+   ``spare_tile_00`` to ``_14``       one per 390 um    1 each on ``core_clk``
+                                      tile with room
+   ================================== ================= ======================
+
+The first seven groups sit beside the units whose registers a change is most
+likely to touch, and the tile groups spread over the rest of the core, so
+that every logic cell lies within 628 um of a group. No spare lies in the PLL
+keep-out.
+
+The spares are ordinary cells of the netlists, the DEF and the GDS, named
+after their group, index and cell (for example ``spare_axil_regs_15_buf_8``),
+so the chip's LVS and power analysis include them. Their inputs are tied to
+the group's tie cells, the flops' resets are held high, and their outputs are
+left open. The spare flops are clocked from the tree and lie on the scan
+chains as described above. At the workload the spares take 0.17 mW.
+
+Revisions A1 and B1 use 32 of the spares, five of them flops, from the
+groups ``spare_axil_regs``, ``spare_stream_in``, ``spare_line_drain``,
+``spare_tile_01`` and ``spare_tile_07``. The other 307, 26 of them flops,
+are still free in A1 and B1 for a later metal-only change, and all 339 are
+free in A and B.
 
 Hand-off folders
 ----------------
 
 ``make handoff`` builds one folder for each revision under
-``build/handoff`` (``muslin_dru_a`` and ``muslin_dru_b``) from the routed
-databases and the last whole sign-off runs. Nothing in them is committed.
+``build/handoff`` (``muslin_dru_a``, ``muslin_dru_b``, ``muslin_dru_a1`` and
+``muslin_dru_b1``) from the routed databases and the last whole sign-off
+runs. It stops at a revision whose sign-off report is not a whole run of
+that revision's final layout. Nothing in the folders is committed.
 
 .. table:: Files of a hand-off folder
 
@@ -193,7 +319,7 @@ databases and the last whole sign-off runs. Nothing in them is committed.
    ``muslin_dru.v``                   final netlist
    ``muslin_dru.pg.v``                final netlist with supply connections, for LVS
    ``muslin_dru_func.sdc``            mode ``func`` with the port budgets resolved to
-                                      a reference register (revision B's own budgets)
+                                      a reference register (own budgets in B and B1)
    ``muslin_dru_shift.sdc``           mode ``shift``, resolved the same way
    ``signoff/report.json``            verdict and figures of the whole sign-off run
    ``signoff/timing/``                path reports and endpoint tables by mode and corner
@@ -211,13 +337,15 @@ in its capacitance unit (``*C_UNIT 1.12 PF`` at the slow corner).
 ``make check-views`` times each model in a wrapper under the same budgets
 and compares the setup and hold slack of every stream and AXI4-Lite port
 with the port slack that sign-off reports for the same layout and corner.
-Of the 292 slacks of each revision and corner, about 242 are compared
+Of the 292 slacks of each revision and corner, 241 or 242 are compared
 exactly. The others are inputs whose worst path sign-off reports only at
 an endpoint shared with another port, and those are held between bounds.
-The worst difference is 56 ps at the slow corner (``m_axis_tdata[0]`` setup,
-revision B), 36 ps at the typical and 23 ps at the fast corner, with the
-model on the pessimistic side for setup. The check allows 75 ps (50 ps at
-release 1.0, whose shorter register trees put the two at most 42 ps apart). The same target holds every pin of each LEF, the two
+The worst difference is 59 ps at the slow corner (``m_axis_tdata[14]``
+setup, revisions B and B1), 33 ps at the typical and 19 ps at the fast
+corner, with the model pessimistic for setup and hold alike on the stream
+outputs. The ports that sign-off only bounds stay within 8 ps of their
+bounds. The check allows 70 ps, set from that gap with room for a new
+layout (75 ps at release 1.1, 50 ps at release 1.0). The same target holds every pin of each LEF, the two
 supplies included, to the pin shapes of the DEF and the GDS.
 
 Not checked
@@ -229,3 +357,7 @@ fill and density belong to the chip, which fills across the block's edges. The d
 assumes a feed on every TopMetal1 strap, as described under Power. Timing of
 the ports against the chip's real drivers and loads is the chip's, since the
 budgets assume a ``sg13g2_buf_4`` driver and 20 fF.
+
+The spare gates have no timed path until a change connects them, so the
+timing of a later change on the spares is known only from that change's own
+sign-off.
