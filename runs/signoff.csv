@@ -1,28 +1,56 @@
 name,figure,value
 muslin_dru,bench_mpix_per_s,132.106
-muslin_dru,cell_area_um2,375517
+muslin_dru,cell_area_um2,379475
 muslin_dru,core_area_um2,3.65917e+06
 muslin_dru,die_area_um2,3.7446e+06
 muslin_dru,excepted_endpoints,0
 muslin_dru,exceptions,2
-muslin_dru,hold_slack_ns,0.083517
+muslin_dru,hold_slack_ns,0.11566
 muslin_dru,period_ns,7.518
-muslin_dru,power_mw,24.5885
-muslin_dru,setup_slack_ns,0.773593
+muslin_dru,power_mw,25.1147
+muslin_dru,setup_slack_ns,0.68003
 muslin_dru,synth_cells,12942
-muslin_dru,timed_endpoints,15174
-muslin_dru,wire_length_um,1.92128e+06
+muslin_dru,timed_endpoints,15236
+muslin_dru,wire_length_um,1.94748e+06
+muslin_dru_reva1,bench_mpix_per_s,132.106
+muslin_dru_reva1,cell_area_um2,379475
+muslin_dru_reva1,core_area_um2,3.65917e+06
+muslin_dru_reva1,die_area_um2,3.7446e+06
+muslin_dru_reva1,eco_cells,0
+muslin_dru_reva1,excepted_endpoints,0
+muslin_dru_reva1,exceptions,2
+muslin_dru_reva1,hold_slack_ns,0.115661
+muslin_dru_reva1,period_ns,7.518
+muslin_dru_reva1,power_mw,25.1189
+muslin_dru_reva1,setup_slack_ns,0.579479
+muslin_dru_reva1,synth_cells,12977
+muslin_dru_reva1,timed_endpoints,15248
+muslin_dru_reva1,wire_length_um,1.9554e+06
 muslin_dru_revb,bench_mpix_per_s,132.106
-muslin_dru_revb,cell_area_um2,376383
+muslin_dru_revb,cell_area_um2,380309
 muslin_dru_revb,core_area_um2,3.65917e+06
 muslin_dru_revb,die_area_um2,3.7446e+06
-muslin_dru_revb,eco_cells,48
+muslin_dru_revb,eco_cells,46
 muslin_dru_revb,excepted_endpoints,0
 muslin_dru_revb,exceptions,2
-muslin_dru_revb,hold_slack_ns,0.083517
+muslin_dru_revb,hold_slack_ns,0.116351
 muslin_dru_revb,period_ns,7.518
-muslin_dru_revb,power_mw,24.6282
-muslin_dru_revb,setup_slack_ns,0.231954
+muslin_dru_revb,power_mw,25.1574
+muslin_dru_revb,setup_slack_ns,0.289521
 muslin_dru_revb,synth_cells,12942
-muslin_dru_revb,timed_endpoints,15174
-muslin_dru_revb,wire_length_um,1.94364e+06
+muslin_dru_revb,timed_endpoints,15236
+muslin_dru_revb,wire_length_um,1.97108e+06
+muslin_dru_revb1,bench_mpix_per_s,132.106
+muslin_dru_revb1,cell_area_um2,380309
+muslin_dru_revb1,core_area_um2,3.65917e+06
+muslin_dru_revb1,die_area_um2,3.7446e+06
+muslin_dru_revb1,eco_cells,0
+muslin_dru_revb1,excepted_endpoints,0
+muslin_dru_revb1,exceptions,2
+muslin_dru_revb1,hold_slack_ns,0.116351
+muslin_dru_revb1,period_ns,7.518
+muslin_dru_revb1,power_mw,25.159
+muslin_dru_revb1,setup_slack_ns,0.285198
+muslin_dru_revb1,synth_cells,12977
+muslin_dru_revb1,timed_endpoints,15248
+muslin_dru_revb1,wire_length_um,1.979e+06
