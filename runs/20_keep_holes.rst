@@ -100,18 +100,18 @@ net of the same domain with room.
 
 .. table:: Masks changed (``scripts/eco_nets.py``, nets whose wires differ)
 
-   ========== =========== ===========
-   mask       revision A1 revision B1
-   ========== =========== ===========
-   Metal1     14          15
-   Via1       55          54
-   Metal2     61          61
-   Via2       59          60
-   Metal3     59          60
-   Via3       23          22
-   Metal4     23          22
-   Via4 and up 0          0
-   ========== =========== ===========
+   =========== =========== ===========
+   mask        revision A1 revision B1
+   =========== =========== ===========
+   Metal1      14          15
+   Via1        55          54
+   Metal2      61          61
+   Via2        59          60
+   Metal3      59          60
+   Via3        23          22
+   Metal4      23          22
+   Via4 and up 0           0
+   =========== =========== ===========
 
 The longest new nets in revision A1 are the two line notes to the line drain
 (846 and 2,751 um, Metal2 to Metal4) and the register bit to the frame
@@ -131,7 +131,8 @@ comparison of column 3 to ``filled_data[50]``: ``drain_line`` gained the
 select of the line note mux as a load, and its rerouted wire puts 50 fF on
 the flop (0.57 ns from clock to output). Its complement net, which would
 have spared that path, has Metal5 wire, so it cannot be rerouted.
-Sign-off's figures for both levels are in the record of the final sign-off.
+Sign-off's figures for both levels are in the record of the release 1.2
+sign-off: setup +0.579 ns (A1) and +0.285 ns (B1), hold +0.116 ns for both.
 
 Checks
 ------
@@ -141,4 +142,6 @@ frozen, routing, antenna, slack and electrical passed on revision A1, and of
 equivalence, frozen, antenna, slack and electrical on revision B1, before the
 whole runs. The floorplan check with ``--spares-in-use`` passes and lists the
 32 spares in use, and the scan shift and the four-state check on the patched
-RTL and netlist pass on revision A1.
+RTL and netlist pass on revisions A1 and B1. The sign-off command's frozen
+check counts 62 rerouted nets on each level: the 54 changed ones and 8
+neighbours that the router moved on Metal1 to Metal4.
