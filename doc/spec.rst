@@ -523,7 +523,7 @@ reaches the east pins now and the north edge in revision B. The macros block
 Metal1 to Metal4, so only Metal5 crosses them.
 
 Spare cells
------------
+~~~~~~~~~~~
 
 The base layers carry spare cells, so that a late change of function can
 be made in the metal masks alone. They sit in groups, each with two

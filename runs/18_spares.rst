@@ -10,7 +10,7 @@ Design
 ------
 
 The mix of a group, the places and the reason for each are in the
-specification (Spare cells). In short, every group has two inverters, two
+specification (Area and floorplan, Spare cells). In short, every group has two inverters, two
 NAND2, two NOR2, an ``a21oi``, an ``o21ai``, two ``mux2``, an ``xor2``, a
 ``buf_8`` and a tie-low and a tie-high cell, and its flops. The groups
 beside the units sit at the median of the unit's registers after the first
