@@ -51,10 +51,15 @@ without fill, and utilization counts the macros too.
    A1, route with every wire free         sign-off      --        --       --        --       0     379,475    53.4
    A1, every other net held               routed        --        --       --        --       4     379,475    53.4
    A1, nets with frozen wires held        sign-off      +0.299    0        +0.101    --       0     379,475    53.4
+   A1, record run with a stale GDS        sign-off      +0.579    0        +0.116    0        --    379,475    53.4
+   Final sign-off, revision A1, 1.2       sign-off      +0.579    0        +0.116    0        0     379,475    53.4
+   Final sign-off, revision B1, 1.2       sign-off      +0.285    0        +0.116    0        0     380,309    53.5
+   Final sign-off, revision A, 1.2        sign-off      +0.680    0        +0.116    0        0     379,475    53.4
+   Final sign-off, revision B, 1.2        sign-off      +0.290    0        +0.116    0        0     380,309    53.5
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
-The A1 rows are revision A1's ECO: the first failed sign-off's frozen check
-on ten nets' Metal5 wires and Via4 (record of the KEEP_HOLES change), and
-the second left four router violations; their slack was not judged. The
-last A1 row gives the flow's timing after the change; its sign-off figures
-are in the record of the final sign-off.
+The first three A1 rows are revision A1's ECO: the first failed sign-off's
+frozen check on ten nets' Metal5 wires and Via4 (record of the KEEP_HOLES
+change), and the second left four router violations; their slack was not
+judged. The third gives the flow's timing after the change. The first record
+run of A1 failed LVS on a GDS left from the first route (release 1.2 record).
