@@ -56,6 +56,7 @@ without fill, and utilization counts the macros too.
    Final sign-off, revision B1, 1.2       sign-off      +0.285    0        +0.116    0        0     380,309    53.5
    Final sign-off, revision A, 1.2        sign-off      +0.680    0        +0.116    0        0     379,475    53.4
    Final sign-off, revision B, 1.2        sign-off      +0.290    0        +0.116    0        0     380,309    53.5
+   Release 1.2, clean clone, --release    sign-off      +0.285    0        +0.116    0        0     380,309    53.5
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
