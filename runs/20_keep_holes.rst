@@ -118,7 +118,7 @@ The longest new nets in revision A1 are the two line notes to the line drain
 register (1,127 um), each driven by a spare ``buf_8``. Each new net is
 named ``eco_`` and the name below. The existing nets that changed are in
 ``build/muslin_dru_reva1/reports/eco_nets.txt`` with the same columns, and
-revision B1's in its own folder.
+revision B1's in its own folder. The two tables below give each level's new nets.
 
 .. table:: New nets of revision A1 (um)
 
@@ -156,6 +156,45 @@ revision B1's in its own folder.
    read_keep_d        85.1   Metal1 0.5; Metal2 53.4; Metal3 31.2
    read_keep_n        11.9   Metal2 3.8; Metal3 8.2
    read_keep_select_n 3.8    Metal2 0.4; Metal3 3.4
+   read_keep_term     3.6    Metal2 1.7; Metal3 1.9
+   ================== ====== ===================================================
+
+.. table:: New nets of revision B1 (um)
+
+   ================== ====== ===================================================
+   net                length by layer (um)
+   ================== ====== ===================================================
+   cfg_keep_holes     29.6   Metal1 0.5; Metal2 0.8; Metal3 28.3
+   cfg_keep_holes_d   98.2   Metal2 8.0; Metal3 90.2
+   cfg_keep_holes_far 1126.7 Metal2 10.1; Metal3 789.1; Metal4 327.6
+   cfg_keep_holes_n   69.5   Metal1 0.5; Metal2 3.4; Metal3 65.7
+   fill_line          395.3  Metal2 6.3; Metal3 155.5; Metal4 233.5
+   fill_line_d        46.0   Metal2 1.3; Metal3 44.8
+   fill_line_n        217.0  Metal2 57.6; Metal3 159.4
+   frame_keep_holes   467.9  Metal1 0.5; Metal2 59.7; Metal3 170.9; Metal4 236.9
+   frame_keep_holes_d 58.4   Metal2 3.4; Metal3 55.0
+   frame_keep_holes_n 22.0   Metal2 0.8; Metal3 21.1
+   hole_0_raw         26.8   Metal2 14.5; Metal3 7.7; Metal4 4.6
+   hole_1_n           8.9    Metal2 2.2; Metal3 6.7
+   hole_1_raw         29.0   Metal2 7.1; Metal3 6.7; Metal4 15.1
+   hole_2_n           6.7    Metal1 0.5; Metal3 6.2
+   hole_2_raw         23.3   Metal2 21.8; Metal3 1.4
+   hole_3_n           11.4   Metal2 1.3; Metal3 10.1
+   hole_3_raw         48.2   Metal1 0.5; Metal2 2.1; Metal3 26.3; Metal4 19.3
+   keep_holes         15.1   Metal2 2.1; Metal3 13.0
+   line_keep_0        29.9   Metal2 1.1; Metal3 28.8
+   line_keep_0_d      37.6   Metal2 2.1; Metal3 35.5
+   line_keep_0_far    840.4  Metal2 121.4; Metal3 231.3; Metal4 487.6
+   line_keep_0_load_n 13.3   Metal2 0.8; Metal3 12.5
+   line_keep_0_n      2.8    Metal2 0.4; Metal3 2.4
+   line_keep_1        30.5   Metal2 1.7; Metal3 28.8
+   line_keep_1_d      37.6   Metal2 2.1; Metal3 35.5
+   line_keep_1_far    2749.3 Metal2 166.8; Metal3 1843.8; Metal4 738.7
+   line_keep_1_load_n 12.8   Metal2 0.8; Metal3 12.0
+   line_keep_1_n      2.8    Metal2 0.4; Metal3 2.4
+   read_keep_d        85.1   Metal1 0.5; Metal2 53.4; Metal3 31.2
+   read_keep_n        11.9   Metal2 3.8; Metal3 8.2
+   read_keep_select_n 4.7    Metal1 0.5; Metal2 0.4; Metal3 3.8
    read_keep_term     3.6    Metal2 1.7; Metal3 1.9
    ================== ====== ===================================================
 
