@@ -120,12 +120,18 @@ final: eco
 	$(call stage_reports,final/$(DESIGN_NAME))
 	@cat $(BUILD_DIR)/reports/utilization.txt
 
-gds: final
-	@STAGE_INPUTS="$(FINAL)/$(DESIGN_NAME).def $(FLOW)/gds.py" STAGE_SETTINGS="$(LEFS) $(LAYOUTS) $(GDS_MAP)" \
-	 $(STAGE) gds klayout -zz -r $(FLOW)/gds.py -rd def_file=$(FINAL)/$(DESIGN_NAME).def \
-	     -rd gds_file=$(FINAL)/$(DESIGN_NAME).gds -rd map_file=$(GDS_MAP) \
+# $(call final_gds,BUILD)
+define final_gds
+	@STAGE_INPUTS="$(1)/final/$(DESIGN_NAME).def $(FLOW)/gds.py" STAGE_SETTINGS="$(LEFS) $(LAYOUTS) $(GDS_MAP)" \
+	 BUILD_DIR=$(1) \
+	 $(STAGE) gds klayout -zz -r $(FLOW)/gds.py -rd def_file=$(1)/final/$(DESIGN_NAME).def \
+	     -rd gds_file=$(1)/final/$(DESIGN_NAME).gds -rd map_file=$(GDS_MAP) \
 	     -rd "lef_files=$(LEFS)" -rd "layout_files=$(LAYOUTS)"
-	@tail -n 1 $(BUILD_DIR)/logs/gds.log
+	@tail -n 1 $(1)/logs/gds.log
+endef
+
+gds: final
+	$(call final_gds,$(BUILD_DIR))
 
 # Hand-off views of a revision: $(call revision_views,BUILD,FUNC_SDC)
 # Liberty views are written one corner a session, from constraints without
@@ -187,12 +193,7 @@ revb-eco: layout
 	     $(REVB_DIR)/reports/revb_final_worst_slack.txt
 
 revb-gds: revb-eco
-	@STAGE_INPUTS="$(REVB_FINAL)/$(DESIGN_NAME).def $(FLOW)/gds.py" STAGE_SETTINGS="$(LEFS) $(LAYOUTS) $(GDS_MAP)" \
-	 BUILD_DIR=$(REVB_DIR) \
-	 $(STAGE) gds klayout -zz -r $(FLOW)/gds.py -rd def_file=$(REVB_FINAL)/$(DESIGN_NAME).def \
-	     -rd gds_file=$(REVB_FINAL)/$(DESIGN_NAME).gds -rd map_file=$(GDS_MAP) \
-	     -rd "lef_files=$(LEFS)" -rd "layout_files=$(LAYOUTS)"
-	@tail -n 1 $(REVB_DIR)/logs/gds.log
+	$(call final_gds,$(REVB_DIR))
 
 revb-image: revb-eco
 	@$(MAKE) --no-print-directory image BUILD_DIR=$(REVB_DIR) IMAGE_STAGE=final/$(DESIGN_NAME) IMAGE_WIDTH=600
@@ -257,16 +258,6 @@ reva1-eco: layout
 
 revb1-eco: revb
 	$(call keep_holes_eco,$(REVB_DIR),$(REVB1_DIR),$(REVB_SDC_FILE))
-
-# $(call final_gds,BUILD)
-define final_gds
-	@STAGE_INPUTS="$(1)/final/$(DESIGN_NAME).def $(FLOW)/gds.py" STAGE_SETTINGS="$(LEFS) $(LAYOUTS) $(GDS_MAP)" \
-	 BUILD_DIR=$(1) \
-	 $(STAGE) gds klayout -zz -r $(FLOW)/gds.py -rd def_file=$(1)/final/$(DESIGN_NAME).def \
-	     -rd gds_file=$(1)/final/$(DESIGN_NAME).gds -rd map_file=$(GDS_MAP) \
-	     -rd "lef_files=$(LEFS)" -rd "layout_files=$(LAYOUTS)"
-	@tail -n 1 $(1)/logs/gds.log
-endef
 
 reva1-gds: reva1-eco
 	$(call final_gds,$(REVA1_DIR))
