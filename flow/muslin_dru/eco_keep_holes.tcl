@@ -23,12 +23,10 @@ set ::clock_tree_built 1
 read_db $::env(ECO_START)
 read_sdc $::env(SDC_FILE)
 set_wire_values
-use_lef_cut_resistance
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $build/reports
-set final $build/final
-file mkdir $reports $final
+file mkdir $reports
 
 set eco_points {}
 source $::env(ECO_POINTS)
@@ -260,11 +258,11 @@ gate line_drain mux2_1 [list A0 [lindex $line_keep 0] A1 [lindex $line_keep 1] S
 # A true hole term becomes hole & !keep, an inverted one !hole | keep.
 # The two muxes, the four inverting gates and the NAND used as an inverter
 # are what the group offers.
+set low [tie line_drain low]
+set high [tie line_drain high]
 foreach column {0 1 2 3} {
     lassign [point hole_$column] term inverted
     set raw [cut $term hole_$column]
-    set low [tie line_drain low]
-    set high [tie line_drain high]
     switch $column {
         0 {
             if {$inverted} { error "eco: hole_0 is inverted" }
