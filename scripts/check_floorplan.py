@@ -128,6 +128,7 @@ class Layout:
             name = statement.split()[1]
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
             self.net_layers.update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+        self.pin_nets = {(i, p): n for n, connections in self.nets.items() for i, p in connections}
         self.special = statements(section(text, "SPECIALNETS"))
         self.blockages = [tuple(int(v) / self.units for v in box) for box in re.findall(
             r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES"), re.S)]
@@ -304,7 +305,7 @@ def check_chains(layout, chains, failures):
     if not any(pin == "SCD" for connections in layout.nets.values() for _, pin in connections):
         print("scan: chains not stitched yet, not checked")
         return
-    pin_net = {(i, p): n for n, conns in layout.nets.items() for i, p in conns}
+    pin_net = layout.pin_nets
 
     def next_stage(net, inverted=False, depth=0):
         """Scan loads that a net reaches through buffers, delay cells and inverters, with their polarity."""
@@ -569,7 +570,7 @@ def check_spares(layout, pins, settings, channel, in_use, failures):
     if not groups:
         failures.append("no spare cells")
         return
-    pin_net = {(i, p): n for n, connections in layout.nets.items() for i, p in connections}
+    pin_net = layout.pin_nets
     check_spare_mix(layout, settings, groups, failures)
     flops = check_spare_clocks(layout, settings, groups, net_drivers(layout, pins), pin_net, failures)
     check_spare_places(layout, settings, channel, groups, failures)
