@@ -672,3 +672,147 @@ four hole terms beside the line drain. No cell is added, removed, moved or
 resized, and the base layers, the clock tree, the pins and the masks from
 Via4 up stay as they were.
 
+
+Square derivative
+-----------------
+
+The derivative ``muslin_dru_square`` is the same block in another outline,
+for a chip whose floorplan gives the unit a square slot: the frozen RTL, the
+synthesized netlist, the constraints, the testbench and the reference model
+are those of revision A. Its limits are revision A's, with a goal on the die
+area for 59% to 61% utilization. The depth input comes in at the north edge,
+the output stream leaves at the south edge, and the AXI4-Lite port, the
+clocks, the resets and the scan ports are on the west edge, so the data flow
+runs from north to south. The chip's PLL is the same, so the keep-out keeps
+its size, 592.5 x 526.665 um, in the north-east corner.
+
+Area
+~~~~
+
+Utilization is counted as for revision A: cells and macros over the core less
+the keep-out. Revision A's routed layout of release 1.2 has 379,475 um2 of
+cells (fill excluded) and 1,415,849 um2 of macros, together 1,795,324 um2, so
+60% needs 2,992,200 um2 of usable core. With a square core of side ``C``,
+inside a 10 um margin,
+
+``C^2 - (592.5 - 10) (526.665 - 10) = 1,795,324 / 0.60``,
+
+so ``C`` is 1,815 um and the die side 1,835 um. Held to the site and row grid
+from the die's corner, the core is 1,814.88 x 1,810.62 um (3,286,058 um2), the
+keep-out takes 299,166 um2 of it, and the usable core is 2,986,892 um2: 60.1%
+at revision A's cell area. The die is 3,367,225 um2, 10% less than revision
+A's 3,744,600 um2. The cell area of the square layout differs from revision
+A's by its own buffering and hold repair; one point of utilization is about
+30,000 um2 of cells, 8% of the cell area.
+
+Macros
+~~~~~~
+
+Every macro has its signal pins on its bottom edge, and the macros block
+Metal1 to Metal4, so a macro is only crossed on Metal5, which runs east to
+west. A north-to-south bus can therefore only pass between macros. The
+arrangement puts the macros in two columns along the west and east edges of
+the core and keeps a spine of 245.9 um between them, centred on the die,
+through which everything runs south:
+
+.. code-block:: text
+
+   y (um)   west column            spine            east column
+   1822  +--------------------+ s  +------------+ +------------------+
+         | shift buffer pair  | _  | recip (R0) | |                  |
+         |   (MX / R0)        | a  +------------+ |  PLL keep-out    |
+   1476  +--------------------+ x  input, disp., | |  592.5 x 526.7   |
+         | shift buffer pair  | i  forward shift | |                  |
+   1119  +--------------------+ s     window     +-+------------------+ 1308
+         |                    |      line drain   +------------------+ 1268
+         | row buffer pair    |  <-- channels --> | row buffer pair  |
+         |                    |                   | row buffer pair  |
+         | row buffer pair    |                   | row buffer pair  |
+    449  +--------------------+       sampler     +------------------+ 316
+   AXI4- | register file      |    output stage   |  mesh interp.    |
+   Lite, |                    |                   |     +------------+
+   clocks|                    |                   |     | mesh (MX)  |
+         +--------------------+----  m_axis_ -----+-----+------------+  11
+         10                 795     918        1040               1825  x (um)
+
+The placement is computed from the level's settings (outline, keep-out corner
+and size, pin sides), by query of the macros' sizes:
+
+* The shift buffer's four macros form two facing pairs, the upper macro of a
+  pair upright (R0) and the lower one mirrored (MX), so that both pin edges
+  face a 70 um channel, at the top of the column on the side of the input,
+  the west, where they take 702.9 um of the column's height.
+* The row buffer's ten macros form five facing pairs with the same 70 um
+  channels. The column under the keep-out holds as many pairs as fit from
+  40 um below the keep-out, three, and the other column the other two, 40 um
+  below the shift buffer. Every channel opens at one end into the spine; the
+  other end lies at the core's edge.
+* The reciprocal table lies upright at the top of the spine region against
+  the keep-out, its pins facing south, over the disparity converter. The
+  depth input pins are in the 73 um between it and the shift buffer.
+* The mesh table lies mirrored in the south-east corner, its pins facing north
+  to the mesh interpolator and the sampler, at the foot of the spine.
+
+The forward shift and the window control sit at the mouths of the shift
+buffer's channels, the line drain between the shift buffer and the row
+buffer, the sampler and the output stage at the foot of the spine above the
+output pins, and the register file in the south-west, by its pins.
+
+Channels and routing
+~~~~~~~~~~~~~~~~~~~~
+
+Each row buffer channel is 70 um high and 784.48 um long and holds the two
+macros' capture registers and lane selects (the row buffer's 64-bit words
+become one 16-bit sample a slot there), as in revision A. With the 8 um
+halos, the spine has 229.9 um of rows and 512 vertical tracks on each of
+Metal2 and Metal4 (0.48 um pitch); after the global router's adjustments
+(0.65 on Metal2, 0.15 on Metal4) about 615 remain. The buses that run along
+it are the 64-bit write word, address and enables from the line drain to the
+five row buffer channels, the ten 16-bit slot samples from the channels to
+the sampler (160 wires), and the sampler's read address, slot and lane to the
+channels, about 270 wires at the widest point, half the capacity. Metal3 and
+Metal5 run along the channels and over the macros east to west.
+
+Pins
+~~~~
+
+.. table:: Pins of the square derivative
+
+   ============================================ ======= ====== ===================================================
+   ports                                        edge    count  place
+   ============================================ ======= ====== ===================================================
+   ``s_axis_*``                                 north   20     between the shift buffer and the reciprocal table
+   ``m_axis_*``                                 south   20     at the foot of the spine, the die's middle
+   ``s_axil_*``                                 west    106    south-west region, below the row buffer
+   ``core_clk``, ``axi_clk``                    west    2      south-west region, beside each other
+   ``core_rst_n``, ``axi_rst_n``                west    2      beside the clocks
+   ``scan_*``                                   west    17     south-west region, next to the clocks
+   ============================================ ======= ====== ===================================================
+
+Pins lie on Metal2 on the north and south edges and on Metal3 on the west
+edge, as in revision A. The west edge takes 127 pins in the 430 um of the
+south-west region.
+
+Grid and clocks
+~~~~~~~~~~~~~~~
+
+The grid is revision A's: Metal1 followpins, TopMetal1 straps at 75.6 um over
+the core but the keep-out, and Metal5 straps across every macro. The straps
+under the keep-out's columns end at its south edge; they are the block's
+supply pins, and the chip feeds each of them from TopMetal2 as for revision
+A.
+
+The clock trees start from the clock pins on the west edge. The macros have a
+tree of their own, rooted 20 um inside the ``core_clk`` pin and clocked about
+0.8 ns ahead of the registers, as in revision A, and the delay cells that set
+the advance sit by the clock pins. The farthest macro, the reciprocal table,
+is about 2.5 mm of Manhattan distance from the clock pins, against about
+2.2 mm from revision A's clock pins to its north-west shift buffer macro.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+RTL, netlist, constraints of both modes, scan (eight chains by placement,
+lockup latches), the spare groups (placed by the same rules), the timing and
+repair steps, and every limit of revision A. Only the outline, the keep-out's
+position, the pin sides and the macro arrangement follow the level's settings.
