@@ -11,7 +11,7 @@ include flow/muslin_dru/config.mk
 -include tests/units/units.mk
 -include eco/eco.mk
 
-BUILD_DIR ?= build/muslin_dru
+BUILD_DIR ?= build/$(DESIGN_NAME)$(if $(filter square,$(LEVEL)),_square)
 export BUILD_DIR
 
 FLOW := flow/muslin_dru
@@ -40,7 +40,8 @@ synth:
 floorplan: synth
 	@STAGE_INPUTS="$(BUILD_DIR)/synth/$(DESIGN_NAME).v $(SDC_FILE) $(SETUP) $(FLOW)/floorplan.tcl \
 	               $(FLOW)/macro_place.tcl $(FLOW)/scan_swap.tcl" \
-	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(DIE_WIDTH_UM) $(CORE_MARGIN_UM) $(MACRO_HALO_UM) \
+	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(DIE_WIDTH_UM) $(DIE_HEIGHT_UM) $(KEEPOUT_WIDTH_UM) \
+	                 $(KEEPOUT_HEIGHT_UM) $(PIN_PLAN) $(CORE_MARGIN_UM) $(MACRO_HALO_UM) \
 	                 $(MACRO_CHANNEL_UM) $(MACRO_PAIR_GAP_UM) $(MACRO_REGION_GAP_UM) \
 	                 $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SCAN_FLOP)" \
 	 $(STAGE) floorplan $(PNR) $(FLOW)/floorplan.tcl

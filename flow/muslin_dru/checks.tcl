@@ -37,7 +37,7 @@ set dbu [$block getDbUnitsPerMicron]
 set grid [expr {round(0.005 * $dbu)}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set keepout [odb::Rect [expr {[$die xMax] * 3 / 4}] [expr {[$die yMax] * 2 / 3}] [$die xMax] [$die yMax]]
+set keepout [odb::Rect {*}[keepout_box]]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

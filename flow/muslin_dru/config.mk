@@ -42,7 +42,27 @@ export RTL_FILE_LIST ?= rtl/files.f
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl*
 
 # Floorplan
-export DIE_WIDTH_UM ?= 2370
+# Each level has its outline and its pin plan, which also sets the data flow
+# that the macros follow. A pin group is its ports, its edge, the point of
+# the edge that its stretch counts from (start, middle or keepout) and the
+# stretch (um). The PLL keep-out has the same size in the north-east corner
+# of every level.
+LEVEL ?= a
+export KEEPOUT_WIDTH_UM = 592.5
+export KEEPOUT_HEIGHT_UM = 526.665
+ifeq ($(LEVEL),square)
+export DIE_WIDTH_UM = 1835
+export DIE_HEIGHT_UM = 1835
+export PIN_PLAN = {s_axis_*} north keepout -515 -470 {m_axis_*} south middle -60 60 \
+                  {s_axil_*} west start 30 230 {core_clk axi_clk} west start 240 250 \
+                  {core_rst_n axi_rst_n} west start 255 275 {scan_*} west start 280 420
+else
+export DIE_WIDTH_UM = 2370
+export DIE_HEIGHT_UM = 1580
+export PIN_PLAN = {s_axis_*} west middle -100 100 {m_axis_*} east keepout -260 -20 \
+                  {core_clk axi_clk} south middle -15 15 {core_rst_n axi_rst_n} south middle -70 -20 \
+                  {scan_*} south middle -400 -80 {s_axil_*} south middle 20 560
+endif
 export CORE_MARGIN_UM ?= 10
 export MACRO_HALO_UM ?= 8
 export MACRO_CHANNEL_UM ?= 70
@@ -58,11 +78,17 @@ export MACRO_STRAP_WIDTH_UM = 2.0
 export MACRO_STRAP_PITCH_UM = 12.0
 
 # Placement
-# The die is sized for 53% at the routed cell area. Global placement has no
-# clock tree or hold repair yet and reads about one point lower, so the check
-# allows two points either way (about 67,000 um2 of cells).
+# Revision A's die is sized for 53% at the routed cell area. Global placement
+# has no clock tree or hold repair yet and reads about one point lower, so
+# the check allows two points either way (about 67,000 um2 of cells). The
+# square derivative is held to the 59% to 61% of its die-area goal.
+ifeq ($(LEVEL),square)
+export TARGET_UTILIZATION_PCT = 60
+export UTILIZATION_TOLERANCE_PCT = 1
+else
 export TARGET_UTILIZATION_PCT = 53
 export UTILIZATION_TOLERANCE_PCT = 2
+endif
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS = 8
 

@@ -23,6 +23,26 @@ foreach inst [$block getInsts] {
 # Register trees, within the leaves' fanout limit of 8
 build_clock_trees -sink_clustering_size 8 -buf_list $clock_buffers
 
+# A point this far (um) inside a port, from the edge that it lies on
+proc inside_port {name distance} {
+    set block [ord::get_db_block]
+    set box [[$block findBTerm $name] getBBox]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    if {[$box yMin] == [$die yMin]} {
+        set y [expr {double([$box yMax]) / $dbu + $distance}]
+    } elseif {[$box yMax] == [$die yMax]} {
+        set y [expr {$y - $distance}]
+    } elseif {[$box xMin] == [$die xMin]} {
+        set x [expr {double([$box xMax]) / $dbu + $distance}]
+    } else {
+        set x [expr {$x - $distance}]
+    }
+    list $x $y
+}
+
 # Macro tree, from the core_clk port beside the register tree's root
 set core_net [[$block findBTerm core_clk] getNet]
 set macro_net [odb::dbNet_create $block macro_clk]
@@ -33,8 +53,8 @@ foreach iterm $macro_pins {
 set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] macro_clk_root]
 [$macro_root findITerm A] connect $core_net
 [$macro_root findITerm X] connect $macro_net
-set port_box [[$block findBTerm core_clk] getBBox]
-$macro_root setLocation [$port_box xMin] [expr {[$port_box yMax] + 20 * [$block getDbUnitsPerMicron]}]
+set dbu [$block getDbUnitsPerMicron]
+$macro_root setLocation {*}[lmap value [inside_port core_clk 20] { expr {round($value * $dbu)} }]
 $macro_root setPlacementStatus PLACED
 build_clock_trees -sink_clustering_size 8 -buf_list $clock_buffers -clk_nets macro_clk
 detailed_placement
@@ -59,12 +79,6 @@ proc mean_arrival {pins} {
     expr {$sum / [llength $pins]}
 }
 
-proc port_location {name} {
-    set block [ord::get_db_block]
-    set box [[$block findBTerm $name] getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 15}]
-}
 
 # Delay cells ahead of a tree's root, near its port. Each new cell takes the
 # size that leaves the smallest error, and cells are added while the tree is
@@ -115,9 +129,9 @@ foreach iterm [$core_net getITerms] {
         lappend core_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
 }
-set delay_cells [delay_tree $core_loads core_clk_delay [port_location core_clk] register_shortfall]
+set delay_cells [delay_tree $core_loads core_clk_delay [inside_port core_clk 15] register_shortfall]
 lappend delay_cells {*}[delay_tree [list [$macro_root getName]/A] macro_clk_delay \
-                            [port_location core_clk] macro_shortfall]
+                            [inside_port core_clk 15] macro_shortfall]
 
 # axi_clk insertion
 # Paths between the clocks are synchronous, so the axi_clk tree ends when the
@@ -131,7 +145,7 @@ foreach iterm [[[$block findBTerm axi_clk] getNet] getITerms] {
         lappend axi_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
 }
-lappend delay_cells {*}[delay_tree $axi_loads axi_clk_delay [port_location axi_clk] axi_shortfall]
+lappend delay_cells {*}[delay_tree $axi_loads axi_clk_delay [inside_port axi_clk 15] axi_shortfall]
 set_dont_touch $delay_cells
 
 puts [format "Clock arrivals, slow: macros %.3f ns, core_clk registers %.3f ns, axi_clk registers %.3f ns" \

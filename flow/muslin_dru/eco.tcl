@@ -6,9 +6,7 @@ set ::clock_tree_built 1
 # Revision B is an ECO on this layout that gives the stream ports larger
 # budgets, so the routed repair works to revision B's constraints, which
 # hold revision A's and add those budgets.
-read_db $build/5_2_route.odb
-read_sdc $::env(REVB_SDC_FILE)
-set_wire_values
+load_stage 5_2_route $::env(REVB_SDC_FILE)
 set reports $build/reports
 
 # Repair on extracted wires

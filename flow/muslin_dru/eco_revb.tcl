@@ -2,9 +2,7 @@
 
 source flow/muslin_dru/setup.tcl
 set ::clock_tree_built 1
-read_db $::env(REVB_START)
-read_sdc $::env(SDC_FILE)
-set_wire_values
+open_layout $::env(REVB_START)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $build/reports

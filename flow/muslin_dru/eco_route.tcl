@@ -76,10 +76,7 @@ foreach net [$block getNets] {
 puts "ECO route: [llength $held] nets with frozen wires held, [llength $changed] to route"
 
 # Changed nets
-set_routing_layers -signal Metal1-Metal4 -clock Metal1-Metal4
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers Metal4
 global_route
 detailed_route -skip_antennas -output_drc $build/reports/eco_route_drc.rpt
 

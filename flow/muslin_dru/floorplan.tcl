@@ -11,12 +11,12 @@ set_wire_values
 remove_buffers
 
 # Die and core
-# The die is 3:2. The core is held to the site and row grid from the die's
-# origin, so that the rows and the routing tracks start at its corner.
+# The core is held to the site and row grid from the die's origin, so that
+# the rows and the routing tracks start at its corner.
 set site_width 0.48
 set row_height 3.78
 set die_width $::env(DIE_WIDTH_UM)
-set die_height [expr {round($die_width * 2.0 / 3.0 / 0.005) * 0.005}]
+set die_height $::env(DIE_HEIGHT_UM)
 set margin $::env(CORE_MARGIN_UM)
 set core_x0 [expr {ceil($margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($margin / $row_height) * $row_height}]
@@ -37,9 +37,8 @@ align_tracks
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Keep-out for the chip's PLL
-# It takes a quarter of the die's width and a third of its height.
-set keepout_x0 [expr {round($die_width * 3.0 / 4.0 / 0.005) * 0.005}]
-set keepout_y0 [expr {round($die_height * 2.0 / 3.0 / 0.005) * 0.005}]
+set keepout_x0 [expr {round(($die_width - $::env(KEEPOUT_WIDTH_UM)) / 0.005) * 0.005}]
+set keepout_y0 [expr {round(($die_height - $::env(KEEPOUT_HEIGHT_UM)) / 0.005) * 0.005}]
 set keepout [list $keepout_x0 $keepout_y0 $die_width $die_height]
 
 source flow/muslin_dru/macro_place.tcl
@@ -74,7 +73,8 @@ foreach row [$block getRows] {
 }
 
 # Pins
-# Signal pins sit on Metal3 at the side edges and on Metal2 at the south edge.
+# Each group of ports takes a stretch of one edge, placed from a point of
+# that edge: its start (west or south end), its middle, or the keep-out.
 proc ports_named {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -84,19 +84,14 @@ proc ports_named {patterns} {
     }
     return $names
 }
-set middle [expr {$die_width / 2.0}]
-set_io_pin_constraint -region left:[expr {$die_height / 2 - 100}]-[expr {$die_height / 2 + 100}] \
-    -pin_names [ports_named s_axis_*]
-set_io_pin_constraint -region right:[expr {$keepout_y0 - 260}]-[expr {$keepout_y0 - 20}] \
-    -pin_names [ports_named m_axis_*]
-set_io_pin_constraint -region bottom:[expr {$middle - 15}]-[expr {$middle + 15}] \
-    -pin_names [ports_named {core_clk axi_clk}]
-set_io_pin_constraint -region bottom:[expr {$middle - 70}]-[expr {$middle - 20}] \
-    -pin_names [ports_named {core_rst_n axi_rst_n}]
-set_io_pin_constraint -region bottom:[expr {$middle - 400}]-[expr {$middle - 80}] \
-    -pin_names [ports_named scan_*]
-set_io_pin_constraint -region bottom:[expr {$middle + 20}]-[expr {$middle + 560}] \
-    -pin_names [ports_named s_axil_*]
+foreach {patterns side anchor from to} $::env(PIN_PLAN) {
+    set along [expr {$side in {west east} ? $die_height : $die_width}]
+    set start [dict get [list start 0.0 middle [expr {$along / 2}] \
+                             keepout [expr {$side in {west east} ? $keepout_y0 : $keepout_x0}]] $anchor]
+    set edge [dict get {west left east right south bottom north top} $side]
+    set_io_pin_constraint -region $edge:[expr {$start + $from}]-[expr {$start + $to}] \
+        -pin_names [ports_named $patterns]
+}
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
 # Scan flops

@@ -64,41 +64,87 @@ set row_buffer [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist u_row_buffer.*]
 puts "Macros: [llength $shift_buffer] shift buffer, [llength $recip_table] reciprocal table,\
       [llength $mesh_table] mesh table, [llength $row_buffer] row buffer"
 
-# Shift buffer, two facing pairs in the north-west corner
-set west_bottom [place_pairs_down $shift_buffer $core_x0 $core_y1]
-set west_x1 [expr {$core_x0 + [lindex [macro_size [lindex $shift_buffer 0]] 0]}]
-
-# Reciprocal table in the south-west corner, pins facing north
-place_at [lindex $recip_table 0] $core_x0 $core_y0 MX
-
-# Row buffer, a column of facing pairs east of the west region
+# The data flow runs from the input pins' edge to the output pins' edge.
+foreach {patterns side anchor from to} $::env(PIN_PLAN) {
+    if {"s_axis_*" in $patterns} {
+        set input_side $side
+    }
+    if {"m_axis_*" in $patterns} {
+        set output_side $side
+    }
+}
 lassign [macro_size [lindex $row_buffer 0]] row_width row_height_um
 set pair_height [expr {2 * $row_height_um + $channel}]
-set column_pairs [expr {int(($core_y1 - $core_y0 + $pair_gap) / ($pair_height + $pair_gap))}]
-set column_pairs [expr {min($column_pairs, [llength $row_buffer] / 2)}]
-set column [lrange $row_buffer 0 [expr {2 * $column_pairs - 1}]]
-set rest [lrange $row_buffer [expr {2 * $column_pairs}] end]
+puts "Data flow from the $input_side edge to the $output_side edge"
 
-# Pairs that the column cannot hold go to the east region if it is wide
-# enough, else below the shift buffer, which then widens the west region.
-set east_width [expr {$core_x1 - ($west_x1 + $region_gap + $row_width) - $region_gap}]
-set rest_east [expr {[llength $rest] && $east_width >= 800}]
-if {[llength $rest] && !$rest_east} {
-    set west_x1 [expr {max($west_x1, $core_x0 + $row_width)}]
-    place_pairs_down $rest $core_x0 [expr {$west_bottom - $region_gap}]
-}
-set column_x0 [expr {$west_x1 + $region_gap}]
-set column_x1 [expr {$column_x0 + $row_width}]
-place_pairs_down $column $column_x0 $core_y1
-if {$rest_east} {
-    place_pairs_up $rest [expr {$core_x1 - $row_width}] $core_y0
-}
-puts "Row buffer: $column_pairs pairs in the column, [expr {[llength $rest] / 2}]\
-      [expr {$rest_east ? "in the east region" : "below the shift buffer"}]"
+switch "$input_side $output_side" {
+    "west east" {
+        # Shift buffer, two facing pairs in the north-west corner
+        set west_bottom [place_pairs_down $shift_buffer $core_x0 $core_y1]
+        set west_x1 [expr {$core_x0 + [lindex [macro_size [lindex $shift_buffer 0]] 0]}]
 
-# Mesh table between the row buffer column and the keep-out, just below it
-lassign [macro_size [lindex $mesh_table 0]] mesh_width mesh_height
-place_at [lindex $mesh_table 0] [expr {$column_x1 + $region_gap}] [expr {$keepout_y0 - $region_gap - $mesh_height}] R0
+        # Reciprocal table in the south-west corner, pins facing north
+        place_at [lindex $recip_table 0] $core_x0 $core_y0 MX
+
+        # Row buffer, a column of facing pairs east of the west region
+        set column_pairs [expr {int(($core_y1 - $core_y0 + $pair_gap) / ($pair_height + $pair_gap))}]
+        set column_pairs [expr {min($column_pairs, [llength $row_buffer] / 2)}]
+        set column [lrange $row_buffer 0 [expr {2 * $column_pairs - 1}]]
+        set rest [lrange $row_buffer [expr {2 * $column_pairs}] end]
+
+        # Pairs that the column cannot hold go to the east region if it is wide
+        # enough, else below the shift buffer, which then widens the west region.
+        set east_width [expr {$core_x1 - ($west_x1 + $region_gap + $row_width) - $region_gap}]
+        set rest_east [expr {[llength $rest] && $east_width >= 800}]
+        if {[llength $rest] && !$rest_east} {
+            set west_x1 [expr {max($west_x1, $core_x0 + $row_width)}]
+            place_pairs_down $rest $core_x0 [expr {$west_bottom - $region_gap}]
+        }
+        set column_x0 [expr {$west_x1 + $region_gap}]
+        set column_x1 [expr {$column_x0 + $row_width}]
+        place_pairs_down $column $column_x0 $core_y1
+        if {$rest_east} {
+            place_pairs_up $rest [expr {$core_x1 - $row_width}] $core_y0
+        }
+        puts "Row buffer: $column_pairs pairs in the column, [expr {[llength $rest] / 2}]\
+              [expr {$rest_east ? "in the east region" : "below the shift buffer"}]"
+
+        # Mesh table between the row buffer column and the keep-out, just below it
+        lassign [macro_size [lindex $mesh_table 0]] mesh_width mesh_height
+        place_at [lindex $mesh_table 0] [expr {$column_x1 + $region_gap}] [expr {$keepout_y0 - $region_gap - $mesh_height}] R0
+    }
+    "north south" {
+        # Two columns along the west and east edges, with a spine between them
+        # into which every channel opens. The shift buffer heads the west
+        # column, by the input pins, and the column under the keep-out takes
+        # as many row buffer pairs as fit.
+        set west_bottom [place_pairs_down $shift_buffer $core_x0 $core_y1]
+        set east_x0 [expr {$core_x1 - $row_width}]
+        set east_top [expr {$keepout_y0 - $region_gap}]
+        set east_pairs [expr {int(($east_top - $core_y0 + $pair_gap) / ($pair_height + $pair_gap))}]
+        set east_pairs [expr {min($east_pairs, [llength $row_buffer] / 2)}]
+        set east [lrange $row_buffer 0 [expr {2 * $east_pairs - 1}]]
+        set west [lrange $row_buffer [expr {2 * $east_pairs}] end]
+        place_pairs_down $east $east_x0 $east_top
+        set west_end [place_pairs_down $west $core_x0 [expr {$west_bottom - $region_gap}]]
+        if {$west_end < $core_y0} {
+            error "macros: the west column ends [expr {$core_y0 - $west_end}] um below the core"
+        }
+        puts "Row buffer: $east_pairs pairs under the keep-out, [expr {[llength $west] / 2}] below the shift buffer;\
+              spine [expr {$east_x0 - $core_x0 - $row_width}] um"
+
+        # Reciprocal table at the head of the spine against the keep-out, the
+        # mesh table in the corner at the output edge, pins facing the core
+        lassign [macro_size [lindex $recip_table 0]] table_width table_height
+        place_at [lindex $recip_table 0] [expr {$keepout_x0 - $region_gap - $table_width}] \
+            [expr {$core_y1 - $table_height}] R0
+        lassign [macro_size [lindex $mesh_table 0]] mesh_width mesh_height
+        place_at [lindex $mesh_table 0] [expr {$core_x1 - $mesh_width}] $core_y0 MX
+    }
+    default {
+        error "macros: no arrangement for a flow from the $input_side edge to the $output_side edge"
+    }
+}
 
 # Halos
 foreach name [concat $shift_buffer $recip_table $mesh_table $row_buffer] {

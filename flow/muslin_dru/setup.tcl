@@ -52,6 +52,15 @@ proc set_wire_values {} {
     set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
 
+# Keep-out for the chip's PLL, in the die's north-east corner (database units)
+proc keepout_box {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    list [expr {[$die xMax] - round($::env(KEEPOUT_WIDTH_UM) * $dbu)}] \
+        [expr {[$die yMax] - round($::env(KEEPOUT_HEIGHT_UM) * $dbu)}] [$die xMax] [$die yMax]
+}
+
 # Supply connections
 proc connect_supplies {} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -62,10 +71,17 @@ proc connect_supplies {} {
     global_connect
 }
 
-# Saved stages
-proc load_stage {name} {
-    read_db $::build/$name.odb
-    read_sdc $::env(SDC_FILE)
+# Saved stages and routed databases
+proc load_stage {name {sdc {}}} {
+    open_layout $::build/$name.odb $sdc
+}
+
+proc open_layout {odb {sdc {}}} {
+    if {$sdc eq ""} {
+        set sdc $::env(SDC_FILE)
+    }
+    read_db $odb
+    read_sdc $sdc
     set_wire_values
 }
 
@@ -75,10 +91,12 @@ proc save_stage {name} {
 }
 
 # Routing layers
-# Signals and clocks stay on Metal1 to Metal5.
-proc set_route_layers {} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-        -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Signals and clocks stay on Metal1 to Metal5, or lower for a metal-only change.
+proc set_route_layers {{top {}}} {
+    if {$top eq ""} {
+        set top $::env(MAX_ROUTING_LAYER)
+    }
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top -clock $::env(MIN_ROUTING_LAYER)-$top
     foreach {layer adjustment} $::layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }

@@ -173,18 +173,22 @@ proc place_group {name x y clock flops} {
 }
 
 # Beside each unit, at the median of its registers
+set unit_places {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_([^.]+)\.} [$inst getName] -> unit]} {
+        dict lappend unit_places $unit [$inst getLocation]
+    }
+}
 foreach {unit clock flops} $spare_units {
+    if {![dict exists $unit_places $unit]} {
+        error "spares: no cells of u_$unit"
+    }
     set xs {}
     set ys {}
-    foreach inst [$block getInsts] {
-        if {[string match "u_${unit}.*" [$inst getName]]} {
-            lassign [$inst getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    if {![llength $xs]} {
-        error "spares: no cells of u_$unit"
+    foreach place [dict get $unit_places $unit] {
+        lassign $place x y
+        lappend xs $x
+        lappend ys $y
     }
     set middle [expr {[llength $xs] / 2}]
     place_group spare_$unit [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle] \

@@ -2,9 +2,7 @@
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set die [$block getDieArea]
-set keepout_x0 [expr {[$die xMax] * 3 / 4}]
-set keepout_y0 [expr {[$die yMax] * 2 / 3}]
+lassign [keepout_box] keepout_x0 keepout_y0
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set keepout_area [expr {double(max(0, [$core xMax] - $keepout_x0)) * max(0, [$core yMax] - $keepout_y0)}]
 
