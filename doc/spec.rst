@@ -448,6 +448,16 @@ integration notes give in detail. The
 multipliers of the disparity converter and the mesh interpolator are pipelined
 to two stages each.
 
+The flow closes timing on the kit's cell Liberty, the release that the kit
+delivers for design, while sign-off and the hand-off models read the older
+release in the flow's IHP platform. The kit's release is the more pessimistic
+at the slow corner, by 81 ps on revision A's worst path and 0.21 ns on
+revision A1's, because it gives some complex gates (``a221oi`` among them)
+slower tables, and it agrees with the older one within 5 ps on hold. A layout
+closed on it therefore meets sign-off with that much more setup margin on its
+worst paths, on top of the 0.4 ns that the routed repair keeps at the slow
+corner.
+
 The stream ports are registered at the pins, so the 3.0 ns budgets leave more
 than 4 ns inside the block, and revision B's 3.76 ns and 4.14 ns fit without
 moving a flop.
