@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import json
+import math
 import re
 import sys
 from collections import Counter
@@ -13,7 +14,11 @@ from verdict import verdict
 SIDE_LAYERS = {"west": "Metal3", "east": "Metal3", "south": "Metal2", "north": "Metal2"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 FACING_MASTERS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
-ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
+ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+
+# Square derivative
+SQUARE_DIE_AREA = (3_310_000, 3_420_000)
+CLOCK_PIN_SPAN = 100
 
 # Hold repair can string ten or more buffers and delay cells between two
 # flops of a chain, so a link is followed through up to this many.
@@ -30,29 +35,25 @@ CLOCK_GATES = ("sg13g2_slgcp", "sg13g2_lgcp")
 NOT_LOGIC = re.compile(r"sg13g2_(fill|decap|antenna|tie|tap)")
 
 
-def read_lef_sizes(paths):
-    sizes = {}
+def read_lef(paths):
+    """Sizes of sites and masters, and signal pin directions by master."""
+    sizes, pins = {}, {}
     for path in paths:
         text = open(path).read()
-        for block in re.split(r"^(?:MACRO|SITE)\s+", text, flags=re.M)[1:]:
+        parts = re.split(r"^(MACRO|SITE)\s+", text, flags=re.M)
+        for kind, block in zip(parts[1::2], parts[2::2]):
+            name = block.split()[0]
             size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", block, re.M)
             if size:
-                sizes[block.split()[0]] = (float(size.group(1)), float(size.group(2)))
-    return sizes
-
-
-def read_lef_pins(paths):
-    """Signal pin directions by master."""
-    pins = {}
-    for path in paths:
-        text = open(path).read()
-        for block in re.split(r"^MACRO\s+", text, flags=re.M)[1:]:
-            found = pins.setdefault(block.split()[0], {})
-            for name, body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", block, re.S | re.M):
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+            if kind != "MACRO":
+                continue
+            found = pins.setdefault(name, {})
+            for pin, body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", block, re.S | re.M):
                 direction = re.search(r"DIRECTION (\w+)", body)
                 if direction and not re.search(r"USE (POWER|GROUND)", body):
-                    found[name] = direction.group(1)
-    return pins
+                    found[pin] = direction.group(1)
+    return sizes, pins
 
 
 def read_spare_settings(path):
@@ -93,7 +94,7 @@ def statements(body):
 
 
 class Layout:
-    def __init__(self, text, sizes):
+    def __init__(self, text, sizes, keepout_size):
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
         self.die = [v / self.units for v in die]
@@ -111,6 +112,7 @@ class Layout:
                 location = (int(placed.group(1)) / self.units, int(placed.group(2)) / self.units, placed.group(3))
             self.components[words[1]] = {"master": words[2], "at": location}
         self.sizes = sizes
+        self.keepout_size = keepout_size
         self.pins = {}
         for statement in statements(section(text, "PINS")):
             words = statement.split()
@@ -147,7 +149,8 @@ class Layout:
                 max(r[2] for r in self.rows), max(r[1] for r in self.rows) + height)
 
     def keepout(self):
-        return (self.die[2] * 3 / 4, self.die[3] * 2 / 3, self.die[2], self.die[3])
+        width, height = self.keepout_size
+        return (self.die[2] - width, self.die[3] - height, self.die[2], self.die[3])
 
 
 def overlap(a, b):
@@ -156,6 +159,16 @@ def overlap(a, b):
 
 def area(box):
     return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def check_outline(layout, failures):
+    width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    low, high = SQUARE_DIE_AREA
+    print(f"outline: {width:.2f} x {height:.2f} um, {width * height:,.0f} um2")
+    if abs(width - height) > 0.01:
+        failures.append(f"die is {width:.2f} x {height:.2f} um, not square")
+    if not low <= width * height <= high:
+        failures.append(f"die area {width * height:,.0f} um2 is outside {low:,} to {high:,} um2")
 
 
 def check_utilization(layout, target, tolerance, failures):
@@ -213,15 +226,26 @@ def side_of(layout, point):
     return min(distances, key=distances.get)
 
 
-def check_pins(layout, failures, revision_a=None):
+def pin_rules(layout, level, revision_a):
+    """Edge and place of each port group: pattern, edge, test of the place and its words."""
     width, height = layout.die[2], layout.die[3]
     keepout = layout.keepout()
+    west_of_keepout = (lambda x, y: x < keepout[0], "west of the keep-out")
+    if level == "square":
+        return [
+            ("s_axis_*", "north", *west_of_keepout),
+            ("m_axis_*", "south", None, ""),
+            ("s_axil_*", "west", None, ""),
+            ("*_rst_n", "west", None, ""),
+            ("scan_*", "west", None, ""),
+            ("*_clk", "west", None, ""),
+        ]
     if revision_a:
-        stream_out = ("m_axis_*", "north", lambda x, y: x < keepout[0], "west of the keep-out")
+        stream_out = ("m_axis_*", "north", *west_of_keepout)
     else:
         stream_out = ("m_axis_*", "east", lambda x, y: keepout[1] - 0.25 * height <= y < keepout[1],
                       "just below the keep-out")
-    rules = [
+    return [
         ("s_axis_*", "west", lambda x, y: 0.35 * height <= y <= 0.65 * height, "at mid-height"),
         stream_out,
         ("s_axil_*", "south", None, ""),
@@ -229,6 +253,10 @@ def check_pins(layout, failures, revision_a=None):
         ("scan_*", "south", None, ""),
         ("*_clk", "south", lambda x, y: abs(x - width / 2) <= 0.05 * width, "near the middle"),
     ]
+
+
+def check_pins(layout, level, failures, revision_a=None):
+    rules = pin_rules(layout, level, revision_a)
     for name, pin in layout.pins.items():
         plain = name.replace("\\", "")
         if pin["use"] in ("POWER", "GROUND"):
@@ -249,6 +277,17 @@ def check_pins(layout, failures, revision_a=None):
                     failures.append(f"pin {name} is not {words}")
                 break
 
+    # The square's clocks come in side by side
+    if level == "square":
+        clocks = sorted((name, pin["at"]) for name, pin in layout.pins.items()
+                        if fnmatch.fnmatch(name, "*_clk") and pin["at"])
+        for index, (first, at) in enumerate(clocks):
+            for second, other in clocks[index + 1:]:
+                span = math.dist(at, other)
+                if span > CLOCK_PIN_SPAN:
+                    failures.append(f"clock pins {first} and {second} are {span:.0f} um apart, "
+                                    f"more than {CLOCK_PIN_SPAN} um")
+
     # Revision B moves only the output stream's pins
     if revision_a:
         for name, pin in revision_a.pins.items():
@@ -260,7 +299,7 @@ def check_pins(layout, failures, revision_a=None):
 
 
 def check_macros(layout, channel, failures):
-    core = layout.core()
+    core, keepout = layout.core(), layout.keepout()
     macros = {n: c for n, c in layout.components.items() if c["master"].startswith("RM_IHPSG13")}
     for master in FACING_MASTERS:
         names = [n for n, c in macros.items() if c["master"] == master]
@@ -278,14 +317,27 @@ def check_macros(layout, channel, failures):
             if name not in paired:
                 failures.append(f"macro {name} ({ORIENT.get(macros[name]['at'][2])}) is in no facing pair "
                                 f"with a {channel:g} um channel")
+
+    # Pin edges: the keep-out counts as an edge of the core
     for name, component in macros.items():
         box, orient = layout.box(name), ORIENT.get(component["at"][2])
         if orient not in ("R0", "MX"):
             failures.append(f"macro {name} is turned ({orient})")
-        elif orient == "R0" and box[1] - core[1] < 1:
+            continue
+        front = (box[0], box[1] - 1, box[2], box[1]) if orient == "R0" else (box[0], box[3], box[2], box[3] + 1)
+        if orient == "R0" and box[1] - core[1] < 1:
             failures.append(f"macro {name} faces its pins to the core's south edge")
         elif orient == "MX" and core[3] - box[3] < 1:
             failures.append(f"macro {name} faces its pins to the core's north edge")
+        elif overlap(front, keepout):
+            failures.append(f"macro {name} faces its pins to the keep-out")
+
+    # Overlaps
+    names = sorted(macros)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlap(layout.box(first), layout.box(second)):
+                failures.append(f"macros {first} and {second} overlap")
 
 
 def check_layers(layout, failures):
@@ -623,13 +675,15 @@ def reconnect(text, pin, target):
 
 
 def mutate(text, case):
-    """Applies a self-test case: places given as shares of the die, components removed or resized, pins moved."""
+    """Applies a self-test case: places given as shares of the die (and an orientation), components removed or
+    resized, pins moved, the die scaled."""
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    for pattern, (share_x, share_y) in case.get("move", {}).items():
+    for pattern, (share_x, share_y, *orient) in case.get("move", {}).items():
         x, y = int(die[2] * share_x), int(die[3] * share_y)
         x, y = x - x % 5, y - y % 5
-        regex = re.compile(rf"^(\s*- {re.escape(pattern)} \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( )-?\d+ -?\d+( \))", re.M | re.S)
-        text, count = regex.subn(rf"\g<1>{x} {y}\g<2>", text, count=1)
+        regex = re.compile(rf"^(\s*- {re.escape(pattern)} \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( )-?\d+ -?\d+( \) )(\S+)",
+                           re.M | re.S)
+        text, count = regex.subn(lambda m: f"{m[1]}{x} {y}{m[2]}{orient[0] if orient else m[3]}", text, count=1)
         if not count:
             sys.exit(f"self-test: nothing named {pattern} to move")
     for group, (share_x, share_y) in case.get("move_group", {}).items():
@@ -640,6 +694,10 @@ def mutate(text, case):
         text = resize(text, name, master)
     for pin, target in case.get("reconnect", {}).items():
         text = reconnect(text, pin, target)
+    if "die" in case:
+        scale_x, scale_y = case["die"]
+        corner = f"( {round(die[2] * scale_x)} {round(die[3] * scale_y)} )"
+        text = re.sub(r"(DIEAREA \( -?\d+ -?\d+ \) )\( -?\d+ -?\d+ \)", lambda m: m[1] + corner, text, count=1)
     return text
 
 
@@ -656,27 +714,37 @@ def main():
     parser.add_argument("--spares-in-use", action="store_true",
                         help="a metal-only change: spare cells wired into the logic are exempt from the tie rule")
     parser.add_argument("--case", help="self-test case (JSON): the check must fail with its message")
+    parser.add_argument("--level", choices=("a", "square"), default="a",
+                        help="the rules of revision A (and its revisions) or of the square derivative")
+    parser.add_argument("--keepout-width", type=float, default=592.5, help="PLL keep-out (um) in the die's north-east corner")
+    parser.add_argument("--keepout-height", type=float, default=526.665)
     args = parser.parse_args()
     if args.spares_in_use and not args.spares:
         parser.error("--spares-in-use needs --spares")
+    if args.revision_a and args.level != "a":
+        parser.error("--revision-a holds revision B to revision A's pins, so it needs --level a")
     spares = read_spare_settings(args.spares) if args.spares else None
 
     text = open(args.def_file).read()
     case = json.load(open(args.case)) if args.case else None
     if case:
         text = mutate(text, case)
-    layout = Layout(text, read_lef_sizes(args.lef))
+    sizes, pins = read_lef(args.lef)
+    keepout_size = (args.keepout_width, args.keepout_height)
+    layout = Layout(text, sizes, keepout_size)
 
     failures = []
+    if args.level == "square":
+        check_outline(layout, failures)
     check_utilization(layout, args.target, args.tolerance, failures)
     check_keepout(layout, failures)
-    revision_a = Layout(open(args.revision_a).read(), read_lef_sizes(args.lef)) if args.revision_a else None
-    check_pins(layout, failures, revision_a)
+    revision_a = Layout(open(args.revision_a).read(), sizes, keepout_size) if args.revision_a else None
+    check_pins(layout, args.level, failures, revision_a)
     check_macros(layout, args.channel, failures)
     check_layers(layout, failures)
     check_chains(layout, args.chains, failures)
     if spares:
-        check_spares(layout, read_lef_pins(args.lef), spares, args.channel, args.spares_in_use, failures)
+        check_spares(layout, pins, spares, args.channel, args.spares_in_use, failures)
     return verdict(failures, "floorplan check", args.case, case["expect"] if case else None)
 
 
