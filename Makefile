@@ -168,16 +168,18 @@ final-image: final
 
 layout: gds views final-image
 
-# The committed pictures of both routed revisions, reduced to 64 colours,
+# The committed pictures of both routed revisions and the square derivative,
+# reduced to 64 colours,
 # and of revision A1's change: spare groups (blue, orange where taken) and
 # the changed nets' wires (red).
 PICTURE_PYTHON ?= /usr/bin/python3
-picture: final-image revb-image reva1-eco
+picture: final-image revb-image reva1-eco square-final-image
 	convert $(BUILD_DIR)/final/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME).png
 	convert $(REVB_FINAL)/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME)_revb.png
 	$(PICTURE_PYTHON) scripts/eco_picture.py $(REVA1_DIR)/final/$(DESIGN_NAME).def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	    --changed $(REVA1_DIR)/eco_changed.txt --mapping $(REVA1_DIR)/reports/eco_mapping.txt --out $(REVA1_DIR)/change.png
 	convert $(REVA1_DIR)/change.png -colors 64 runs/$(DESIGN_NAME)_reva1.png
+	convert $(SQUARE_DIR)/final/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME)_square.png
 
 # Revision B
 # An ECO on revision A's routed layout, built in a folder of its own so that
@@ -293,6 +295,37 @@ own-checks-revb1: revb1-eco eco-synth
 	$(MAKE) --no-print-directory scan-check xcheck CHECKS_DIR=build/checks_revb1 \
 	    CHECK_NETLIST=$(REVB1_DIR)/final/$(DESIGN_NAME).v RTL_FILE_LIST=$(ECO_FILE_LIST)
 
+# Square derivative
+# The same netlist in a square die with the streams on other edges, from
+# the level's own outline and pin plan, built in a folder of its own:
+# make square-TARGET runs TARGET for it.
+SQUARE_DIR := build/$(DESIGN_NAME)_square
+SQUARE := $(MAKE) --no-print-directory LEVEL=square BUILD_DIR=$(SQUARE_DIR)
+
+square:
+	@$(SQUARE) layout
+
+square-%:
+	@$(SQUARE) $*
+
+# Clock arrivals of a level's final layout with sign-off's cell Liberty, a
+# corner a session, and the comparison of revision A with the square derivative
+clock-report: views
+	@for corner in slow fast; do \
+	    STAGE_INPUTS="$(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME)_$$corner.spef $(SDC_FILE) $(SETUP) \
+	                  $(FLOW)/clock_report.tcl" \
+	    STAGE_SETTINGS="$(PNR) $(VIEW_SLOW_LIBS) $(VIEW_FAST_LIBS) $(LEFS)" \
+	    SLOW_LIBS="$(VIEW_SLOW_LIBS)" TYP_LIBS="$(VIEW_TYP_LIBS)" FAST_LIBS="$(VIEW_FAST_LIBS)" CORNERS=$$corner \
+	    $(STAGE) clock_report_$$corner $(PNR) $(FLOW)/clock_report.tcl || exit 1; \
+	done
+	@cat $(BUILD_DIR)/reports/clock_tree_slow.txt $(BUILD_DIR)/reports/clock_tree_fast.txt
+
+COMPARE_LEVELS = a=$(BUILD_DIR):build/signoff/$(DESIGN_NAME)/report.json \
+    square=$(SQUARE_DIR):build/signoff/$(DESIGN_NAME)_square/report.json
+
+compare-levels: clock-report square-clock-report
+	python3 scripts/compare_levels.py $(COMPARE_LEVELS)
+
 # The flow's routed-wire timing against sign-off, on each level's final
 # layout at each corner: as release 1.1 timed it (old), as the flow times it
 # now (new), and now with sign-off's cell Liberty (newlib). It reads the
@@ -348,35 +381,42 @@ define handoff_folder
 	@echo "handoff: $(2)"; ls $(2)
 endef
 
-handoff: layout revb reva1 revb1
+handoff: layout revb reva1 revb1 square
 	$(call handoff_folder,$(BUILD_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_a,$(DESIGN_NAME))
 	$(call handoff_folder,$(REVB_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b,$(DESIGN_NAME)_revb)
 	$(call handoff_folder,$(REVA1_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_a1,$(DESIGN_NAME)_reva1)
 	$(call handoff_folder,$(REVB1_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b1,$(DESIGN_NAME)_revb1)
+	$(call handoff_folder,$(SQUARE_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_square,$(DESIGN_NAME)_square)
 
-# Whole sign-off: the sign-off command on the four levels, one after the
+# Whole sign-off: the sign-off command on the five levels, one after the
 # other, then the project's own checks on their final layouts, the check of
 # their views against them, and the units' differential tests against
 # release 1.0.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: layout revb reva1 revb1
+signoff: layout revb reva1 revb1 square
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_revb.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_reva1.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(DESIGN_NAME)_revb1.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_square.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
 	$(MAKE) --no-print-directory own-checks-reva1 || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb1 || status=1; \
+	$(MAKE) --no-print-directory square-own-checks || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
 	$(MAKE) --no-print-directory unit-diff unit-diff-selftest || status=1; \
 	exit $$status
 
+# Each level's layout fails the check with the self-test cases of its own rules.
+LEVEL_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,tests/cases/spares/*.json)
+PLACED_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,tests/cases/*.json tests/cases/spares/*.json)
+
 own-checks: final
 	$(FLOORPLAN_CHECK) $(BUILD_DIR)/final/$(DESIGN_NAME).def
-	$(call floorplan_selftest,$(FLOORPLAN_CHECK),tests/cases/spares/*.json,$(BUILD_DIR)/final/$(DESIGN_NAME).def)
+	$(call floorplan_selftest,$(FLOORPLAN_CHECK),$(LEVEL_CASES),$(BUILD_DIR)/final/$(DESIGN_NAME).def)
 	$(MAKE) --no-print-directory scan-check xcheck
 
 # Revision B is held to its own pin rule: the output stream on the north
@@ -391,7 +431,9 @@ own-checks-revb: revb-eco
 
 # Landing check: the bench and its mutants, the patched design's bench for
 # revisions A1 and B1, the flow through global placement with its checks and
-# equivalence proof, and the early sign-off of the placed layout.
+# equivalence proof, and the early sign-off of the placed layout, and the
+# square derivative through global placement with its checks and early
+# sign-off.
 CI_DIR = build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
@@ -400,19 +442,23 @@ ci:
 	$(MAKE) --no-print-directory ci-flow check-floorplan-selftest
 	$(MAKE) --no-print-directory scan-check xcheck CHECK_NETLIST=$(BUILD_DIR)/3_global_place.v
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def --out $(CI_DIR)/early
+	$(SQUARE) checks check-floorplan-selftest
+	signoff run signoff/$(DESIGN_NAME)_square.toml --early $(SQUARE_DIR)/3_global_place.def --out $(CI_DIR)/early_square
 
 # Checks on the global placement
 CHECK_STAGE ?= 3_global_place
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(LEFS) --target $(TARGET_UTILIZATION_PCT) \
-                  --tolerance $(UTILIZATION_TOLERANCE_PCT) --channel $(MACRO_CHANNEL_UM) --chains $(SCAN_CHAINS) \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(LEFS) --level $(LEVEL) --target $(TARGET_UTILIZATION_PCT) \
+                  --tolerance $(UTILIZATION_TOLERANCE_PCT) --keepout-width $(KEEPOUT_WIDTH_UM) \
+                  --keepout-height $(KEEPOUT_HEIGHT_UM) --channel $(MACRO_CHANNEL_UM) --chains $(SCAN_CHAINS) \
                   --spares $(FLOW)/settings.tcl
+PLACED_FLOORPLAN_CHECK = $(FLOORPLAN_CHECK) --tolerance $(PLACED_UTILIZATION_TOLERANCE_PCT)
 
 checks: global_place
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR) $(FLOW)/checks.tcl
-	$(FLOORPLAN_CHECK) $(BUILD_DIR)/$(CHECK_STAGE).def
+	$(PLACED_FLOORPLAN_CHECK) $(BUILD_DIR)/$(CHECK_STAGE).def
 
 check-floorplan: global_place
-	$(FLOORPLAN_CHECK) $(BUILD_DIR)/$(CHECK_STAGE).def
+	$(PLACED_FLOORPLAN_CHECK) $(BUILD_DIR)/$(CHECK_STAGE).def
 
 # Each case must make the check fail with its message; a pipe into tail
 # would hide the exit status, so the output is kept first.
@@ -425,7 +471,7 @@ define floorplan_selftest
 endef
 
 check-floorplan-selftest: global_place
-	$(call floorplan_selftest,$(FLOORPLAN_CHECK),tests/cases/*.json tests/cases/spares/*.json,$(BUILD_DIR)/$(CHECK_STAGE).def)
+	$(call floorplan_selftest,$(PLACED_FLOORPLAN_CHECK),$(PLACED_CASES),$(BUILD_DIR)/$(CHECK_STAGE).def)
 
 # Equivalence of the last netlist against the RTL
 equiv: global_place

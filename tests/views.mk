@@ -5,7 +5,7 @@ VIEWS_WORK = build/views_work
 VIEWS_CHECK = python3 scripts/check_views.py
 VIEWS_GDS_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_views.py
 VIEW_CORNERS = slow typ fast
-VIEW_REVISIONS = a b a1 b1
+VIEW_REVISIONS = a b a1 b1 square
 
 # Sign-off's folder of each corner
 SIGNOFF_CORNER_slow = slow_1p08V_125C
@@ -17,18 +17,22 @@ VIEWS_BUILD_a = $(BUILD_DIR)
 VIEWS_BUILD_b = $(REVB_DIR)
 VIEWS_BUILD_a1 = $(REVA1_DIR)
 VIEWS_BUILD_b1 = $(REVB1_DIR)
+VIEWS_BUILD_square = $(SQUARE_DIR)
 VIEWS_SDC_a = $(SDC_FILE)
 VIEWS_SDC_b = $(REVB_SDC_FILE)
 VIEWS_SDC_a1 = $(SDC_FILE)
 VIEWS_SDC_b1 = $(REVB_SDC_FILE)
+VIEWS_SDC_square = $(SDC_FILE)
 VIEWS_SIGNOFF_a ?= build/signoff/$(DESIGN_NAME)
 VIEWS_SIGNOFF_b ?= build/signoff/$(DESIGN_NAME)_revb
 VIEWS_SIGNOFF_a1 ?= build/signoff/$(DESIGN_NAME)_reva1
 VIEWS_SIGNOFF_b1 ?= build/signoff/$(DESIGN_NAME)_revb1
+VIEWS_SIGNOFF_square ?= build/signoff/$(DESIGN_NAME)_square
 VIEWS_MODELS_a ?= $(VIEWS_BUILD_a)/final
 VIEWS_MODELS_b ?= $(VIEWS_BUILD_b)/final
 VIEWS_MODELS_a1 ?= $(VIEWS_BUILD_a1)/final
 VIEWS_MODELS_b1 ?= $(VIEWS_BUILD_b1)/final
+VIEWS_MODELS_square ?= $(VIEWS_BUILD_square)/final
 
 # On the layouts of revisions A, B, A1 and B1, with routed wires timed as
 # sign-off times them, the model's port slack lies at most 59 ps from

@@ -81,7 +81,8 @@ export MACRO_STRAP_PITCH_UM = 12.0
 # Revision A's die is sized for 53% at the routed cell area. Global placement
 # has no clock tree or hold repair yet and reads about one point lower, so
 # the check allows two points either way (about 67,000 um2 of cells). The
-# square derivative is held to the 59% to 61% of its die-area goal.
+# square derivative's routed layout is held to the 59% to 61% of its
+# die-area goal, its global placement to two points as well.
 ifeq ($(LEVEL),square)
 export TARGET_UTILIZATION_PCT = 60
 export UTILIZATION_TOLERANCE_PCT = 1
@@ -89,6 +90,7 @@ else
 export TARGET_UTILIZATION_PCT = 53
 export UTILIZATION_TOLERANCE_PCT = 2
 endif
+export PLACED_UTILIZATION_TOLERANCE_PCT = 2
 export PLACE_DENSITY ?= 0.62
 export SCAN_CHAINS = 8
 
