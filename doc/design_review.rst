@@ -385,3 +385,189 @@ copies are the only mutant evidence for it.
      - Both run on revision B1 too (``own-checks-revb1`` in ``make
        signoff``), and the record of the final sign-off gives them.
      - ``make signoff``.
+
+Square derivative
+-----------------
+
+The plan of ``muslin_dru_square`` in the Muslin-DRU specification, section
+Square derivative, was read against the statement of work before its layout,
+with concrete cases worked from revision A's routed layout and sign-off
+report, the macros' LEF views and the level's settings. No layout or
+sign-off run of the square level stands behind the figures, and path lengths
+are measured around the macros, which block Metal1 to Metal4.
+
+.. list-table:: Findings on the square derivative
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - Area. The plan's equation gives a core side of 1,814.7 um and a die
+       of 1,835 um. On the site and row grid the usable core is
+       2,986,892 um2, so revision A's 1,795,324 um2 of cells and macros give
+       60.1%, and the die (3,367,225 um2) lies inside the goal, whose ends
+       (sides of 1,819.3 and 1,849.3 um) give 61.3% and 59.1%. Cells may grow
+       by 26,700 um2 (7.0%) before 61% and shrink by 33,100 um2 before 59%,
+       and they fill 28% of the rows against 22% in revision A. The keep-out
+       keeps the PLL's size, 32% of the width by 29% of the height rather
+       than the statement of work's quarter by a third, because the PLL is
+       the same.
+     - none
+     -
+     - Sign-off goal ``die_area_um2`` of ``muslin_dru_square`` and the flow's
+       utilization line.
+   * - Q2
+     - The level's settings hold the square's global placement to 60% with
+       a tolerance of one point. The floorplan check reads 52.3% on revision
+       A's global placement against 53.4% routed, since the clock trees and
+       hold repair come later. The same 1,756,800 um2 give 58.8% on the
+       square's usable core, so the check fails on the first global
+       placement.
+     - moderate
+     - Hold the global placement to 59% with a tolerance of 1.5 points, or
+       keep revision A's two points, and give both figures in the plan. The
+       die-area goal of sign-off already holds the outline.
+     - Floorplan check of the square's global placement in CI (``make
+       checks LEVEL=square``), and of its final layout at about 60%.
+   * - Q3
+     - Macro arrangement. The 16 places, computed from the LEF sizes and the
+       level's settings, agree with the sketch within 2 um (the upper shift
+       buffer pair ends at y = 1,478.0 um, not 1,476). The gaps are 40 um
+       from the shift buffer to the row buffer and from the east column and
+       the reciprocal table to the keep-out, 72.95 um for the input pins,
+       185.5 um over the mesh table, and 245.92 um of spine. No macro
+       overlaps another or the keep-out. Every upright macro faces its pins
+       south and every mirrored one north, into a 70 um channel, the head of
+       the spine or the band over the mesh table, and none faces a core
+       edge.
+     - none
+     -
+     - Floorplan check: macros, keep-out and pin sides.
+   * - Q4
+     - The plan counts about 270 wires along the spine. At its widest cut
+       (y = 520 to 580 um, between the lower east and lower west channel
+       mouths) it carries about 365: the write word, address and enable
+       (73), the write slot (4), the read request (16) and the samples of
+       eight slots (128), and besides these the register file's table port
+       and read data to the reciprocal table (78), K, RUN, SHIFT_RIGHT, the
+       input events and idle (32), window control's output-row handshake
+       (14) and the clock, reset, scan enable and chain-end trunks (about
+       20). That is 59% of the 614 adjusted vertical tracks before the
+       spine's own cells are wired, and the via stacks of its six TopMetal1
+       straps close roughly five tracks each. Every channel is now a dead
+       end whose mouth takes write and read traffic together (about 130
+       wires on about 225 adjusted horizontal tracks). Revision A's only
+       dead-end channels, the shift buffer's, hold its worst global-route
+       cells (usage 36 on a capacity of 24 at their mouths).
+     - moderate
+     - Give the full count in the plan, keep the register file and the
+       mesh interpolator out of the spine, and route the square's first
+       global placement before the clock trees are built.
+     - Global route of the square level after global placement: no
+       overflow on Metal2 or Metal4 in x = 795 to 1,040 um, nor on Metal3
+       or Metal5 at the channel mouths.
+   * - Q5
+     - Pins. The west edge takes 127 pins in y = 30 to 420 um (928 Metal3
+       tracks, the AXI4-Lite group at 1.9 um), the north edge 20 in
+       x = 727.5 to 772.5 um (93 Metal2 tracks) inside the input gap, and
+       the south edge 20 in x = 857.5 to 977.5 um at the foot of the spine.
+       The west column's lowest halo starts at y = 441 um, so no pin lies
+       behind a macro. The output registers sit within about 300 um of
+       their pins, against 520 to 715 um in revision A.
+     - none
+     -
+     - Floorplan check of the pin sides, and the port budgets in sign-off
+       of ``muslin_dru_square``.
+   * - Q6
+     - The farthest macro is not the reciprocal table (2,404 um from the
+       clock root) but the upper shift buffer pair. Its clock pins lie 340
+       to 370 um inside a channel that opens only to the east, so the path
+       is 2,614 to 2,644 um long, although they are 1,785 um away in
+       Manhattan distance. Revision A's farthest, its north-west shift
+       buffer macro, is 2,222 um away. The macro
+       pins span 1,484 to 2,644 um, as wide a spread as revision A's 1,064
+       to 2,222 um, but both trees grow by about a fifth: the mean macro
+       pin lies at 2,088 um against 1,722 um, the mean row site at 1,507 um
+       against 1,241 um, and the farthest row site (the closed end of the
+       upper shift buffer channel) at 2,990 um against 2,568 um. Revision
+       A's insertion delay (2.249 ns mean, slow), SRAM clock arrivals and
+       0.119 ns of SRAM input hold therefore do not carry over.
+     - minor
+     - Name the upper shift buffer pair and its path in the plan, and take
+       the advance and the SRAM input hold of the square from its own
+       layout at both corners. The delay cells stay by the west clock pins.
+     - The flow's clock report of the square at the slow and fast corners
+       (advance about 0.8 ns at the slow one), and sign-off hold at the
+       fast corner on every SRAM input, at least 0.1 ns.
+   * - Q7
+     - Long paths, revision A as placed against the square as planned.
+       Capture flops to the sampler run 1,752 and 1,732 um, the sampler's
+       request to the row buffer's address pins 1,372 and 1,346 um, window
+       control's write slot to them 1,368 and 1,510 um (+0.817 ns in
+       revision A), the register file to the reciprocal table 1,102 and
+       2,060 um (at least +3.57 ns into the table and +2.43 ns on the read
+       data back), and the core reset 2,496 and 2,970 um (recovery
+       +1.67 ns). Counting 1 ns for every added millimetre, each keeps more
+       than the 0.4 ns that the routed repair holds.
+     - none
+     -
+     - Sign-off timing of ``muslin_dru_square`` in mode ``func`` at the slow
+       and fast corners.
+   * - Q8
+     - Spare reach. The tiles over the west column have 4.8% to 12.6% free
+       rows, below the 15% of the tile rule, so they get no group, and the
+       two that qualify, at x = 400 to 790 um, give way to the unit groups
+       at the channel mouths within 220 um. The closed end of the upper
+       west row buffer channel (x = 21 um, y = 925 um), where capture flops
+       sit, is then 900 um from the nearest group, in the south-west tile,
+       and every group in the spine is at least 780 um away, against the
+       700 um reach (628 um at most in revision A). With the unit groups where the plan
+       puts the units, the closed ends of the two shift buffer channels lie
+       740 and 780 um from a group.
+     - moderate
+     - Give the west column's closed channel ends groups of their own, one
+       at x = 200 um in the 24 um of rows between the shift buffer and the
+       row buffer (y = 1,087 to 1,111 um) and one in each shift buffer
+       channel, and give the resulting reach in the plan.
+     - Floorplan check of the square's global placement: every logic cell
+       within 700 um of a group.
+   * - Q9
+     - Power grid and power. Each net has 24 TopMetal1 straps, of which 8
+       of VDD and 7 of VSS end at the keep-out's south edge
+       (y = 1,308.3 um), against 8 and 8 of 31 in revision A. Sign-off feeds
+       every strap along its length, and revision A dropped 0.14% (1.72 mV)
+       at 25.1 mW, so the same power in an 11% smaller usable core stays far
+       below 2%. The macro grid is revision A's, and the 28.8 mW power goal
+       leaves 3.7 mW for the longer clock trees and the spine's repeaters.
+     - none
+     -
+     - Sign-off IR and power of ``muslin_dru_square``.
+   * - Q10
+     - Scan. A chain may end anywhere, and the farthest row site lies
+       about 2.9 mm of path from the west scan pins, against 1.85 mm for
+       revision A's farthest chain end, whose ``scan_out`` ports keep at
+       least 2.06 ns in mode ``func``. Counting 1 ns for every added
+       millimetre as in Q7, about 1 ns remains. The chain ends that cross
+       the spine are counted in Q4.
+     - none
+     -
+     - Sign-off timing of the scan ports, and the scan shift simulation
+       of the project's own checks.
+   * - Q11
+     - The plan does not say which figures of the integration notes change.
+       The outline, the keep-out at (1,242.5, 1,308.335) um, the pin table,
+       the insertion delays, the SRAM clock advance and hold, the port
+       slacks and the IR drop given there are revision A's. The clock pins
+       now lie at the block's corner farthest from the PLL, 1,243 um west
+       and 1,063 um south of the keep-out's south-west corner, against
+       607 um and 1,053 um in revision A, and the chip's clock route must
+       cover that.
+     - minor
+     - A section of the integration notes for the square level, with the
+       figures of its own sign-off, and its hand-off folder named in the
+       plan.
+     - The square level's hand-off and view check.

@@ -713,7 +713,10 @@ keep-out takes 299,166 um2 of it, and the usable core is 2,986,892 um2: 60.1%
 at revision A's cell area. The die is 3,367,225 um2, 10% less than revision
 A's 3,744,600 um2. The cell area of the square layout differs from revision
 A's by its own buffering and hold repair; one point of utilization is about
-30,000 um2 of cells, 8% of the cell area.
+30,000 um2 of cells, 8% of the cell area. The global placement has no clock
+trees or hold repair yet and reads about one point lower (58.8% with
+revision A's placed cells), so the floorplan check holds it to 60% within
+two points and the routed layout within one (design review, Q2).
 
 Macros
 ~~~~~~
@@ -731,7 +734,7 @@ through which everything runs south:
    1822  +--------------------+ s  +------------+ +------------------+
          | shift buffer pair  | _  | recip (R0) | |                  |
          |   (MX / R0)        | a  +------------+ |  PLL keep-out    |
-   1476  +--------------------+ x  input, disp., | |  592.5 x 526.7   |
+   1478  +--------------------+ x  input, disp., | |  592.5 x 526.7   |
          | shift buffer pair  | i  forward shift | |                  |
    1119  +--------------------+ s     window     +-+------------------+ 1308
          |                    |      line drain   +------------------+ 1268
@@ -780,8 +783,17 @@ Metal2 and Metal4 (0.48 um pitch); after the global router's adjustments
 it are the 64-bit write word, address and enables from the line drain to the
 five row buffer channels, the ten 16-bit slot samples from the channels to
 the sampler (160 wires), and the sampler's read address, slot and lane to the
-channels, about 270 wires at the widest point, half the capacity. Metal3 and
-Metal5 run along the channels and over the macros east to west.
+channels. The register file's table port and read data to the reciprocal
+table, the frame settings and events, the window control's handshake and
+the clock, reset and scan trunks run along it too, so the widest cut, between
+the lower channel mouths at y = 520 to 580 um, carries about 365 wires, 59%
+of the adjusted tracks, before the spine's own cells are wired (design
+review, Q4). The register file and the mesh interpolator therefore stay out
+of the spine, in the south-west and south-east, and the floorplan is judged
+by a global route of the first placement before the clock trees. Every row
+buffer channel is closed at its core-edge end, so its mouth carries its
+write and read traffic together, about 130 wires on 225 adjusted tracks.
+Metal3 and Metal5 run along the channels and over the macros east to west.
 
 Pins
 ~~~~
@@ -815,14 +827,29 @@ A.
 The clock trees start from the clock pins on the west edge. The macros have a
 tree of their own, rooted 20 um inside the ``core_clk`` pin and clocked about
 0.8 ns ahead of the registers, as in revision A, and the delay cells that set
-the advance sit by the clock pins. The farthest macro, the reciprocal table,
-is about 2.5 mm of Manhattan distance from the clock pins, against about
-2.2 mm from revision A's clock pins to its north-west shift buffer macro.
+the advance sit by the clock pins. The farthest macros are the upper
+shift buffer pair: their clock pins lie 340 to 370 um inside a channel that
+opens only to the east, so a clock wire runs about 2.6 mm to them, up the
+spine and back west, against 2.2 mm to revision A's north-west shift buffer
+macro. Both trees grow by about a fifth, so revision A's insertion delay,
+macro advance and macro input hold do not carry over: the square's own
+clock report gives them at both corners, and sign-off's hold at the fast
+corner holds every macro input (design review, Q6).
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~
 
 RTL, netlist, constraints of both modes, scan (eight chains by placement,
-lockup latches), the spare groups (placed by the same rules), the timing and
-repair steps, and every limit of revision A. Only the outline, the keep-out's
-position, the pin sides and the macro arrangement follow the level's settings.
+lockup latches), the spare groups, the timing and repair steps, and every
+limit of revision A. Only the outline, the keep-out's position, the pin sides
+and the macro arrangement follow the level's settings.
+
+The spare groups follow the rules of revision A, with one more that both
+levels share: a cell that is still over 650 um from every group after the
+tile groups gets a group at the nearest free place. The tiles over the west
+column have too few free rows for a group, so without it the closed ends of
+that column's channels would lie about 900 um from a group (design review,
+Q8). Revision A has no such cell, so its layout is unchanged. The
+integration notes give the square's pins, clock and IR figures in a section
+of their own, and its hand-off is a folder beside those of the revisions
+(design review, Q11).

@@ -21,6 +21,11 @@ set spare_tile 390
 set spare_tile_rows 0.15
 set spare_distance 220
 
+# Logic still farther than this from every group gets a group of its own
+# (um). It leaves room below the floorplan check's 700 um for the cells to
+# move after the first placement.
+set spare_reach 650
+
 # Clock trees
 # Macros are clocked this far ahead of their registers at the slow corner (ns).
 set macro_advance 0.8

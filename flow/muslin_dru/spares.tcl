@@ -242,6 +242,46 @@ for {set ty [$core yMin]} {$ty < [$core yMax]} {incr ty $tile} {
     }
 }
 
+# Groups where logic is still out of reach
+# A channel that is closed at one end, as in the square derivative's west
+# column, can leave cells far from every tile group, so each such cell in
+# turn gets a group at the nearest free place.
+set logic {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+        lappend logic [$inst getLocation]
+    }
+}
+set reach_limit [expr {round($spare_reach * $dbu)}]
+for {set index 0} {$index < 8} {incr index} {
+    set farthest 0
+    foreach place $logic {
+        lassign $place x y
+        set nearest {}
+        foreach group $groups {
+            lassign $group name gx gy
+            set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set target $place
+        }
+    }
+    if {$farthest <= $reach_limit} {
+        break
+    }
+    lassign $target x y
+    place_group [format spare_reach_%02d $index] $x $y core_clk $spare_spread_flops
+    lassign [lindex $groups end] name gx gy
+    if {abs($gx - $x) + abs($gy - $y) > $reach_limit} {
+        puts "Spares: no free row within reach of the cell at [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+        break
+    }
+}
+
 # Record
 set cells 0
 set flops {axi_clk 0 core_clk 0}
