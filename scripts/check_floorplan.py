@@ -418,7 +418,7 @@ def check_chains(layout, chains, failures):
 
 def spare_groups(layout, settings, failures):
     units = "|".join(re.escape(unit) for unit in settings["units"])
-    pattern = re.compile(rf"spare_({units}|tile_\d\d)_\d\d_(\w+)$")
+    pattern = re.compile(rf"spare_({units}|tile_\d\d|reach_\d\d)_\d\d_(\w+)$")
     groups = {}
     for name, component in layout.components.items():
         if not name.startswith("spare_"):
