@@ -169,17 +169,23 @@ final-image: final
 layout: gds views final-image
 
 # The committed pictures of both routed revisions and the square derivative,
-# reduced to 64 colours,
+# the square's placement and both outlines' congested gcells in the first
+# global route (yellow to red by excess), reduced to 64 colours,
 # and of revision A1's change: spare groups (blue, orange where taken) and
 # the changed nets' wires (red).
 PICTURE_PYTHON ?= /usr/bin/python3
 picture: final-image revb-image reva1-eco square-final-image
-	convert $(BUILD_DIR)/final/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME).png
-	convert $(REVB_FINAL)/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME)_revb.png
+	convert $(BUILD_DIR)/final/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME).png
+	convert $(REVB_FINAL)/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_revb.png
 	$(PICTURE_PYTHON) scripts/eco_picture.py $(REVA1_DIR)/final/$(DESIGN_NAME).def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	    --changed $(REVA1_DIR)/eco_changed.txt --mapping $(REVA1_DIR)/reports/eco_mapping.txt --out $(REVA1_DIR)/change.png
-	convert $(REVA1_DIR)/change.png -colors 64 runs/$(DESIGN_NAME)_reva1.png
-	convert $(SQUARE_DIR)/final/$(DESIGN_NAME).png -colors 64 runs/$(DESIGN_NAME)_square.png
+	convert $(REVA1_DIR)/change.png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_reva1.png
+	convert $(SQUARE_DIR)/final/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_square.png
+	convert $(SQUARE_DIR)/3_place.png -resize 500x500 -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_square_place.png
+	$(foreach level,$(BUILD_DIR) $(SQUARE_DIR), \
+	    $(PICTURE_PYTHON) scripts/congestion_map.py $(level)/4_cts.def $(level)/reports/5_congestion.rpt \
+	        --lef $(CELL_LEF) $(MACRO_LEFS) --out $(level)/congestion.png && \
+	    convert $(level)/congestion.png -colors 64 -define png:exclude-chunks=date,time runs/$(notdir $(level))_congestion.png &&) true
 
 # Revision B
 # An ECO on revision A's routed layout, built in a folder of its own so that

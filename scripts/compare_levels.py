@@ -90,8 +90,9 @@ def utilization(build):
     return float(match[1])
 
 
-# The router writes one entry a congested tile and an empty file when
-# nothing overflows.
+# The first global route writes one entry for each gcell whose usage exceeds
+# the capacity left by the layer adjustments, and an empty file when none
+# does. The route itself ends without overflow, or the stage stops.
 def overflow(build):
     path = os.path.join(build, "reports", "5_congestion.rpt")
     text = read_text(path, "global-route overflow")
@@ -136,7 +137,7 @@ def level_column(build, report_path):
     for layer in LAYERS:
         rows.append((f"Wire length, {layer} (mm)", value(f"wire_length_{layer}_um", 1e-3, 1)))
     rows.append(("Wire length, total (mm)", value("wire_length_um", 1e-3, 1)))
-    rows.append(("Global-route overflow entries", str(overflow(build))))
+    rows.append(("Gcells over the adjusted capacity, first global route", str(overflow(build))))
 
     for side, word, role in (("max", "setup", "slow"), ("min", "hold", "fast")):
         slack, start, end = worst_path(signoff_dir, figures, side, word, "func", role)
