@@ -54,3 +54,16 @@ muslin_dru_revb1,setup_slack_ns,0.285198
 muslin_dru_revb1,synth_cells,12977
 muslin_dru_revb1,timed_endpoints,15248
 muslin_dru_revb1,wire_length_um,1.979e+06
+muslin_dru_square,bench_mpix_per_s,132.106
+muslin_dru_square,cell_area_um2,373614
+muslin_dru_square,core_area_um2,3.28606e+06
+muslin_dru_square,die_area_um2,3.36722e+06
+muslin_dru_square,excepted_endpoints,0
+muslin_dru_square,exceptions,2
+muslin_dru_square,hold_slack_ns,0.111141
+muslin_dru_square,period_ns,7.518
+muslin_dru_square,power_mw,24.3543
+muslin_dru_square,setup_slack_ns,0.893486
+muslin_dru_square,synth_cells,12942
+muslin_dru_square,timed_endpoints,15228
+muslin_dru_square,wire_length_um,1.8249e+06
