@@ -11,15 +11,22 @@ to Via3, so a chip built with revision A can move to A1 with new masks for
 those seven layers alone, and likewise from B to B1. A1 has the pins and
 budgets of A, and B1 those of B.
 
-These notes are written for the chip's physical designer and cover all four.
+The square derivative ``muslin_dru_square`` is revision A's netlist in a
+square outline, for a chip that gives the unit a square slot, with the
+depth input on the north edge, the output stream on the south edge and the
+AXI4-Lite port, clocks, resets and scan on the west edge. It has revision
+A's function, registers and budgets, and its own section below.
+
+These notes are written for the chip's physical designer and cover all five.
 Ports and registers are given in the Muslin-DRU interface specification, and
-the figures below come from the whole sign-off runs of release 1.2 unless a
-sentence names another source.
+the figures below come from the whole sign-off runs of release 1.2 (the
+square derivative's from its run of release 1.3) unless a sentence names
+another source.
 
 Outline and keep-out
 --------------------
 
-All four revisions have the same outline. Coordinates are in micrometres
+Revisions A, B, A1 and B1 have the same outline. Coordinates are in micrometres
 from the die's lower-left corner.
 
 .. table:: Outline
@@ -52,12 +59,12 @@ Metal2.
    pins                        edge    layer   position (um)
    =========================== ======= ======= ====================================
    ``s_axis_*`` (20)           west    Metal3  y = 690.06 to 706.02
-   ``m_axis_*`` (20), A, A1    east    Metal3  y = 793.38 to 851.34
+   ``m_axis_*`` (20), A, A1    east    Metal3  y = 906.78 to 1032.78
    ``m_axis_*`` (20), B, B1    north   Metal2  x = 1720.80 to 1757.28
    ``s_axil_*`` (106)          south   Metal2  x = 1205.28 to 1744.80
-   ``core_clk``, ``axi_clk``   south   Metal2  x = 1171.68 and 1170.72
-   ``core_rst_n``              south   Metal2  x = 1133.28
-   ``axi_rst_n``               south   Metal2  x = 1115.04
+   ``core_clk``, ``axi_clk``   south   Metal2  x = 1170.72 and 1181.28
+   ``core_rst_n``              south   Metal2  x = 1149.60
+   ``axi_rst_n``               south   Metal2  x = 1164.96
    ``scan_*`` (17)             south   Metal2  x = 785.76 to 1104.48
    =========================== ======= ======= ====================================
 
@@ -294,14 +301,100 @@ groups ``spare_axil_regs``, ``spare_stream_in``, ``spare_line_drain``,
 are still free in A1 and B1 for a later metal-only change, and all 339 are
 free in A and B.
 
+Square derivative
+-----------------
+
+The square derivative has revision A's netlist, ports, registers, budgets,
+scan chains and spare-cell mix in a square die of a tenth less area. Its
+macros stand in two columns along the west and east edges, with the logic
+in a spine between them and in the south, so the data flow runs from the
+north edge to the south edge (the Muslin-DRU specification, section Square
+derivative).
+
+.. table:: Outline of the square derivative
+
+   ======================= ======================================
+   item                    value
+   ======================= ======================================
+   die                     (0, 0) to (1835, 1835)
+   core                    (10.08, 11.34) to (1824.96, 1821.96)
+   PLL keep-out            (1242.5, 1308.335) to (1835, 1835)
+   utilization             59.9% of the core less the keep-out
+   signal routing          Metal1 to Metal5
+   supply pins             TopMetal1 straps
+   left to the chip        TopMetal2, and the keep-out on every layer
+   ======================= ======================================
+
+.. table:: Signal pins of the square derivative
+
+   =========================== ======= ======= ====================================
+   pins                        edge    layer   position (um)
+   =========================== ======= ======= ====================================
+   ``s_axis_*`` (20)           north   Metal2  x = 754.08 to 772.32
+   ``m_axis_*`` (20)           south   Metal2  x = 958.56 to 976.80
+   ``s_axil_*`` (106)          west    Metal3  y = 30.66 to 229.74
+   ``core_clk``, ``axi_clk``   west    Metal3  y = 249.90 and 249.06
+   ``core_rst_n``              west    Metal3  y = 274.26
+   ``axi_rst_n``               west    Metal3  y = 255.78
+   ``scan_*`` (17)             west    Metal3  y = 280.14 to 419.58
+   =========================== ======= ======= ====================================
+
+The pin tables come from each level's final DEF (``scripts/pin_table.py``).
+The clock pins lie in the block's south-west corner, the corner farthest
+from the PLL, 1,243 um west and 1,058 um south of the keep-out's south-west
+corner, and the chip's clock route must reach them there. The skew between
+the two clock pins must stay within 100 ps, as for the other levels.
+
+The grid is that of the other levels: TopMetal1 straps of 2.2 um at 75.6 um
+over the core but the keep-out, with the straps under the keep-out's columns
+ending at its south edge. Sign-off measured a static drop of 0.12% (1.50 mV)
+at 24.35 mW of workload power, with every strap fed along its length.
+
+.. table:: Clock insertion delay of the square derivative (ns)
+
+   ========= =========================== =========================== ===========================
+   clock     slow                        typical                     fast
+   ========= =========================== =========================== ===========================
+   core_clk  1.816 to 2.088, mean 1.964  1.120 to 1.279, mean 1.219  0.735 to 0.846, mean 0.802
+   axi_clk   1.922 to 1.964, mean 1.942  1.192 to 1.216, mean 1.205  0.782 to 0.798, mean 0.791
+   ========= =========================== =========================== ===========================
+
+The table counts 2,971 ``core_clk`` and 131 ``axi_clk`` register clock pins
+(spare flops and the lockup latch included, SRAMs left out) in sign-off's
+timing at each corner. The trees are shorter than revision A's (mean 1.964
+against 2.249 ns at the slow corner) in a die of a tenth less area, so the
+review's estimate of trees a fifth longer (design review, Q6) did not hold.
+The SRAM clocks arrive 0.87 ns ahead of
+the registers at the slow corner and 0.33 ns at the fast one (the flow's
+clock report with sign-off's cell Liberty and extraction), and the SRAM
+inputs keep at least 0.129 ns of hold at the fast corner in sign-off's
+timing (``B_DIN[31]`` of the shift buffer's ``u_line0_ram0``). The block's
+worst hold slack is 0.111 ns, on the scan data input of
+``u_stream_in.g_entry[0].word[3]``, and its worst setup slack 0.893 ns, in
+the sampler.
+
+The square derivative carries 279 spare cells in 18 groups: the seven
+groups beside units, nine tile groups and two more where logic lay over
+650 um from every group after the tiles (``spare_reach_00`` and ``_01``, at
+the closed ends of the row buffer channels), with 23 flops on ``core_clk``
+and 4 on ``axi_clk``. Every logic cell lies within 659 um of a group.
+
+The least port slack in sign-off is +1.362 ns for setup at the slow corner
+(``s_axis_tvalid``) and +0.134 ns for hold at the fast corner
+(``s_axil_awaddr[9]``), against revision A's 3.0, 3.0 and 6.8 ns budgets.
+The timing models, abstract, netlists, parasitics and GDS are in the
+hand-off folder ``muslin_dru_square``, and the view check holds its models
+within 36 ps of sign-off at the slow corner, 20 ps at the typical and 12 ps
+at the fast one.
+
 Hand-off folders
 ----------------
 
-``make handoff`` builds one folder for each revision under
-``build/handoff`` (``muslin_dru_a``, ``muslin_dru_b``, ``muslin_dru_a1`` and
-``muslin_dru_b1``) from the routed databases and the last whole sign-off
-runs. It stops at a revision whose sign-off report is not a whole run of
-that revision's final layout. Nothing in the folders is committed.
+``make handoff`` builds one folder for each level under ``build/handoff``
+(``muslin_dru_a``, ``muslin_dru_b``, ``muslin_dru_a1``, ``muslin_dru_b1`` and
+``muslin_dru_square``) from the routed databases and the last whole sign-off
+runs. It stops at a level whose sign-off report is not a whole run of that
+level's final layout. Nothing in the folders is committed.
 
 .. table:: Files of a hand-off folder
 
