@@ -375,8 +375,9 @@ the sampler.
 
 The square derivative carries 279 spare cells in 18 groups: the seven
 groups beside units, nine tile groups and two more where logic lay over
-650 um from every group after the tiles (``spare_reach_00`` and ``_01``, at
-the closed ends of the row buffer channels), with 23 flops on ``core_clk``
+650 um from every group after the tiles (``spare_reach_00`` between the shift
+buffer and the west column's row buffer, ``spare_reach_01`` between the
+keep-out and the east column), with 23 flops on ``core_clk``
 and 4 on ``axi_clk``. Every logic cell lies within 659 um of a group.
 
 The least port slack in sign-off is +1.362 ns for setup at the slow corner
