@@ -57,6 +57,10 @@ without fill, and utilization counts the macros too.
    Final sign-off, revision A, 1.2        sign-off      +0.680    0        +0.116    0        0     379,475    53.4
    Final sign-off, revision B, 1.2        sign-off      +0.290    0        +0.116    0        0     380,309    53.5
    Release 1.2, clean clone, --release    sign-off      +0.285    0        +0.116    0        0     380,309    53.5
+   Square, first floorplan                placement     +0.990    0        --        --       --    360,186    59.5
+   Square, global route                   global route  +0.859    0        +0.070    0        --    --         --
+   Square, first whole sign-off           sign-off      +0.894    0        +0.111    0        3     373,614    59.9
+   Square, Metal1 by macros rerouted      sign-off      +0.893    0        +0.111    0        0     373,614    59.9
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
@@ -64,3 +68,5 @@ frozen check on ten nets' Metal5 wires and Via4 (record of the KEEP_HOLES
 change), and the second left four router violations; their slack was not
 judged. The third gives the flow's timing after the change. The first record
 run of A1 failed LVS on a GDS left from the first route (release 1.2 record).
+The square derivative's first sign-off failed DRC on three Metal1 runs along
+row buffer macros (record of the square derivative).
