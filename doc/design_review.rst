@@ -571,3 +571,15 @@ are measured around the macros, which block Metal1 to Metal4.
        figures of its own sign-off, and its hand-off folder named in the
        plan.
      - The square level's hand-off and view check.
+
+The runs named in the last column gave these results on the square's layout
+(record of the square derivative). Global placement read 58.8%, inside the
+two points now allowed, and the routed layout 59.9% (Q1, Q2). Global
+routing left no edge over its full capacity and 464 congested gcells, half
+of revision A's, with only a few in the spine (Q4). The clock trees came out
+shorter than revision A's, not longer: sign-off's mean register arrival is
+1.964 ns at the slow corner against 2.249 ns, the SRAMs are clocked 0.87 ns
+ahead, and the SRAM inputs keep 0.129 ns of hold at the fast corner (Q6).
+The new spare rule placed two groups, and the farthest logic lies 659 um
+from a group (Q8). Sign-off timing, IR drop (0.12%) and scan passed (Q7, Q9,
+Q10), and the integration notes have a section for the square (Q11).
