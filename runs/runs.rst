@@ -61,6 +61,7 @@ without fill, and utilization counts the macros too.
    Square, global route                   global route  +0.859    0        +0.070    0        --    --         --
    Square, first whole sign-off           sign-off      +0.894    0        +0.111    0        3     373,614    59.9
    Square, Metal1 by macros rerouted      sign-off      +0.893    0        +0.111    0        0     373,614    59.9
+   Release 1.3, clean clone, square       sign-off      +0.893    0        +0.111    0        0     373,614    59.9
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
