@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-from PIL import Image, ImageDraw
+from check_floorplan import Layout, read_lef
+from picture import Canvas
 
 
 def main():
@@ -17,32 +18,16 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    sizes = {}
-    for path in args.lef:
-        for block in re.split(r"^MACRO\s+", open(path).read(), flags=re.M)[1:]:
-            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", block, re.M)
-            if size:
-                sizes[block.split()[0]] = (float(size.group(1)), float(size.group(2)))
-    text = open(args.def_file).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    scale = args.width / die[2]
-    height = int(die[3] * scale)
-    image = Image.new("RGB", (args.width, height), "white")
-    draw = ImageDraw.Draw(image)
-
-    def box(x0, y0, x1, y1, **style):
-        draw.rectangle([x0 * scale, height - y1 * scale, x1 * scale, height - y0 * scale], **style)
-
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for name, master, x, y, orient in re.findall(
-            r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components):
-        x, y = int(x) / units, int(y) / units
-        if master.startswith("RM_"):
-            w, h = sizes[master]
-            box(x, y, x + w, y + h, fill=(205, 205, 205), outline=(120, 120, 120))
+    sizes, _ = read_lef(args.lef)
+    layout = Layout(open(args.def_file).read(), sizes, (0, 0))
+    canvas = Canvas(layout.die, args.width)
+    for name, component in layout.components.items():
+        if not component["at"]:
+            continue
+        if component["master"].startswith("RM_"):
+            canvas.box(*layout.box(name), fill=(205, 205, 205), outline=(120, 120, 120))
         else:
-            draw.point((x * scale, height - y * scale), fill=(150, 190, 150))
+            canvas.draw.point(canvas.xy(*component["at"][:2]), fill=(150, 190, 150))
 
     # Each entry: a gcell with its capacity, usage and excess on one direction
     report = open(args.report).read()
@@ -53,9 +38,9 @@ def main():
     worst = max((int(entry[2]) for entry in entries), default=0)
     for capacity, usage, excess, x0, y0, x1, y1 in entries:
         share = min(1.0, int(excess) / max(1, worst))
-        box(float(x0), float(y0), float(x1), float(y1), fill=(255, int(200 * (1 - share)), 0))
-    box(0, 0, die[2], die[3], outline=(0, 0, 0))
-    image.save(args.out)
+        canvas.box(float(x0), float(y0), float(x1), float(y1), fill=(255, int(200 * (1 - share)), 0))
+    canvas.box(0, 0, layout.die[2], layout.die[3], outline=(0, 0, 0))
+    canvas.image.save(args.out)
     print(f"congestion map: {args.out}, {len(entries)} congested gcells, worst excess {worst} tracks")
 
 
