@@ -79,7 +79,6 @@ proc mean_arrival {pins} {
     expr {$sum / [llength $pins]}
 }
 
-
 # Delay cells ahead of a tree's root, near its port. Each new cell takes the
 # size that leaves the smallest error, and cells are added while the tree is
 # more than 25 ps short.

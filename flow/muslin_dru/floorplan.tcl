@@ -37,9 +37,10 @@ align_tracks
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Keep-out for the chip's PLL
-set keepout_x0 [expr {round(($die_width - $::env(KEEPOUT_WIDTH_UM)) / 0.005) * 0.005}]
-set keepout_y0 [expr {round(($die_height - $::env(KEEPOUT_HEIGHT_UM)) / 0.005) * 0.005}]
-set keepout [list $keepout_x0 $keepout_y0 $die_width $die_height]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set keepout_dbu [keepout_box]
+set keepout [lmap value $keepout_dbu { expr {double($value) / $dbu} }]
+lassign $keepout keepout_x0 keepout_y0
 
 source flow/muslin_dru/macro_place.tcl
 
@@ -53,8 +54,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 # Rows are cut around the macros and end at the keep-out's west edge.
 cut_rows -halo_width_x $::env(MACRO_HALO_UM) -halo_width_y $::env(MACRO_HALO_UM)
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set keepout_dbu [lmap value $keepout { expr {round($value * $dbu)} }]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= [lindex $keepout_dbu 1] || [$box xMax] <= [lindex $keepout_dbu 0]} {
