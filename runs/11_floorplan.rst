@@ -49,12 +49,9 @@ Fix
 
 Global routing of the frozen design (``make global_route`` of the build
 judged in the freeze sign-off) reported gcell edges over the router's
-adjusted capacity but none over the real tracks, and detailed routing ended
-with no violations:
-
-::
-
-   [INFO GRT-9010] 1638 gcell edges exceed the adjusted capacity by 3375 tracks; all have free tracks.
+adjusted capacity (1,638 edges by 3,375 tracks) but none over the real
+tracks, and detailed routing ended with no violations. The router's line is
+in the tools' log excerpts (section Routing).
 
 Sign-off of that layout found the wire spread over Metal2 to Metal5
 (371 mm, 686 mm, 339 mm and 408 mm), with little on Metal1 and nothing on
