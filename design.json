@@ -50,6 +50,9 @@
       "tb/muslin_dru_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "BENCH_PERIOD_NS": "7.518"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -59,6 +62,7 @@
       "+test=malformed",
       "+test=tables",
       "+test=core_reset",
+      "+test=settings",
       "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },

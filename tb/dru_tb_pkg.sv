@@ -18,33 +18,59 @@ package dru_tb_pkg;
     return next_random(state) % 100 < percent;
   endfunction
 
-  // One frame taken at the input, from its TUSER until its last output row
-
-  class dru_frame_record;
-    int        number;
-    depth_t    pixels[];
-    depth_t    rect[];
-    bit        rect_ready[];
+  // The settings that a frame latches when it starts
+  typedef struct packed {
     bit [23:0] k;
     bit        shift_right;
-    word_t     recip[256];
-    word_t     mesh[256];
-    longint    row_start[];
-    longint    row_stall[];
-    int        rows_started;
-    int        rows_in;
-    bit        closed;
+  } frame_settings_t;
+
+  // One set of settings that a frame may have taken, with the rows rectified on it
+  class dru_frame_choice;
+    frame_settings_t s;
+    depth_t          rect[];
+    bit              rect_ready[];
+
+    function new(frame_settings_t s);
+      this.s     = s;
+      rect       = new[PIXELS];
+      rect_ready = new[HEIGHT];
+    endfunction
+  endclass
+
+  // One frame taken at the input, from its TUSER until its last output row. Its settings are those of
+  // one of its choices: a single one, unless a settings write landed within the window in which the
+  // frame may have started, and then every value that stood in that window until the output rows show
+  // which one the frame took.
+  class dru_frame_record;
+    int              number;
+    depth_t          pixels[];
+    dru_frame_choice choices[$];
+    word_t           recip[256];
+    word_t           mesh[256];
+    longint          row_start[];
+    longint          row_stall[];
+    int              rows_started;
+    int              rows_in;
+    bit              closed;
+    longint          bound_before;    // start of the last row before the frame's own rows
+    longint          start_earliest;  // the frame starts in the core no earlier than this cycle
+    longint          start_latest;    // and no later than this one, -1 until the ports show it
+    int              beats_after;     // beats taken after the TUSER beat, while start_latest is -1
+    int              allowed;         // number of settings that the frame was allowed
 
     function new(int number);
-      this.number  = number;
-      pixels       = new[PIXELS];
-      rect         = new[PIXELS];
-      rect_ready   = new[HEIGHT];
-      row_start    = new[HEIGHT];
-      row_stall    = new[HEIGHT];
-      rows_started = 0;
-      rows_in      = 0;
-      closed       = 0;
+      this.number    = number;
+      pixels         = new[PIXELS];
+      row_start      = new[HEIGHT];
+      row_stall      = new[HEIGHT];
+      rows_started   = 0;
+      rows_in        = 0;
+      closed         = 0;
+      bound_before   = -1;
+      start_earliest = -1;
+      start_latest   = -1;
+      beats_after    = 0;
+      allowed        = 0;
     endfunction
 
     function bit rows_available(int y);
@@ -52,13 +78,14 @@ package dru_tb_pkg;
       return closed || rows_in > last;
     endfunction
 
-    function void expected_row(int y, output depth_t row[WIDTH], output int misses);
+    function void expected_row(int y, int c, output depth_t row[WIDTH], output int misses);
+      dru_frame_choice choice = choices[c];
       for (int r = y - REACH; r <= y + REACH; r++) begin
-        if (r < 0 || r >= HEIGHT || rect_ready[r]) continue;
-        rectify_row(pixels, r, k, shift_right, recip, rect);
-        rect_ready[r] = 1;
+        if (r < 0 || r >= HEIGHT || choice.rect_ready[r]) continue;
+        rectify_row(pixels, r, choice.s.k, choice.s.shift_right, recip, choice.rect);
+        choice.rect_ready[r] = 1;
       end
-      output_row(rect, mesh, y, row, misses);
+      output_row(choice.rect, mesh, y, row, misses);
     endfunction
   endclass
 

@@ -18,6 +18,16 @@ module muslin_dru_tb;
 
   localparam int LATENCY_LIMIT = 7 * WIDTH;
 
+  // The sustained rate that the specification asks for at its 7.518 ns clock, as a number of core cycles
+  // for one frame, so that it holds at every period
+  localparam real SPEC_PERIOD_NS = 7.518;
+  localparam real SPEC_MPIX_PER_S = 131.5;
+  localparam real RATE_CYCLES_LIMIT = real'(PIXELS) * 1000.0 / (SPEC_MPIX_PER_S * SPEC_PERIOD_NS);
+
+  // Periods that the bench runs at
+  localparam real PERIOD_MIN_NS = 4.0;
+  localparam real PERIOD_MAX_NS = 50.0;
+
   // first pixel of the frames that race a table write, and the reciprocal word it reads
   localparam depth_t FIRST_DEPTH = 16'd1500;
   localparam int     FIRST_INDEX = ((1500 << 5) >> 7) & 255;
@@ -63,17 +73,53 @@ module muslin_dru_tb;
 
   // Clocks
 
-  // Every delay in the bench is a constant. A single delay computed at run time makes the simulator
-  // evaluate all of the design's flops in its active region, which cost a fifth of the run time, so
-  // +period_ns is only checked against PERIOD_NS.
-  localparam real PERIOD_NS = 7.518;
+  // core_clk runs at the period of +period_ns, which sign-off adds from the design description's first
+  // clock, and axi_clk at twice it, in phase. Every delay of the bench is a fraction of that period.
+  //
+  // A delay computed at run time makes the simulator evaluate all of the design's flops in its active
+  // region, which costs about a quarter of the run time. A build with BENCH_PERIOD_NS defined (the design
+  // description's bench defines) therefore makes every delay a constant of that period, and a run whose
+  // +period_ns differs from it fails. A build without it takes the period from +period_ns at run time.
+  // Either way a run without +period_ns, or with a period outside 4 to 50 ns, fails.
+`ifdef BENCH_PERIOD_NS
+  localparam real PERIOD_NS = `BENCH_PERIOD_NS;
+  localparam bit  PERIOD_BUILT_IN = 1;
+`else
+  real            PERIOD_NS = 0.0;
+  localparam bit  PERIOD_BUILT_IN = 0;
+`endif
+  real   period_asked = 0.0;
+  string period_problem = "";
 
-  initial forever begin
-    #(PERIOD_NS / 2.0);
-    core_clk = 1;
-    axi_clk  = ~axi_clk;
-    #(PERIOD_NS / 2.0);
-    core_clk = 0;
+  function automatic string period_check();
+    if (!$value$plusargs("period_ns=%f", period_asked))
+      return "no +period_ns: the bench takes core_clk's period from it";
+    if (period_asked < PERIOD_MIN_NS || period_asked > PERIOD_MAX_NS)
+      return $sformatf("+period_ns=%.4f is outside the bench's range of %.1f to %.1f ns", period_asked,
+                       PERIOD_MIN_NS, PERIOD_MAX_NS);
+    if (PERIOD_BUILT_IN && (period_asked < PERIOD_NS - 0.0005 || period_asked > PERIOD_NS + 0.0005))
+      return $sformatf("+period_ns=%.4f differs from the %.4f ns that the bench was built for (BENCH_PERIOD_NS)",
+                       period_asked, PERIOD_NS);
+    return "";
+  endfunction
+
+  function automatic string take_period();
+    string problem = period_check();
+`ifndef BENCH_PERIOD_NS
+    if (problem == "") PERIOD_NS = period_asked;
+`endif
+    return problem;
+  endfunction
+
+  // No clock runs on a period that fails the check; the main process then ends the run.
+  initial begin
+    if (take_period() == "") forever begin
+      #(PERIOD_NS / 2.0);
+      core_clk = 1;
+      axi_clk  = ~axi_clk;
+      #(PERIOD_NS / 2.0);
+      core_clk = 0;
+    end
   end
 
   // Verdict
@@ -113,7 +159,6 @@ module muslin_dru_tb;
   bit          reg_shift_right = 0;
   bit [23:0]   reg_k = 0;
   longint      run_changed = 0;
-  longint      settings_changed = 0;
   word_t       shadow_recip[256];
   word_t       shadow_mesh[256];
   bit [4:0]    exp_sticky = 0;
@@ -168,6 +213,73 @@ module muslin_dru_tb;
   bit          outputs_defined = 0;
   bit [4:0]    x_seen = 0;
 
+  // Settings history. Version n of the settings that a frame latches may stand in the core from cycle
+  // version_may[n], when its write was taken at the port, and stands from version_sure[n], when its
+  // response came; an AXI reset gives a version of its own. A frame may take version n if that version
+  // may stand at some cycle of the frame's start window and the next one is not yet sure there. The
+  // interface specification leaves the outcome free within four core cycles of a frame's start.
+  localparam int   SETTINGS_FREE_CYCLES = 4;
+  localparam int   AXI_RESET_CYCLES = 8;      // from a reset pin's fall until the registers are surely cleared
+  frame_settings_t versions[$];
+  longint          version_may[$];
+  longint          version_sure[$];
+  bit              version_run[$];            // CTRL.RUN as the version leaves it
+
+  // the write that the driver is carrying out, once the port has taken its address and data
+  bit          write_in_core = 0;
+  bit [11:0]   write_in_core_addr = 0;
+  word_t       write_in_core_data = 0;
+  bit [3:0]    write_in_core_strb = 0;
+  longint      write_taken = 0;
+
+  function automatic frame_settings_t settings_now();
+    return frame_settings_t'{k: reg_k, shift_right: reg_shift_right};
+  endfunction
+
+  function automatic void note_settings(longint may, longint sure);
+    versions.push_back(settings_now());
+    version_run.push_back(reg_run);
+    version_may.push_back(may);
+    version_sure.push_back(sure);
+  endfunction
+
+  // The frame's choices: every version that may stand within its start window, widened by the free
+  // cycles, and the tables as they stand, since no table write is taken from the start of a frame
+  // until its last output row. Done at its first output row, when the window is known.
+  function automatic void resolve_settings(dru_frame_record f);
+    longint from, to, latest;
+    if (f.choices.size() > 0) return;
+    latest = f.start_latest >= 0 ? f.start_latest : cycle;
+    from   = f.start_earliest - SETTINGS_FREE_CYCLES;
+    to     = latest + SETTINGS_FREE_CYCLES;
+
+    // A frame starts only while RUN stands at 1, so it latches a version with RUN at 1: a frame held
+    // with RUN at 0 takes the values of the write that sets RUN, and those written with it.
+    for (int n = 0; n < versions.size(); n++) begin
+      bit known = 0;
+      if (!version_run[n] || version_may[n] > to || (n + 1 < versions.size() && version_sure[n + 1] < from)) continue;
+      foreach (f.choices[c]) if (f.choices[c].s == versions[n]) known = 1;
+      if (!known) begin
+        dru_frame_choice choice = new(versions[n]);
+        f.choices.push_back(choice);
+      end
+    end
+    if (f.choices.size() == 0) begin
+      fail($sformatf("frame %0d started between cycles %0d and %0d, when CTRL.RUN stood at 0", f.number,
+                     f.start_earliest, latest));
+      begin
+        dru_frame_choice choice = new(settings_now());
+        f.choices.push_back(choice);
+      end
+    end
+    f.recip = shadow_recip;
+    f.mesh  = shadow_mesh;
+    f.allowed = f.choices.size();
+    if (f.choices.size() > 1)
+      $display("[%0t] frame %0d started between cycles %0d and %0d, with a settings write that close: %0d settings allowed",
+               $time, f.number, f.start_earliest, f.start_latest, f.choices.size());
+  endfunction
+
   // Model bookkeeping
 
   function automatic void take_sticky();
@@ -211,15 +323,11 @@ module muslin_dru_tb;
     take_sticky();
   endfunction
 
-  // CTRL.RUN rose: a TUSER beat that waits in the input buffer now starts its frame, on the settings
-  // and tables of this moment
+  // CTRL.RUN rose: a TUSER beat that waits in the input buffer starts its frame once the frame before
+  // it is complete, so its rows count from the later of now and the end of that frame's padding
   function automatic void release_held_frame();
     if (held_frame == null) return;
-    held_frame.k           = reg_k;
-    held_frame.shift_right = reg_shift_right;
-    held_frame.recip       = shadow_recip;
-    held_frame.mesh        = shadow_mesh;
-    last_row_start = -1;
+    last_row_start = held_frame.bound_before;
     for (int r = 0; r < held_frame.rows_started; r++) start_row(held_frame, r);
     held_frame = null;
     held_count = 0;
@@ -228,6 +336,14 @@ module muslin_dru_tb;
 
   function automatic void note_input(beat_t b);
     input_step_t step;
+
+    // a second beat taken behind a frame's TUSER beat shows that the TUSER beat has left the two-entry
+    // input buffer, so the frame has started
+    foreach (frames[n]) begin
+      if (frames[n].start_latest >= 0) continue;
+      frames[n].beats_after++;
+      if (frames[n].beats_after == 2) frames[n].start_latest = cycle - 1;
+    end
 
     // the TUSER that ends a frame may wait in the input buffer
     if (cycle < padding_end && !b.user && padding_grace)
@@ -253,11 +369,7 @@ module muslin_dru_tb;
         held_count  = 1;
         held_grace  = 1;
       end
-      if (cycle - settings_changed < 24) $display("[%0t] note: frame %0d started right after a settings write", $time, frames_in);
-      f.k           = reg_k;
-      f.shift_right = reg_shift_right;
-      f.recip       = shadow_recip;
-      f.mesh        = shadow_mesh;
+      f.bound_before = last_row_start;
       frames.push_back(f);
       open_frame = f;
       frames_in++;
@@ -274,38 +386,57 @@ module muslin_dru_tb;
       if (step.x == 0) begin
         start_row(open_frame, step.y);
         open_frame.rows_started = step.y + 1;
+        if (step.start) open_frame.start_earliest = open_frame.row_start[0];
       end
       if (step.row_done) open_frame.rows_in = step.y + 1;
       if (step.close_after) close_frame(open_frame);
     end
   endfunction
 
+  // Every output row is compared with the model on each of the frame's choices of settings. The choices
+  // that give another row are dropped, so that the whole frame keeps to one of them.
   function automatic void check_output_row(dru_frame_record f, int y);
     depth_t expected[WIDTH];
-    int     misses, wrong = 0;
+    int     misses, best = 0, choices;
+    int     wrong[$];
     longint latency, slack;
 
     if (!f.rows_available(y))
       fail($sformatf("frame %0d output row %0d left before input row %0d was complete", f.number, y, y + REACH));
 
-    f.expected_row(y, expected, misses);
+    resolve_settings(f);
+    choices = f.choices.size();
+    foreach (f.choices[c]) begin
+      int count = 0;
+      f.expected_row(y, c, expected, misses);
+      for (int x = 0; x < WIDTH; x++) if (out_row[x] != expected[x]) count++;
+      wrong.push_back(count);
+      if (count < wrong[best]) best = c;
+    end
     exp_reach_miss += misses;
     row_misses[y]  = misses;
     row_first[y]   = row_first_output;
     row_last[y]    = cycle;
 
-    for (int x = 0; x < WIDTH; x++) begin
-      if (out_row[x] == expected[x]) continue;
-      wrong++;
-      if (mismatch_reports < 12) begin
-        int u, v;
-        mesh_source(f.mesh, x, y, u, v);
-        mismatch_reports++;
-        $display("[%0t] mismatch frame %0d (x %0d, y %0d): got %0d, expected %0d, source (%0d, %0d)",
-                 $time, f.number, x, y, out_row[x], expected[x], u, v);
+    if (wrong[best] > 0) begin
+      f.expected_row(y, best, expected, misses);
+      for (int x = 0; x < WIDTH; x++) begin
+        if (out_row[x] == expected[x] || mismatch_reports >= 12) continue;
+        begin
+          int u, v;
+          mesh_source(f.mesh, x, y, u, v);
+          mismatch_reports++;
+          $display("[%0t] mismatch frame %0d (x %0d, y %0d): got %0d, expected %0d, source (%0d, %0d)",
+                   $time, f.number, x, y, out_row[x], expected[x], u, v);
+        end
       end
+      fail($sformatf("frame %0d output row %0d has %0d wrong pixels%s", f.number, y, wrong[best],
+                     choices > 1 ? $sformatf(" on the closest of its %0d allowed settings", choices) : ""));
     end
-    if (wrong > 0) fail($sformatf("frame %0d output row %0d has %0d wrong pixels", f.number, y, wrong));
+    for (int c = choices - 1; c >= 0; c--) if (wrong[c] != wrong[best] || (c != best && wrong[best] > 0)) f.choices.delete(c);
+    if (choices > 1 && f.choices.size() == 1)
+      $display("[%0t] frame %0d took K %0d, SHIFT_RIGHT %0d, of its %0d allowed settings", $time, f.number,
+               f.choices[0].s.k, f.choices[0].s.shift_right, choices);
 
     latency = cycle - f.row_start[y];
     slack   = stall_count - f.row_stall[y];
@@ -327,6 +458,7 @@ module muslin_dru_tb;
       return;
     end
     f = frames[0];
+    if (out_x == 0 && out_y == 0 && f.start_latest < 0) f.start_latest = cycle;
     if (user !== (out_x == 0 && out_y == 0)) fail($sformatf("m_axis_tuser %b at (%0d, %0d) of frame %0d", user, out_x, out_y, f.number));
     if (last !== (out_x == WIDTH - 1))     fail($sformatf("m_axis_tlast %b at (%0d, %0d) of frame %0d", last, out_x, out_y, f.number));
     out_row[out_x] = data;
@@ -347,6 +479,13 @@ module muslin_dru_tb;
     last_output = cycle;
   endfunction
 
+  // The output-row latency in cycles, in time at the period in use, and in input row times of WIDTH
+  // cycles, which the specification's limit of seven row times is stated in
+  function automatic void report_latency();
+    $display("[%0t] worst output row latency less slack: %0d cycles, %.1f ns, %.2f input row times (limit %0d cycles, 7 row times)",
+             $time, worst_latency, real'(worst_latency) * PERIOD_NS, real'(worst_latency) / real'(WIDTH), LATENCY_LIMIT);
+  endfunction
+
   // Core clock edge: source, sink and checks
 
   always @(posedge core_clk) begin
@@ -365,15 +504,17 @@ module muslin_dru_tb;
       finish_run();
     end
 
-    // each kind of X is reported once
+    // Each kind of X is reported once. TVALID, TUSER and TLAST are judged in every cycle after reset,
+    // and TDATA while TVALID is high, where the AXI4-Stream rules define it (the check of a stalled beat
+    // below holds it while TREADY is low).
     if (outputs_defined) begin
       if (!x_seen[0] && $isunknown({s_axis_tready, m_axis_tvalid})) begin
         x_seen[0] = 1;
         fail("X on s_axis_tready or m_axis_tvalid after reset");
       end
-      if (!x_seen[1] && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast})) begin
+      if (!x_seen[1] && ($isunknown({m_axis_tuser, m_axis_tlast}) || (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)))) begin
         x_seen[1] = 1;
-        fail($sformatf("X on m_axis_tdata, m_axis_tuser or m_axis_tlast after reset (%h, %b, %b with TVALID %b)",
+        fail($sformatf("X on m_axis_tuser or m_axis_tlast after reset, or on m_axis_tdata with TVALID high (%h, %b, %b with TVALID %b)",
                        m_axis_tdata, m_axis_tuser, m_axis_tlast, m_axis_tvalid));
       end
       if (!x_seen[2] && $isunknown(scan_out)) begin
@@ -481,22 +622,31 @@ module muslin_dru_tb;
     return axil_ready_pct >= 100 || $urandom_range(99) < axil_ready_pct;
   endfunction
 
+  // CTRL.RUN and the settings registers as a write leaves them
+  function automatic void write_settings(bit [11:0] addr, word_t data, bit [3:0] strb);
+    word_t mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+    if (addr == ADDR_CTRL && strb[0]) begin
+      reg_run         = data[0];
+      reg_shift_right = data[1];
+    end
+    if (addr == ADDR_DISP_K) reg_k = (reg_k & ~mask[23:0]) | (data[23:0] & mask[23:0]);
+  endfunction
+
   function automatic void apply_write(bit [11:0] addr, word_t data, bit [3:0] strb);
     word_t mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
     case (addr)
       ADDR_CTRL: begin
         if (strb[0]) begin
           run_changed = cycle;
-          if (reg_shift_right != data[1]) settings_changed = cycle;
-          reg_run         = data[0];
-          reg_shift_right = data[1];
+          write_settings(addr, data, strb);
+          note_settings(write_taken, cycle);
           if (data[0]) release_held_frame();
         end
       end
       ADDR_STATUS:     if (strb[1]) exp_sticky &= ~data[12:8];
       ADDR_DISP_K: begin
-        reg_k = (reg_k & ~mask[23:0]) | (data[23:0] & mask[23:0]);
-        settings_changed = cycle;
+        write_settings(addr, data, strb);
+        note_settings(write_taken, cycle);
       end
       ADDR_REACH_MISS: exp_reach_miss = 0;
       default: begin
@@ -576,12 +726,20 @@ module muslin_dru_tb;
       end
       if (s_axil_bvalid && s_axil_bready) begin
         response_resp = s_axil_bresp;
+        write_in_core = 0;
         @(negedge core_clk);
         s_axil_bready = 0;
         break;
       end
       if (s_axil_awvalid && s_axil_awready) aw_done = 1;
       if (s_axil_wvalid && s_axil_wready) w_done = 1;
+      if (aw_done && w_done && !write_in_core) begin
+        write_in_core      = 1;
+        write_in_core_addr = addr;
+        write_in_core_data = request_data;
+        write_in_core_strb = request_strb;
+        write_taken        = cycle;
+      end
       waited++;
       @(negedge core_clk);
       if (axi_generation != generation) begin
@@ -805,6 +963,8 @@ module muslin_dru_tb;
     core_reset_start = cycle;
   endfunction
 
+  // A write whose address and data the port had taken may have reached the settings before the reset
+  // cleared them, so it gives a version that may have stood until the reset's own is sure.
   function automatic void axi_abort();
     axi_generation++;
     axi_in_reset   = 1;
@@ -813,11 +973,16 @@ module muslin_dru_tb;
     s_axil_arvalid = 0;
     s_axil_bready  = 0;
     s_axil_rready  = 0;
+    if (write_in_core && (write_in_core_addr == ADDR_CTRL || write_in_core_addr == ADDR_DISP_K)) begin
+      write_settings(write_in_core_addr, write_in_core_data, write_in_core_strb);
+      note_settings(write_taken, cycle + AXI_RESET_CYCLES);
+    end
+    write_in_core   = 0;
     if (reg_run) run_changed = cycle;
     reg_run         = 0;
     reg_shift_right = 0;
     reg_k           = 0;
-    settings_changed = cycle;
+    note_settings(cycle, cycle + AXI_RESET_CYCLES);
     exp_sticky      = 0;
   endfunction
 
@@ -907,9 +1072,14 @@ module muslin_dru_tb;
     microseconds = real'(last_output - first_take) * PERIOD_NS / 1000.0;
     rate = real'(PIXELS) / microseconds;
     $display("[%0t] frame took %0d cycles from the first input pixel to the last output pixel", $time, last_output - first_take);
-    $display("[%0t] worst output row latency less slack: %0d cycles (limit %0d)", $time, worst_latency, LATENCY_LIMIT);
+    report_latency();
     $display("FIGURE mpix_per_s %.3f", rate);
-    if (rate < 131.5) fail($sformatf("%.3f Mpix/s is below 131.5", rate));
+    $display("[%0t] %.3f Mpix/s at %.3f ns; at the specification's %.3f ns, %.3f Mpix/s (at least %.1f, so at most %.0f cycles)",
+             $time, rate, PERIOD_NS, SPEC_PERIOD_NS, real'(PIXELS) * 1000.0 / (real'(last_output - first_take) * SPEC_PERIOD_NS),
+             SPEC_MPIX_PER_S, RATE_CYCLES_LIMIT);
+    if (real'(last_output - first_take) > RATE_CYCLES_LIMIT)
+      fail($sformatf("the frame took %0d cycles, more than the %.0f that give %.1f Mpix/s at %.3f ns (%.3f Mpix/s at %.3f ns)",
+                     last_output - first_take, RATE_CYCLES_LIMIT, SPEC_MPIX_PER_S, SPEC_PERIOD_NS, rate, PERIOD_NS));
   endtask
 
   // Back-to-back frames that collide in the shift buffer; K and SHIFT_RIGHT change while the frame
@@ -942,7 +1112,7 @@ module muslin_dru_tb;
     reset_pulse(1, 0, 4, 1);
     repeat (300) @(posedge core_clk);
     wait_idle("frames");
-    $display("[%0t] worst output row latency less slack: %0d cycles (limit %0d)", $time, worst_latency, LATENCY_LIMIT);
+    report_latency();
   endtask
 
   // Rows 0 to 383 collide in the shift buffer and see an identity mesh, rows 384 to 767 hold holes and
@@ -1523,11 +1693,141 @@ module muslin_dru_tb;
     wait_idle("random_start");
   endtask
 
+  // Settings that reach a frame (K1 of the design review) and the reciprocal table's held word
+
+  // The word of the reciprocal table that a nonzero depth reads
+  function automatic int recip_index(depth_t depth);
+    int e = 15;
+    while (!depth[e]) e--;
+    return int'(8'((depth << (15 - e)) >> 7));
+  endfunction
+
+  // The last beats taken are nonzero depths on one reciprocal table word
+  function automatic bit same_word_taken(int beats);
+    int base = in_state.row * WIDTH + in_state.col;
+    if (open_frame == null || in_state.col < beats) return 0;
+    for (int n = 1; n <= beats; n++) begin
+      depth_t depth = open_frame.pixels[base - n];
+      if (depth == 0 || recip_index(depth) != recip_index(open_frame.pixels[base - 1])) return 0;
+    end
+    return 1;
+  endfunction
+
+  // The settings that the last frame taken kept to, once its first output rows are checked
+  task automatic expect_settings(input string where, input bit [23:0] k, input bit shift_right);
+    dru_frame_record f = frames[frames.size() - 1];
+    while (f.choices.size() == 0) @(negedge core_clk);
+    $display("[%0t] %s: frame %0d took K %0d, SHIFT_RIGHT %0d", $time, where, f.number, f.choices[0].s.k,
+             f.choices[0].s.shift_right);
+    if (f.choices.size() != 1 || f.choices[0].s.k != k || f.choices[0].s.shift_right != shift_right)
+      fail($sformatf("%s: frame %0d has %0d allowed settings, expected only K %0d, SHIFT_RIGHT %0d", where, f.number,
+                     f.choices.size(), k, shift_right));
+  endtask
+
+  // 1. Frame 0 is cut in row 700 by the TUSER of frame 1. DISP_K and SHIFT_RIGHT are written while the
+  //    input pads frame 0, so frame 1, which starts once the padding is done, takes the new values.
+  // 2. With RUN cleared in frame 1, the TUSER of frame 2 cuts frame 1 in row 20 and waits. RUN is set,
+  //    with SHIFT_RIGHT and after a DISP_K write, while the input pads frame 1, so frame 2 starts once
+  //    the padding is done, on those values, and its latency counts from there.
+  // 3. DISP_K is written at eight offsets around a frame's start; the frame may take either value where
+  //    the write completes within four cycles of the start, and must take the one that stands otherwise.
+  // 4. After a run of depths on one reciprocal table word, a core reset and a read of another word leave
+  //    that other word at the table's output, and the next frame begins on the first word, at columns 300
+  //    to 315 so that the shifted samples stay in the row: the converter must read the word again.
+  task automatic run_settings();
+    word_t     mesh[256];
+    depth_t    held_depth;
+    int        other_word;
+    bit [23:0] k_before, k_after;
+
+    dru_stimulus::mesh_gentle(mesh, 141);
+    start_run(60000, 0, mesh);
+
+    // 1
+    dru_stimulus::scene_natural(scene, 142);
+    push_rows(scene, 0, 700);
+    dru_stimulus::scene_holes(scene, 40000, recommended_recip, 143);
+    push_rows(scene, 0, 20);
+    wait_frames_in(2);
+    repeat (5000) @(posedge core_clk);
+    $display("[%0t] DISP_K and SHIFT_RIGHT written while frame 0 is padded; frame 1 waits in the input buffer", $time);
+    reg_write(ADDR_DISP_K, 32'd40000);
+    set_ctrl(1, 1);
+    wait_rows_out(HEIGHT + 8);
+    expect_settings("written in the padding", 40000, 1);
+
+    // 2
+    set_ctrl(0, 1);
+    wait_rows_in(20);
+    dru_stimulus::scene_natural(scene, 144);
+    push_rows(scene, 0, 12);
+    wait_frames_in(3);
+    repeat (5000) @(posedge core_clk);
+    if (held_frame == null) fail("frame 2 does not wait for CTRL.RUN");
+    $display("[%0t] RUN set while frame 1 is padded; frame 2 waits for it in the input buffer", $time);
+    reg_write(ADDR_DISP_K, 32'd90000);
+    set_ctrl(1, 0);
+    wait_rows_out(2 * HEIGHT + 6);
+    expect_settings("released in the padding", 90000, 0);
+    reset_pulse(1, 0, 4, 0);
+    repeat (300) @(posedge core_clk);
+
+    // 3
+    for (int n = 0; n < 8; n++) begin
+      int frames_before = frames_in;
+      dru_frame_record f;
+      k_before = 24'(50000 + 1000 * n);
+      k_after  = 24'(20000 + 1000 * n);
+      reg_write(ADDR_DISP_K, 32'(k_before));
+      dru_stimulus::scene_natural(scene, 150 + n);
+      source_pause = 1;
+      push_rows(scene, 0, 12);
+      repeat (20) @(posedge core_clk);
+      fork
+        reg_write(ADDR_DISP_K, 32'(k_after));
+        begin
+          repeat (2 * n) @(posedge core_clk);
+          source_pause = 0;
+        end
+      join
+      wait_frames_in(frames_before + 1);
+      wait_rows_out(rows_out + 3);
+      f = frames[frames.size() - 1];
+      $display("[%0t] DISP_K written around the start of frame %0d (source released %0d cycles after the write began): %0d settings allowed, took K %0d",
+               $time, f.number, 2 * n, f.allowed, f.choices[0].s.k);
+      reset_pulse(1, 0, 4, n % 2);
+      repeat (300) @(posedge core_clk);
+    end
+
+    // 4
+    reg_write(ADDR_DISP_K, 32'd60000);
+    dru_stimulus::scene_natural(scene, 160);
+    push_rows(scene, 0, 40);
+    while (open_frame == null || open_frame.rows_started < 3 || in_state.col < 100 || !same_word_taken(8))
+      @(negedge core_clk);
+    held_depth = open_frame.pixels[in_state.row * WIDTH + in_state.col - 1];
+    $display("[%0t] core reset in row %0d of frame %0d, after depth %0d on table word %0d", $time,
+             open_frame.rows_started - 1, open_frame.number, held_depth, recip_index(held_depth));
+    reset_pulse(1, 0, 4, 1);
+    repeat (300) @(posedge core_clk);
+    set_ctrl(0, 0);
+    other_word = recip_index(held_depth) ^ 128;
+    read_expect(ADDR_RECIP + 12'(4 * other_word), shadow_recip[other_word], OKAY);
+    set_ctrl(1, 0);
+    dru_stimulus::scene_natural(scene, 161);
+    for (int x = 0; x < 300; x++) scene[x] = 0;
+    for (int x = 300; x < 316; x++) scene[x] = held_depth;
+    push_rows(scene, 0, 12);
+    wait_frames_in(frames_in + 1);
+    wait_rows_out(rows_out + 4);
+    reset_pulse(1, 0, 4, 0);
+    repeat (300) @(posedge core_clk);
+    wait_idle("settings");
+  endtask
+
   // Main
 
   initial begin
-    real period_ns = PERIOD_NS;
-
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("trace_axi=%d", trace_axi));
@@ -1539,22 +1839,29 @@ module muslin_dru_tb;
       shadow_recip[i] = 0;
       shadow_mesh[i]  = 0;
     end
-    if ($value$plusargs("period_ns=%f", period_ns) && (period_ns < PERIOD_NS - 0.0005 || period_ns > PERIOD_NS + 0.0005))
-      fail($sformatf("+period_ns=%.4f asks for a period other than the bench's %.3f ns", period_ns, PERIOD_NS));
-    $display("[%0t] run %s at %.3f ns", $time, test_name, PERIOD_NS);
+    note_settings(0, 0);
+    period_problem = take_period();
+    if (period_problem != "") begin
+      $display("[%0t] run %s: %s", $time, test_name, period_problem);
+      fail(period_problem);
+    end else begin
+      $display("[%0t] run %s at a core_clk period of %.3f ns (%.2f MHz), axi_clk %.3f ns, delays %0s", $time, test_name,
+               PERIOD_NS, 1000.0 / PERIOD_NS, 2.0 * PERIOD_NS, PERIOD_BUILT_IN ? "built in" : "computed at run time");
 
-    if (test_name != "random_start") initial_reset();
-    case (test_name)
-      "workload":     run_workload();
-      "frames":       run_frames();
-      "collisions":   run_collisions();
-      "malformed":    run_malformed();
-      "tables":       run_tables();
-      "core_reset":   run_core_reset();
-      "random_start": run_random_start();
-      default:        fail($sformatf("no run named %s", test_name));
-    endcase
-    $display("[%0t] %0d frames in, %0d frames out, %0d cycles", $time, frames_in, frames_out, cycle);
+      if (test_name != "random_start") initial_reset();
+      case (test_name)
+        "workload":     run_workload();
+        "frames":       run_frames();
+        "collisions":   run_collisions();
+        "malformed":    run_malformed();
+        "tables":       run_tables();
+        "core_reset":   run_core_reset();
+        "random_start": run_random_start();
+        "settings":     run_settings();
+        default:        fail($sformatf("no run named %s", test_name));
+      endcase
+      $display("[%0t] %0d frames in, %0d frames out, %0d cycles", $time, frames_in, frames_out, cycle);
+    end
     finish_run();
   end
 
