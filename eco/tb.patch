@@ -1,31 +1,31 @@
 --- a/tb/dru_tb_pkg.sv
 +++ b/tb/dru_tb_pkg.sv
-@@ -27,6 +27,7 @@
-     bit        rect_ready[];
+@@ -22,6 +22,7 @@
+   typedef struct packed {
      bit [23:0] k;
      bit        shift_right;
 +    bit        keep_holes;
-     word_t     recip[256];
-     word_t     mesh[256];
-     longint    row_start[];
-@@ -55,11 +56,24 @@
-     function void expected_row(int y, output depth_t row[WIDTH], output int misses);
+   } frame_settings_t;
+ 
+   // One set of settings that a frame may have taken, with the rows rectified on it
+@@ -82,11 +83,24 @@
+       dru_frame_choice choice = choices[c];
        for (int r = y - REACH; r <= y + REACH; r++) begin
-         if (r < 0 || r >= HEIGHT || rect_ready[r]) continue;
--        rectify_row(pixels, r, k, shift_right, recip, rect);
-+        rectify_row(pixels, r, k, shift_right, keep_holes, recip, rect);
-         rect_ready[r] = 1;
+         if (r < 0 || r >= HEIGHT || choice.rect_ready[r]) continue;
+-        rectify_row(pixels, r, choice.s.k, choice.s.shift_right, recip, choice.rect);
++        rectify_row(pixels, r, choice.s.k, choice.s.shift_right, choice.s.keep_holes, recip, choice.rect);
+         choice.rect_ready[r] = 1;
        end
-       output_row(rect, mesh, y, row, misses);
+       output_row(choice.rect, mesh, y, row, misses);
      endfunction
 +
-+    // Pixels of rectified row y that KEEP_HOLES changes
++    // Pixels of rectified row y that KEEP_HOLES changes, on the frame's first choice of settings
 +    function int hole_pixels(int y);
 +      bit [15:0] code[WIDTH];
 +      depth_t    kept[WIDTH], filled[WIDTH];
 +      int        count = 0;
 +
-+      shift_row(pixels, y, k, shift_right, recip, code);
++      shift_row(pixels, y, choices[0].s.k, choices[0].s.shift_right, recip, code);
 +      drain_row(code, 1, kept);
 +      drain_row(code, 0, filled);
 +      for (int x = 0; x < WIDTH; x++) if (kept[x] != filled[x]) count++;
@@ -34,7 +34,7 @@
    endclass
  
    // Scenes, meshes and beats are made by static methods of a class. The sign-off build compiles the
-@@ -372,7 +386,7 @@
+@@ -399,7 +413,7 @@
        beat_t    beats[$];
  
        dru_stimulus::scene_natural(in_frame, 99);
@@ -43,7 +43,7 @@
        for (int y = 0; y < HEIGHT; y++)
          for (int x = 1; x < WIDTH - 1; x++) begin
            int n = y * WIDTH + x;
-@@ -398,6 +412,25 @@
+@@ -425,6 +439,25 @@
          return $sformatf("model: input normalization gave %0d frames, sticky %05b", count, sticky);
        return "";
      endfunction
@@ -71,15 +71,15 @@
  endpackage
 --- a/tb/muslin_dru_tb.sv
 +++ b/tb/muslin_dru_tb.sv
-@@ -111,6 +111,7 @@
+@@ -157,6 +157,7 @@
    // register shadows, as the last accepted writes left them
    bit          reg_run = 0;
    bit          reg_shift_right = 0;
 +  bit          reg_keep_holes = 0;
    bit [23:0]   reg_k = 0;
    longint      run_changed = 0;
-   longint      settings_changed = 0;
-@@ -159,6 +160,12 @@
+   word_t       shadow_recip[256];
+@@ -204,6 +205,12 @@
    longint      row_first[HEIGHT];
    longint      row_last[HEIGHT];
  
@@ -92,23 +92,16 @@
    // resets
    bit          core_in_reset = 1;
    longint      core_reset_start = 0;
-@@ -217,6 +224,7 @@
-     if (held_frame == null) return;
-     held_frame.k           = reg_k;
-     held_frame.shift_right = reg_shift_right;
-+    held_frame.keep_holes  = reg_keep_holes;
-     held_frame.recip       = shadow_recip;
-     held_frame.mesh        = shadow_mesh;
-     last_row_start = -1;
-@@ -256,6 +264,7 @@
-       if (cycle - settings_changed < 24) $display("[%0t] note: frame %0d started right after a settings write", $time, frames_in);
-       f.k           = reg_k;
-       f.shift_right = reg_shift_right;
-+      f.keep_holes  = reg_keep_holes;
-       f.recip       = shadow_recip;
-       f.mesh        = shadow_mesh;
-       frames.push_back(f);
-@@ -280,6 +289,16 @@
+@@ -233,7 +240,7 @@
+   longint      write_taken = 0;
+ 
+   function automatic frame_settings_t settings_now();
+-    return frame_settings_t'{k: reg_k, shift_right: reg_shift_right};
++    return frame_settings_t'{k: reg_k, shift_right: reg_shift_right, keep_holes: reg_keep_holes};
+   endfunction
+ 
+   function automatic void note_settings(longint may, longint sure);
+@@ -394,6 +401,16 @@
      end
    endfunction
  
@@ -117,35 +110,35 @@
 +  function automatic void note_holes(dru_frame_record f, int y);
 +    int changed = f.hole_pixels(y);
 +    if (changed == 0) fail($sformatf("frame %0d row %0d has no pixel that KEEP_HOLES changes", f.number, y));
-+    if (f.keep_holes) rows_kept++;
++    if (f.choices[0].s.keep_holes) rows_kept++;
 +    else rows_filled++;
 +    changed_pixels += changed;
 +  endfunction
 +
+   // Every output row is compared with the model on each of the frame's choices of settings. The choices
+   // that give another row are dropped, so that the whole frame keeps to one of them.
    function automatic void check_output_row(dru_frame_record f, int y);
-     depth_t expected[WIDTH];
-     int     misses, wrong = 0;
-@@ -306,6 +325,7 @@
-       end
+@@ -436,8 +453,9 @@
      end
-     if (wrong > 0) fail($sformatf("frame %0d output row %0d has %0d wrong pixels", f.number, y, wrong));
+     for (int c = choices - 1; c >= 0; c--) if (wrong[c] != wrong[best] || (c != best && wrong[best] > 0)) f.choices.delete(c);
+     if (choices > 1 && f.choices.size() == 1)
+-      $display("[%0t] frame %0d took K %0d, SHIFT_RIGHT %0d, of its %0d allowed settings", $time, f.number,
+-               f.choices[0].s.k, f.choices[0].s.shift_right, choices);
++      $display("[%0t] frame %0d took K %0d, SHIFT_RIGHT %0d, KEEP_HOLES %0d, of its %0d allowed settings", $time,
++               f.number, f.choices[0].s.k, f.choices[0].s.shift_right, f.choices[0].s.keep_holes, choices);
 +    if (count_holes) note_holes(f, y);
  
      latency = cycle - f.row_start[y];
      slack   = stall_count - f.row_stall[y];
-@@ -487,9 +509,10 @@
-       ADDR_CTRL: begin
-         if (strb[0]) begin
-           run_changed = cycle;
--          if (reg_shift_right != data[1]) settings_changed = cycle;
-+          if (reg_shift_right != data[1] || reg_keep_holes != data[2]) settings_changed = cycle;
-           reg_run         = data[0];
-           reg_shift_right = data[1];
-+          reg_keep_holes  = data[2];
-           if (data[0]) release_held_frame();
-         end
-       end
-@@ -683,8 +706,8 @@
+@@ -629,6 +647,7 @@
+     if (addr == ADDR_CTRL && strb[0]) begin
+       reg_run         = data[0];
+       reg_shift_right = data[1];
++      reg_keep_holes  = data[2];
+     end
+     if (addr == ADDR_DISP_K) reg_k = (reg_k & ~mask[23:0]) | (data[23:0] & mask[23:0]);
+   endfunction
+@@ -842,8 +861,8 @@
      write_expect(addr, data, OKAY, strb);
    endtask
  
@@ -156,15 +149,15 @@
    endtask
  
    task automatic load_tables(const ref word_t recip[256], const ref word_t mesh[256]);
-@@ -816,6 +839,7 @@
+@@ -982,6 +1001,7 @@
      if (reg_run) run_changed = cycle;
      reg_run         = 0;
      reg_shift_right = 0;
 +    reg_keep_holes  = 0;
      reg_k           = 0;
-     settings_changed = cycle;
+     note_settings(cycle, cycle + AXI_RESET_CYCLES);
      exp_sticky      = 0;
-@@ -1090,7 +1114,7 @@
+@@ -1261,7 +1281,7 @@
      read_expect(ADDR_REACH_MISS, 0, OKAY);
      read_expect(ADDR_FRAME_COUNT, 0, OKAY);
      reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
@@ -173,42 +166,32 @@
      reg_write(ADDR_CTRL, 32'h0);
      reg_write(ADDR_DISP_K, 32'hFFFF_FFFF);
      read_expect(ADDR_DISP_K, 32'h00FF_FFFF, OKAY);
-@@ -1523,6 +1547,183 @@
+@@ -1694,6 +1714,174 @@
      wait_idle("random_start");
    endtask
  
 +  // KEEP_HOLES
 +
++  // A frame's settings are known once its first output row has been checked
++  task automatic wait_resolved(dru_frame_record f);
++    while (f.choices.size() == 0) @(negedge core_clk);
++  endtask
++
 +  // The later frame must start no more than a row time after the last row of the earlier one began, so
 +  // that the whole drain of that row falls in the later frame, and must have the other setting.
-+  function automatic void check_handover(dru_frame_record earlier, dru_frame_record later);
++  task automatic check_handover(dru_frame_record earlier, dru_frame_record later);
 +    longint gap = later.row_start[0] - earlier.row_start[HEIGHT - 1];
++    wait_resolved(earlier);
++    wait_resolved(later);
 +    $display("[%0t] frame %0d (KEEP_HOLES %0d) started %0d cycles after row 767 of frame %0d (KEEP_HOLES %0d) began",
-+             $time, later.number, later.keep_holes, gap, earlier.number, earlier.keep_holes);
++             $time, later.number, later.choices[0].s.keep_holes, gap, earlier.number, earlier.choices[0].s.keep_holes);
 +    if (gap > WIDTH + 8)
 +      fail($sformatf("frame %0d started %0d cycles after row 767 of frame %0d began, so that row drained first",
 +                     later.number, gap, earlier.number));
-+    if (later.keep_holes == earlier.keep_holes)
-+      fail($sformatf("frames %0d and %0d both have KEEP_HOLES %0d", earlier.number, later.number, later.keep_holes));
-+  endfunction
-+
-+  // Reciprocal table word of a nonzero depth
-+  function automatic int recip_index(depth_t depth);
-+    int e = 15;
-+    while (!depth[e]) e--;
-+    return int'(8'((depth << (15 - e)) >> 7));
-+  endfunction
-+
-+  // The last beats taken are nonzero depths on one reciprocal table word
-+  function automatic bit same_word_taken(int beats);
-+    int base = in_state.row * WIDTH + in_state.col;
-+    if (open_frame == null || in_state.col < beats) return 0;
-+    for (int n = 1; n <= beats; n++) begin
-+      depth_t depth = open_frame.pixels[base - n];
-+      if (depth == 0 || recip_index(depth) != recip_index(open_frame.pixels[base - 1])) return 0;
-+    end
-+    return 1;
-+  endfunction
++    if (later.choices[0].s.keep_holes == earlier.choices[0].s.keep_holes)
++      fail($sformatf("frames %0d and %0d both have KEEP_HOLES %0d", earlier.number, later.number,
++                     later.choices[0].s.keep_holes));
++  endtask
 +
 +  function automatic void report_holes(string where);
 +    $display("[%0t] %s: %0d rows with holes kept, %0d with holes filled, %0d pixels that KEEP_HOLES changes",
@@ -312,7 +295,8 @@
 +    dru_stimulus::scene_holes(scene, 60000, recommended_recip, 63);
 +    push_rows(scene, 0, 20);
 +    wait_frames_in(3);
-+    if (!frames[0].keep_holes) fail("frame 2 after a core reset does not keep its holes");
++    wait_resolved(frames[0]);
++    if (!frames[0].choices[0].s.keep_holes) fail("frame 2 after a core reset does not keep its holes");
 +    wait_rows_out(rows_out + 8);
 +
 +    // Core reset alone in frame 2 after an odd number of rows, so that line 1 would be next without the
@@ -354,15 +338,64 @@
 +    wait_idle("keep_holes_resets");
 +  endtask
 +
-   // Main
+   // Settings that reach a frame (K1 of the design review) and the reciprocal table's held word
  
-   initial begin
-@@ -1552,6 +1753,8 @@
-       "tables":       run_tables();
-       "core_reset":   run_core_reset();
-       "random_start": run_random_start();
-+      "keep_holes":   run_keep_holes();
-+      "keep_holes_resets": run_keep_holes_resets();
-       default:        fail($sformatf("no run named %s", test_name));
-     endcase
-     $display("[%0t] %0d frames in, %0d frames out, %0d cycles", $time, frames_in, frames_out, cycle);
+   // The word of the reciprocal table that a nonzero depth reads
+@@ -1715,18 +1903,21 @@
+   endfunction
+ 
+   // The settings that the last frame taken kept to, once its first output rows are checked
+-  task automatic expect_settings(input string where, input bit [23:0] k, input bit shift_right);
++  task automatic expect_settings(input string where, input bit [23:0] k, input bit shift_right,
++                                 input bit keep_holes = 0);
+     dru_frame_record f = frames[frames.size() - 1];
+     while (f.choices.size() == 0) @(negedge core_clk);
+-    $display("[%0t] %s: frame %0d took K %0d, SHIFT_RIGHT %0d", $time, where, f.number, f.choices[0].s.k,
+-             f.choices[0].s.shift_right);
+-    if (f.choices.size() != 1 || f.choices[0].s.k != k || f.choices[0].s.shift_right != shift_right)
+-      fail($sformatf("%s: frame %0d has %0d allowed settings, expected only K %0d, SHIFT_RIGHT %0d", where, f.number,
+-                     f.choices.size(), k, shift_right));
++    $display("[%0t] %s: frame %0d took K %0d, SHIFT_RIGHT %0d, KEEP_HOLES %0d", $time, where, f.number,
++             f.choices[0].s.k, f.choices[0].s.shift_right, f.choices[0].s.keep_holes);
++    if (f.choices.size() != 1 || f.choices[0].s.k != k || f.choices[0].s.shift_right != shift_right ||
++        f.choices[0].s.keep_holes != keep_holes)
++      fail($sformatf("%s: frame %0d has %0d allowed settings, expected only K %0d, SHIFT_RIGHT %0d, KEEP_HOLES %0d",
++                     where, f.number, f.choices.size(), k, shift_right, keep_holes));
+   endtask
+ 
+-  // 1. Frame 0 is cut in row 700 by the TUSER of frame 1. DISP_K and SHIFT_RIGHT are written while the
+-  //    input pads frame 0, so frame 1, which starts once the padding is done, takes the new values.
++  // 1. Frame 0 is cut in row 700 by the TUSER of frame 1. DISP_K, SHIFT_RIGHT and KEEP_HOLES are written
++  //    while the input pads frame 0, so frame 1, which starts once the padding is done, takes the new
++  //    values.
+   // 2. With RUN cleared in frame 1, the TUSER of frame 2 cuts frame 1 in row 20 and waits. RUN is set,
+   //    with SHIFT_RIGHT and after a DISP_K write, while the input pads frame 1, so frame 2 starts once
+   //    the padding is done, on those values, and its latency counts from there.
+@@ -1751,14 +1942,14 @@
+     push_rows(scene, 0, 20);
+     wait_frames_in(2);
+     repeat (5000) @(posedge core_clk);
+-    $display("[%0t] DISP_K and SHIFT_RIGHT written while frame 0 is padded; frame 1 waits in the input buffer", $time);
++    $display("[%0t] DISP_K, SHIFT_RIGHT and KEEP_HOLES written while frame 0 is padded; frame 1 waits in the input buffer", $time);
+     reg_write(ADDR_DISP_K, 32'd40000);
+-    set_ctrl(1, 1);
++    set_ctrl(1, 1, 1);
+     wait_rows_out(HEIGHT + 8);
+-    expect_settings("written in the padding", 40000, 1);
++    expect_settings("written in the padding", 40000, 1, 1);
+ 
+     // 2
+-    set_ctrl(0, 1);
++    set_ctrl(0, 1, 1);
+     wait_rows_in(20);
+     dru_stimulus::scene_natural(scene, 144);
+     push_rows(scene, 0, 12);
+@@ -1859,6 +2050,8 @@
+         "core_reset":   run_core_reset();
+         "random_start": run_random_start();
+         "settings":     run_settings();
++        "keep_holes":   run_keep_holes();
++        "keep_holes_resets": run_keep_holes_resets();
+         default:        fail($sformatf("no run named %s", test_name));
+       endcase
+       $display("[%0t] %0d frames in, %0d frames out, %0d cycles", $time, frames_in, frames_out, cycle);

@@ -27,7 +27,7 @@ power-tables: power-slack
 # instead of the work tree's (release 1.0 is 13377e6).
 POWER_PROBE_DIR = build/power_probe
 POWER_PROBE_THREADS = 4
-POWER_PROBE_RUN = +verilator+seed+1 +test=workload +period_ns=7.518
+POWER_PROBE_RUN = +verilator+seed+1 +test=workload +period_ns=$(BENCH_PERIOD_NS)
 POWER_PROBE_REV ?=
 POWER_PROBE_SOURCE = $(if $(POWER_PROBE_REV),$(POWER_PROBE_DIR)/source,.)
 
@@ -42,7 +42,7 @@ RTL_VERILATOR_MODELS = $(foreach m,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(m)
     $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     tests/power/clock_gate_cell.sv
 
-POWER_PROBE_OPTIONS = $(RTL_VERILATOR_OPTIONS) \
+POWER_PROBE_OPTIONS = $(RTL_VERILATOR_OPTIONS) -DBENCH_PERIOD_NS=$(BENCH_PERIOD_NS) \
     --cc --main --exe --prefix Vbench --top-module muslin_dru_tb -o bench \
     --output-groups 4 --output-split-cfuncs 1000 \
     -I$(POWER_PROBE_SOURCE)/model -I$(POWER_PROBE_SOURCE)/tb -I$(POWER_PROBE_SOURCE)/rtl -I$(POWER_PROBE_SOURCE)
