@@ -409,10 +409,10 @@ SIGNOFF_LEVELS = $(DESIGN_NAME) $(DESIGN_NAME)_revb $(DESIGN_NAME)_reva1 $(DESIG
 # This check stands in: the lock check fails on these files alone, and every
 # other check of the run passes.
 LOCK_NEWER = tb/dru_tb_pkg.sv tb/muslin_dru_tb.sv
-LOCK_SCOPE = python3 scripts/check_lock_scope.py --files $(LOCK_NEWER)
+LOCK_SCOPE = python3 scripts/check_lock_scope.py
 
 lock-scope:
-	$(LOCK_SCOPE) --whole $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level)/report.json)
+	$(LOCK_SCOPE) --whole $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level)/report.json) --files $(LOCK_NEWER)
 
 lock-scope-selftest:
 	@if $(LOCK_SCOPE) --whole build/signoff/$(DESIGN_NAME)/report.json --files tb/muslin_dru_tb.sv \
@@ -466,7 +466,7 @@ CI_SIGNOFF_CHECKS ?= design,bench,coverage,mutants
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
 	signoff run signoff/$(DESIGN_NAME).toml --only lock --out $(CI_DIR)/lock || true
-	$(LOCK_SCOPE) $(CI_DIR)/lock/report.json
+	$(LOCK_SCOPE) $(CI_DIR)/lock/report.json --no-lock-folder --files $(LOCK_NEWER)
 	$(MAKE) --no-print-directory eco-rtl-checks
 	$(MAKE) --no-print-directory bench-checks eco-bench-sim
 	$(MAKE) --no-print-directory ci-flow check-floorplan-selftest

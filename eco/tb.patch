@@ -92,7 +92,7 @@
    // resets
    bit          core_in_reset = 1;
    longint      core_reset_start = 0;
-@@ -233,7 +240,7 @@
+@@ -234,7 +241,7 @@
    longint      write_taken = 0;
  
    function automatic frame_settings_t settings_now();
@@ -101,7 +101,7 @@
    endfunction
  
    function automatic void note_settings(longint may, longint sure);
-@@ -394,6 +401,16 @@
+@@ -401,6 +408,16 @@
      end
    endfunction
  
@@ -118,7 +118,7 @@
    // Every output row is compared with the model on each of the frame's choices of settings. The choices
    // that give another row are dropped, so that the whole frame keeps to one of them.
    function automatic void check_output_row(dru_frame_record f, int y);
-@@ -436,8 +453,9 @@
+@@ -443,8 +460,9 @@
      end
      for (int c = choices - 1; c >= 0; c--) if (wrong[c] != wrong[best] || (c != best && wrong[best] > 0)) f.choices.delete(c);
      if (choices > 1 && f.choices.size() == 1)
@@ -130,7 +130,7 @@
  
      latency = cycle - f.row_start[y];
      slack   = stall_count - f.row_stall[y];
-@@ -629,6 +647,7 @@
+@@ -636,6 +654,7 @@
      if (addr == ADDR_CTRL && strb[0]) begin
        reg_run         = data[0];
        reg_shift_right = data[1];
@@ -138,7 +138,7 @@
      end
      if (addr == ADDR_DISP_K) reg_k = (reg_k & ~mask[23:0]) | (data[23:0] & mask[23:0]);
    endfunction
-@@ -842,8 +861,8 @@
+@@ -852,8 +871,8 @@
      write_expect(addr, data, OKAY, strb);
    endtask
  
@@ -149,7 +149,7 @@
    endtask
  
    task automatic load_tables(const ref word_t recip[256], const ref word_t mesh[256]);
-@@ -982,6 +1001,7 @@
+@@ -992,6 +1011,7 @@
      if (reg_run) run_changed = cycle;
      reg_run         = 0;
      reg_shift_right = 0;
@@ -157,7 +157,7 @@
      reg_k           = 0;
      note_settings(cycle, cycle + AXI_RESET_CYCLES);
      exp_sticky      = 0;
-@@ -1261,7 +1281,7 @@
+@@ -1271,7 +1291,7 @@
      read_expect(ADDR_REACH_MISS, 0, OKAY);
      read_expect(ADDR_FRAME_COUNT, 0, OKAY);
      reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
@@ -166,7 +166,7 @@
      reg_write(ADDR_CTRL, 32'h0);
      reg_write(ADDR_DISP_K, 32'hFFFF_FFFF);
      read_expect(ADDR_DISP_K, 32'h00FF_FFFF, OKAY);
-@@ -1694,6 +1714,174 @@
+@@ -1704,6 +1724,174 @@
      wait_idle("random_start");
    endtask
  
@@ -341,7 +341,7 @@
    // Settings that reach a frame (K1 of the design review) and the reciprocal table's held word
  
    // The word of the reciprocal table that a nonzero depth reads
-@@ -1715,18 +1903,21 @@
+@@ -1725,14 +1913,16 @@
    endfunction
  
    // The settings that the last frame taken kept to, once its first output rows are checked
@@ -363,6 +363,11 @@
 +                     where, f.number, f.choices.size(), k, shift_right, keep_holes));
    endtask
  
+   // DISP_K written around a frame's start: the write begins 2 * offset cycles before the source lets
+@@ -1817,8 +2007,9 @@
+     repeat (300) @(posedge core_clk);
+   endtask
+ 
 -  // 1. Frame 0 is cut in row 700 by the TUSER of frame 1. DISP_K and SHIFT_RIGHT are written while the
 -  //    input pads frame 0, so frame 1, which starts once the padding is done, takes the new values.
 +  // 1. Frame 0 is cut in row 700 by the TUSER of frame 1. DISP_K, SHIFT_RIGHT and KEEP_HOLES are written
@@ -371,7 +376,7 @@
    // 2. With RUN cleared in frame 1, the TUSER of frame 2 cuts frame 1 in row 20 and waits. RUN is set,
    //    with SHIFT_RIGHT and after a DISP_K write, while the input pads frame 1, so frame 2 starts once
    //    the padding is done, on those values, and its latency counts from there.
-@@ -1751,14 +1942,14 @@
+@@ -1845,14 +2036,14 @@
      push_rows(scene, 0, 20);
      wait_frames_in(2);
      repeat (5000) @(posedge core_clk);
@@ -390,7 +395,7 @@
      wait_rows_in(20);
      dru_stimulus::scene_natural(scene, 144);
      push_rows(scene, 0, 12);
-@@ -1859,6 +2050,8 @@
+@@ -1933,6 +2124,8 @@
          "core_reset":   run_core_reset();
          "random_start": run_random_start();
          "settings":     run_settings();

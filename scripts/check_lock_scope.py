@@ -6,8 +6,9 @@ check fails on its files, and the command refuses a pending row on the lock
 check. This check stands in for that row: in each report given, the lock
 check must fail on exactly the files named by --files and on nothing else,
 and every other check that ran must pass or have had nothing to judge. With
---whole, no check may have been left out. Exits 1 otherwise, or when a report
-cannot be read.
+--whole, no check may have been left out. With --no-lock-folder, a lock check
+that had no lock folder to compare with (a clone placed elsewhere) is
+accepted and reported. Exits 1 otherwise, or when a report cannot be read.
 """
 
 import argparse
@@ -19,17 +20,21 @@ from pathlib import Path
 CHANGED = re.compile(r"^\d+ of \d+ locked files are missing or changed: (.+)$")
 
 
-def problems_of(path, files, whole):
+def problems_of(path, files, whole, no_lock_folder):
+    """The problems of one report, and what its lock check found."""
     try:
         report = json.loads(Path(path).read_text())
         checks = report["checks"]
     except (OSError, ValueError, KeyError) as error:
-        return [f"cannot read {path}: {error}"]
+        return [f"cannot read {path}: {error}"], ""
 
     problems = []
+    found = f"the lock check fails on {', '.join(sorted(files))} alone"
     lock = checks.get("lock")
     if lock is None:
         problems.append("the lock check did not run")
+    elif no_lock_folder and lock.get("status") == "n/a" and "no ../shared/lock" in json.dumps(lock):
+        found = "no lock folder beside this clone, so the lock check compared nothing"
     else:
         for item in lock.get("items", []):
             if item.get("name") == "files":
@@ -49,7 +54,7 @@ def problems_of(path, files, whole):
             problems.append(f"check {name} is {check.get('status')}")
     if whole and report.get("not_run"):
         problems.append(f"not a whole run: {', '.join(report['not_run'])} not run")
-    return problems
+    return problems, found
 
 
 def main():
@@ -57,18 +62,19 @@ def main():
     parser.add_argument("reports", nargs="+", help="report.json of a sign-off run")
     parser.add_argument("--files", nargs="+", required=True, help="the locked files that are expected to differ")
     parser.add_argument("--whole", action="store_true", help="every check must have run")
+    parser.add_argument("--no-lock-folder", action="store_true",
+                        help="accept a lock check that found no lock folder to compare with")
     args = parser.parse_args()
 
     failed = 0
     for path in args.reports:
-        problems = problems_of(path, args.files, args.whole)
+        problems, found = problems_of(path, args.files, args.whole, args.no_lock_folder)
         for problem in problems:
             print(f"check_lock_scope: {path}: {problem}")
         if problems:
             failed += 1
         else:
-            print(f"check_lock_scope: {path}: the lock check fails on {', '.join(sorted(args.files))} alone, "
-                  "and every other check passes")
+            print(f"check_lock_scope: {path}: {found}, and every other check passes")
     sys.exit(1 if failed else 0)
 
 

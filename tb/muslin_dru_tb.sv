@@ -219,6 +219,7 @@ module muslin_dru_tb;
   // may stand at some cycle of the frame's start window and the next one is not yet sure there. The
   // interface specification leaves the outcome free within four core cycles of a frame's start.
   localparam int   SETTINGS_FREE_CYCLES = 4;
+  localparam int   SETTINGS_WINDOW_CYCLES = 16;  // widest start window in which several settings are judged
   localparam int   AXI_RESET_CYCLES = 8;      // from a reset pin's fall until the registers are surely cleared
   frame_settings_t versions[$];
   longint          version_may[$];
@@ -277,7 +278,13 @@ module muslin_dru_tb;
     f.allowed = f.choices.size();
     if (f.choices.size() > 1)
       $display("[%0t] frame %0d started between cycles %0d and %0d, with a settings write that close: %0d settings allowed",
-               $time, f.number, f.start_earliest, f.start_latest, f.choices.size());
+               $time, f.number, f.start_earliest, latest, f.choices.size());
+
+    // Where the ports leave the start open for longer, a write within that time cannot be judged, so the
+    // run fails rather than accept any value.
+    if (f.choices.size() > 1 && latest - f.start_earliest > SETTINGS_WINDOW_CYCLES)
+      fail($sformatf("frame %0d: a settings write landed in a start window of %0d cycles, which the ports do not narrow",
+                     f.number, latest - f.start_earliest));
   endfunction
 
   // Model bookkeeping
@@ -327,6 +334,7 @@ module muslin_dru_tb;
   // it is complete, so its rows count from the later of now and the end of that frame's padding
   function automatic void release_held_frame();
     if (held_frame == null) return;
+    if (held_frame.start_earliest < write_taken) held_frame.start_earliest = write_taken;
     last_row_start = held_frame.bound_before;
     for (int r = 0; r < held_frame.rows_started; r++) start_row(held_frame, r);
     held_frame = null;
@@ -724,22 +732,27 @@ module muslin_dru_tb;
         response_aborted = 1;
         return;
       end
+      // The write is applied as its response moves, since an AXI reset may fall before the next edge
+      // and must come after it in the settings history.
       if (s_axil_bvalid && s_axil_bready) begin
         response_resp = s_axil_bresp;
         write_in_core = 0;
+        last_progress = cycle;
+        if (response_resp == OKAY) apply_write(addr, request_data, request_strb);
         @(negedge core_clk);
         s_axil_bready = 0;
-        break;
+        return;
       end
-      if (s_axil_awvalid && s_axil_awready) aw_done = 1;
-      if (s_axil_wvalid && s_axil_wready) w_done = 1;
-      if (aw_done && w_done && !write_in_core) begin
+      // the port takes a write at the first edge with both address and data valid
+      if (s_axil_awvalid && s_axil_wvalid && !write_in_core) begin
         write_in_core      = 1;
         write_in_core_addr = addr;
         write_in_core_data = request_data;
         write_in_core_strb = request_strb;
         write_taken        = cycle;
       end
+      if (s_axil_awvalid && s_axil_awready) aw_done = 1;
+      if (s_axil_wvalid && s_axil_wready) w_done = 1;
       waited++;
       @(negedge core_clk);
       if (axi_generation != generation) begin
@@ -751,15 +764,13 @@ module muslin_dru_tb;
       s_axil_bready  = axil_ready_now();
       if (waited > 3000) begin
         fail($sformatf("AXI4-Lite write to 0x%03h got no response", addr));
+        write_in_core  = 0;
         s_axil_awvalid = 0;
         s_axil_wvalid  = 0;
         response_aborted = 1;
         return;
       end
     end
-
-    last_progress = cycle;
-    if (response_resp == OKAY) apply_write(addr, request_data, request_strb);
   endtask
 
   task automatic drive_read();
@@ -1724,13 +1735,97 @@ module muslin_dru_tb;
                      f.choices.size(), k, shift_right));
   endtask
 
+  // DISP_K written around a frame's start: the write begins 2 * offset cycles before the source lets
+  // the frame's TUSER go, or as many after. Where the write stands more than four cycles before the start
+  // window, or is taken more than four cycles after it, the frame is allowed only one value.
+  task automatic settings_around_start(input int offset, input bit write_first, input bit phase);
+    bit [23:0]       k_before = 24'(50000 + 1000 * offset + (write_first ? 0 : 500));
+    bit [23:0]       k_after  = 24'(20000 + 1000 * offset + (write_first ? 0 : 500));
+    longint          may, sure;
+    int              frames_before = frames_in;
+    dru_frame_record f;
+
+    reg_write(ADDR_DISP_K, 32'(k_before));
+    dru_stimulus::scene_natural(scene, 150 + offset);
+    source_pause = 1;
+    push_rows(scene, 0, 12);
+    repeat (20) @(posedge core_clk);
+    fork
+      begin
+        if (!write_first) repeat (2 * offset) @(posedge core_clk);
+        reg_write(ADDR_DISP_K, 32'(k_after));
+        may  = version_may[versions.size() - 1];
+        sure = version_sure[versions.size() - 1];
+      end
+      begin
+        if (write_first) repeat (2 * offset) @(posedge core_clk);
+        source_pause = 0;
+      end
+    join
+    wait_frames_in(frames_before + 1);
+    wait_rows_out(rows_out + 3);
+    f = frames[frames.size() - 1];
+    $display("[%0t] DISP_K written %0d cycles %0s the source let frame %0d go: window %0d to %0d, write taken %0d, response %0d, %0d settings allowed, took K %0d",
+             $time, 2 * offset, write_first ? "before" : "after", f.number, f.start_earliest, f.start_latest, may, sure,
+             f.allowed, f.choices[0].s.k);
+    if (sure < f.start_earliest - SETTINGS_FREE_CYCLES && (f.allowed != 1 || f.choices[0].s.k != k_after))
+      fail($sformatf("frame %0d: DISP_K written well before its start, but %0d settings allowed and K %0d taken",
+                     f.number, f.allowed, f.choices[0].s.k));
+    if (may > f.start_latest + SETTINGS_FREE_CYCLES && (f.allowed != 1 || f.choices[0].s.k != k_before))
+      fail($sformatf("frame %0d: DISP_K written well after its start, but %0d settings allowed and K %0d taken",
+                     f.number, f.allowed, f.choices[0].s.k));
+    reset_pulse(1, 0, 4, phase);
+    repeat (300) @(posedge core_clk);
+  endtask
+
+  // A DISP_K write cut by an AXI reset after cycles axi_clk cycles, while the source lets a frame's TUSER
+  // go. The frame starts before the reset clears RUN, on the old or the written value, or waits for RUN
+  // and starts on the values that the reset left.
+  task automatic settings_cut_by_axi_reset(input int cycles);
+    int              frames_before = frames_in;
+    bit [1:0]        resp;
+    bit              aborted;
+    dru_frame_record f;
+
+    reg_write(ADDR_DISP_K, 32'd60000);
+    set_ctrl(1, 0);
+    dru_stimulus::scene_natural(scene, 170 + cycles);
+    source_pause = 1;
+    push_rows(scene, 0, 12);
+    repeat (20) @(posedge core_clk);
+    fork
+      axil_write(ADDR_DISP_K, 32'(30000 + 1000 * cycles), 4'hF, resp, aborted);
+      begin
+        repeat (cycles) @(posedge axi_clk);
+        source_pause = 0;
+        reset_pulse(0, 1, 4, cycles % 2);
+      end
+    join
+    wait_frames_in(frames_before + 1);
+    f = frames[frames.size() - 1];
+    repeat (100) @(posedge core_clk);
+    if (f.start_latest < 0) begin
+      held_frame = f;
+      held_count = 1;
+    end
+    $display("[%0t] DISP_K write cut by an AXI reset after %0d axi_clk cycles: frame %0d %0s", $time, cycles, f.number,
+             held_frame == f ? "waits for RUN" : "started");
+    set_ctrl(1, 0);
+    wait_rows_out(rows_out + 3);
+    $display("[%0t] frame %0d: %0d settings allowed, took K %0d", $time, f.number, f.allowed, f.choices[0].s.k);
+    reset_pulse(1, 0, 4, cycles % 2);
+    repeat (300) @(posedge core_clk);
+  endtask
+
   // 1. Frame 0 is cut in row 700 by the TUSER of frame 1. DISP_K and SHIFT_RIGHT are written while the
   //    input pads frame 0, so frame 1, which starts once the padding is done, takes the new values.
   // 2. With RUN cleared in frame 1, the TUSER of frame 2 cuts frame 1 in row 20 and waits. RUN is set,
   //    with SHIFT_RIGHT and after a DISP_K write, while the input pads frame 1, so frame 2 starts once
   //    the padding is done, on those values, and its latency counts from there.
-  // 3. DISP_K is written at eight offsets around a frame's start; the frame may take either value where
-  //    the write completes within four cycles of the start, and must take the one that stands otherwise.
+  // 3. DISP_K is written at 16 offsets around a frame's start, before and after the source lets its TUSER
+  //    go; the frame may take either value where the write stands within four cycles of the start, and
+  //    must take the one that stands otherwise.
+  // 5. A DISP_K write is cut by an AXI reset in each of its cycles while a frame's TUSER is let go.
   // 4. After a run of depths on one reciprocal table word, a core reset and a read of another word leave
   //    that other word at the table's output, and the next frame begins on the first word, at columns 300
   //    to 315 so that the shifted samples stay in the row: the converter must read the word again.
@@ -1738,7 +1833,7 @@ module muslin_dru_tb;
     word_t     mesh[256];
     depth_t    held_depth;
     int        other_word;
-    bit [23:0] k_before, k_after;
+    int        frames_before;
 
     dru_stimulus::mesh_gentle(mesh, 141);
     start_run(60000, 0, mesh);
@@ -1773,31 +1868,7 @@ module muslin_dru_tb;
     repeat (300) @(posedge core_clk);
 
     // 3
-    for (int n = 0; n < 8; n++) begin
-      int frames_before = frames_in;
-      dru_frame_record f;
-      k_before = 24'(50000 + 1000 * n);
-      k_after  = 24'(20000 + 1000 * n);
-      reg_write(ADDR_DISP_K, 32'(k_before));
-      dru_stimulus::scene_natural(scene, 150 + n);
-      source_pause = 1;
-      push_rows(scene, 0, 12);
-      repeat (20) @(posedge core_clk);
-      fork
-        reg_write(ADDR_DISP_K, 32'(k_after));
-        begin
-          repeat (2 * n) @(posedge core_clk);
-          source_pause = 0;
-        end
-      join
-      wait_frames_in(frames_before + 1);
-      wait_rows_out(rows_out + 3);
-      f = frames[frames.size() - 1];
-      $display("[%0t] DISP_K written around the start of frame %0d (source released %0d cycles after the write began): %0d settings allowed, took K %0d",
-               $time, f.number, 2 * n, f.allowed, f.choices[0].s.k);
-      reset_pulse(1, 0, 4, n % 2);
-      repeat (300) @(posedge core_clk);
-    end
+    for (int n = 0; n < 16; n++) settings_around_start(n % 8, n < 8, n % 2);
 
     // 4
     reg_write(ADDR_DISP_K, 32'd60000);
@@ -1814,14 +1885,18 @@ module muslin_dru_tb;
     other_word = recip_index(held_depth) ^ 128;
     read_expect(ADDR_RECIP + 12'(4 * other_word), shadow_recip[other_word], OKAY);
     set_ctrl(1, 0);
+    frames_before = frames_in;
     dru_stimulus::scene_natural(scene, 161);
     for (int x = 0; x < 300; x++) scene[x] = 0;
     for (int x = 300; x < 316; x++) scene[x] = held_depth;
     push_rows(scene, 0, 12);
-    wait_frames_in(frames_in + 1);
+    wait_frames_in(frames_before + 1);
     wait_rows_out(rows_out + 4);
     reset_pulse(1, 0, 4, 0);
     repeat (300) @(posedge core_clk);
+
+    // 5
+    for (int n = 0; n < 10; n++) settings_cut_by_axi_reset(n);
     wait_idle("settings");
   endtask
 
