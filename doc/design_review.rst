@@ -365,9 +365,12 @@ copies are the only mutant evidence for it.
        a held frame released during padding gives a false latency error. The
        rule is older than this change.
      - minor
-     - None in the design. The testbench is locked, and its patch keeps the
-       rule. No run writes settings in that window, so none fails today.
-     - None. Shown by a review run outside the testbench.
+     - None in the design. After release 1.3 the testbench lets a frame take
+       the settings that stand when it starts, from a window that the ports
+       show, and the interface specification says how the start shows at
+       the ports (section Testbench at any period below).
+     - Run ``settings`` (cases 1 and 2, and KEEP_HOLES in the patched
+       bench), and ``make bench-settings-broken``.
    * - K2
      - In the four-state simulator, every run of the locked testbench on the
        frozen RTL, and of the patched testbench on the patched RTL, fails four
@@ -375,9 +378,9 @@ copies are the only mutant evidence for it.
        The output port's data register has no reset, and the check ignores
        TVALID. Sign-off runs the testbench two-state, where it passes.
      - minor
-     - None. The check is the locked testbench's, and its patch keeps it as
-       it is. It stays a listed miss of ``make eco-bench-sim``.
-     - ``make eco-bench-sim``, which fails on this check.
+     - After release 1.3 the testbench judges TDATA for X only while TVALID
+       is high, and holds it while TREADY is low.
+     - ``make bench-sim`` and ``make eco-bench-sim``, which pass.
    * - K3
      - The run record gave the scan shift and the four-state check for
        revision A1 only.
@@ -583,3 +586,108 @@ ahead, and the SRAM inputs keep 0.129 ns of hold at the fast corner (Q6).
 The new spare rule placed two groups, and the farthest logic lies 659 um
 from a group (Q8). Sign-off timing, IR drop (0.12%) and scan passed (Q7, Q9,
 Q10), and the integration notes have a section for the square (Q11).
+
+Testbench at any period
+-----------------------
+
+The testbench change after release 1.3 (clock period from ``+period_ns``,
+the settings that reach a frame, TDATA judged under TVALID, and the
+settings run) was read by a reviewer who had no part in it, against the
+statement of work, both specifications, the reference model and the locked
+testbench. The reviewer built and ran the testbench at 4, 7.518 and 50 ns,
+ran all eight runs with each frame's start window printed, and tried three
+copies of the RTL that latch the settings late. The review found no check of
+the locked testbench that the change weakened beyond what the interface
+specification allows. TDATA is judged only while TVALID is high, as K2 asks,
+and a frame may take either value of a settings write that stands within
+four cycles of its start, as the specification leaves it free. The period
+check and the check that no frame starts with RUN at 0 are new, and every
+other check is kept as it was.
+
+.. list-table:: Findings on the testbench change
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - No run wrote a setting just after a frame's start. Case 3 of the
+       settings run wrote DISP_K 0 to 14 cycles before the source let the
+       frame's TUSER go, so every write stood before the start or within the
+       four free cycles, and the case asserted nothing of its own. An RTL
+       copy that keeps loading K and SHIFT_RIGHT for 12 cycles after the
+       start passed all eight runs.
+     - minor
+     - Case 3 also writes DISP_K 0 to 14 cycles after the source lets the
+       TUSER go, and asserts that a frame whose write stands more than four
+       cycles before its window, or is taken more than four cycles after
+       it, is allowed only the one value and took it.
+     - Run ``settings``. The late-loading copy now fails at the first offset
+       past the free cycles (frame 14, 477 wrong pixels in row 0).
+   * - T2
+     - A register write cut by an AXI reset between the edge where the port
+       takes it and the edge of its handshake was left out of the settings
+       history, although the register holds the written value for two
+       cycles before the reset clears it. A frame starting then with RUN at
+       1 takes that value, and the testbench would reject it.
+     - minor
+     - A write may stand from the first edge at which its address and data
+       are both valid, which is when the interface specification says a
+       write is taken.
+     - Run ``settings``, case 5: a DISP_K write cut in each of ten cycles
+       while a frame's TUSER is let go.
+   * - T3
+     - A frame with fewer than two beats behind its TUSER beat takes the end
+       of its start window from its first output beat, thousands of cycles
+       later, and a settings write in that time would be accepted either
+       way. A held frame's window also began at the take, not at the write
+       that set RUN.
+     - minor
+     - A frame allowed more than one value in a window wider than 16 cycles
+       fails, since the ports do not tell which value it may take. A held
+       frame's window begins no earlier than the write that sets RUN.
+     - Every run. No run reaches a wide window with a write in it.
+   * - T4
+     - A TUSER beat taken with RUN at 1 and held because RUN is then cleared
+       counts its latency from the take, so a hold longer than the
+       workload's margin (about 740 cycles) fails a correct design. The
+       locked testbench has the same rule.
+     - minor
+     - Not changed. Treating such a frame as held would count a frame that
+       had started from a later cycle and so hide a late row. No run holds
+       a frame that way, and the README lists it.
+     - None.
+   * - T5
+     - The FIGURE ``mpix_per_s`` line gives the rate at the period in use
+       (248.3 at 4 ns and 19.9 at 50 ns on a run that passes), while the
+       specification's goal is 131.5 Mpix/s.
+     - note
+     - Not changed. The rate at the period in use is the figure asked for,
+       the design description's period is the one sign-off judges, and the
+       run's report line gives the rate at 7.518 ns and the cycle budget.
+     - Run ``workload``.
+   * - T6
+     - The interface specification left free a write that "completes"
+       within four cycles of a frame's start without saying when a write
+       completes. The block changes the register between the edge where the
+       port takes the write and its response.
+     - note
+     - The interface specification now says that a write stands in the
+       block from the edge where its address and data are taken until its
+       response, and that the freedom applies within four cycles of the
+       start.
+     - Interface specification, section Registers.
+   * - T7
+     - After a write that gets no response, the testbench kept it as a write
+       in progress, so a later AXI reset would add a version for it.
+     - note
+     - The time-out clears it.
+     - Only after a failure that is already reported.
+
+After the fixes, ``make bench-checks`` passed, the testbench and the
+patched testbench passed two-state and four-state, and the function checks
+of the five levels passed in the whole sign-off (record of the testbench
+change).

@@ -135,8 +135,26 @@ progress finish. DISP_K and CTRL.SHIFT_RIGHT are latched when a frame starts,
 which is when its TUSER beat leaves the input buffer with CTRL.RUN set, and
 they hold for that frame, so software may change them at any time. A frame
 held with CTRL.RUN at 0 takes the values that stand when RUN is set, including
-those written in the same write. A write that completes within four core
-cycles of a frame's start may or may not apply to that frame. SHIFT_RIGHT 0 moves a sample to column ``x - d`` and 1 to ``x + d``.
+those written in the same write. A write changes the register at some edge
+between the one where the port takes its address and data and the one where
+its response moves. If that lies within four core cycles of a frame's start,
+the write may or may not apply to that frame. SHIFT_RIGHT 0 moves a sample to
+column ``x - d`` and 1 to ``x + d``.
+
+The start is not a port event, so here is how it shows at the ports. The
+TUSER beat of a frame that cuts the one before it waits in the input buffer
+until the missing pixels of that frame have been filled in. They are filled
+one a cycle, and a row starts no sooner than a row time (1024 cycles) after
+the row before, so a write made during that padding reaches the new frame.
+For example, a frame cut in row 700 starts at least 68 row times after the
+cutting TUSER beat was taken, and a DISP_K write 5,000 cycles after that beat
+applies to the new frame. A frame has started once a second beat behind its
+TUSER beat has been taken, since the buffer holds two beats, or once its first
+output beat has left. A write whose response moves more than four cycles
+before the earliest start that the ports allow applies, and one whose address
+and data are taken more than four cycles after the latest start does not.
+Between the two, either value may apply, and the frame keeps the one it took
+for all its rows.
 
 CTRL.KEEP_HOLES exists in revisions A1 and B1 only. Revisions A and B read
 bit 2 as 0 and ignore writes to it. A single-column hole is an empty column of

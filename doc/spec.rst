@@ -305,7 +305,9 @@ is in. That gives 786,432 pixels in about 791,800 cycles, or 132.1 Mpix/s at
 7.518 ns. The specification's limit is 131.5 Mpix/s, so fewer than about
 3,600 cycles may be lost in a frame. Output rows must therefore follow each
 other with no gap, since a gap of a few cycles a row would add up over the
-frame and then stall the input.
+frame and then stall the input. The testbench holds a frame to 795,487
+cycles from its first input pixel to its last output pixel, which is that
+limit at 7.518 ns, so the check keeps its meaning at any clock period.
 
 Idle and table access
 ---------------------
