@@ -47,7 +47,9 @@ eco-function-checks: eco-sources
 
 # Bench runs outside sign-off
 # eco-bench runs the patched bench in Verilator, ECO_TESTS naming the runs,
-# and eco-bench-locked runs the unpatched bench and model on the patched RTL.
+# and eco-bench-locked runs the unpatched bench and model on the patched RTL,
+# whose tables run fails on the read-back of CTRL bit 2, which only the
+# patched design has.
 # eco-bench-sim runs the patched bench in the simulator, four-state, which
 # builds it without BENCH_PERIOD_NS, so that it takes the period at run time.
 ECO_TESTS ?= workload frames collisions malformed tables core_reset settings random_start keep_holes keep_holes_resets

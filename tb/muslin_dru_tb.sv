@@ -1825,10 +1825,10 @@ module muslin_dru_tb;
   // 3. DISP_K is written at 16 offsets around a frame's start, before and after the source lets its TUSER
   //    go; the frame may take either value where the write stands within four cycles of the start, and
   //    must take the one that stands otherwise.
-  // 5. A DISP_K write is cut by an AXI reset in each of its cycles while a frame's TUSER is let go.
   // 4. After a run of depths on one reciprocal table word, a core reset and a read of another word leave
   //    that other word at the table's output, and the next frame begins on the first word, at columns 300
   //    to 315 so that the shifted samples stay in the row: the converter must read the word again.
+  // 5. A DISP_K write is cut by an AXI reset in each of its cycles while a frame's TUSER is let go.
   task automatic run_settings();
     word_t     mesh[256];
     depth_t    held_depth;
