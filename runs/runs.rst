@@ -71,3 +71,34 @@ judged. The third gives the flow's timing after the change. The first record
 run of A1 failed LVS on a GDS left from the first route (release 1.2 record).
 The square derivative's first sign-off failed DRC on three Metal1 runs along
 row buffer macros (record of the square derivative).
+
+Testbench runs
+--------------
+
+Runs of the testbench change after release 1.3, which leaves every layout as
+released. Each gives the sign-off command's function checks, or the check
+named, with the testbench of the commit given in the testbench record.
+
+.. table:: Testbench runs
+
+   ====================================== =========== ======= ========= ============ ============ ===========
+   run                                    levels      runs    mutants   lines /      bench time   result
+                                                              (control) branches (%)
+   ====================================== =========== ======= ========= ============ ============ ===========
+   First change, function checks          A           8       30, 18    99.54, 97.97 24.6 s       pass
+   First change, function checks          A1          10      30, 18    99.54, 98.00 28.6 s       pass
+   Bench at 6.0, 7.518 and 10.0 ns        A           8 x 3   --        --           19.6-21.1 s  pass, same
+                                                                                                  cycles
+   Settings run, RTL latching at the pins A, A1       1       --        --           --           fails, as
+                                                                                                  it must
+   After the review, bench checks         A, A1       8, 10   --        --           --           pass
+   Whole sign-off, clean clone            all five    8, 10   30, 18    99.54, 97.97 27.0-33.7 s  lock fails
+                                                                                                  alone
+   ====================================== =========== ======= ========= ============ ============ ===========
+
+The release 1.3 testbench caught 16 of the 20 control mutants at revisions
+A and B (18 at A1 and B1, whose patched bench already held the reciprocal
+table case). The whole sign-off run fails only on the lock check, since the
+testbench is newer than the lock and the sign-off command refuses a pending
+row for it (record of the testbench change).
+
