@@ -332,6 +332,12 @@ only, failed as it must.
    square         8      pass  30 of 30 18 of 20 99.54, 97.97      27.0
    ============== ====== ===== ======== ======= ================= ===============
 
+CI (``.ci/run``) passed from a clean clone of commit ``543c942``, which
+changes only comments in the testbench and the patch's make file, with an
+empty home folder in 10 minutes 33 seconds. It now runs ``make
+bench-checks`` and the patched bench's four-state runs too, and its lock
+check, in a clone with no lock folder beside it, compared nothing.
+
 Gate simulation passed on the synthesized and final netlists at every level.
 The bench time is the sign-off command's processor time for all runs, on a
 machine that was running the rest of the sign-off beside them. It is within
