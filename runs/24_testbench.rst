@@ -333,8 +333,8 @@ only, failed as it must.
    ============== ====== ===== ======== ======= ================= ===============
 
 CI (``.ci/run``) passed from a clean clone of commit ``543c942``, which
-changes only comments in the testbench and the patch's make file, with an
-empty home folder in 10 minutes 33 seconds. It now runs ``make
+differs from ``eed1ea5`` in comments and documents only, with an empty home
+folder in 10 minutes 33 seconds. It now runs ``make
 bench-checks`` and the patched bench's four-state runs too, and its lock
 check, in a clone with no lock folder beside it, compared nothing.
 
