@@ -321,16 +321,16 @@ only, failed as it must.
 
 .. table:: Function checks in the whole sign-off
 
-   ============== ====== ===== ======== ======= ================= ===============
-   level          runs   bench mutants  control lines, branches  bench time (s)
-                         check                  (%)
-   ============== ====== ===== ======== ======= ================= ===============
-   A              8      pass  30 of 30 18 of 20 99.54, 97.97      29.3
-   B              8      pass  30 of 30 18 of 20 99.54, 97.97      29.3
-   A1             10     pass  30 of 30 18 of 20 99.54, 98.00      33.7
-   B1             10     pass  30 of 30 18 of 20 99.54, 98.00      33.4
-   square         8      pass  30 of 30 18 of 20 99.54, 97.97      27.0
-   ============== ====== ===== ======== ======= ================= ===============
+   ======== ===== ========= ========== ========== ================= ==============
+   level    runs  bench     mutants    control    lines, branches   bench time (s)
+                  check                           (%)
+   ======== ===== ========= ========== ========== ================= ==============
+   A        8     pass      30 of 30   18 of 20   99.54, 97.97      29.3
+   B        8     pass      30 of 30   18 of 20   99.54, 97.97      29.3
+   A1       10    pass      30 of 30   18 of 20   99.54, 98.00      33.7
+   B1       10    pass      30 of 30   18 of 20   99.54, 98.00      33.4
+   square   8     pass      30 of 30   18 of 20   99.54, 97.97      27.0
+   ======== ===== ========= ========== ========== ================= ==============
 
 CI (``.ci/run``) passed from a clean clone of commit ``543c942``, which
 differs from ``eed1ea5`` in comments and documents only, with an empty home
