@@ -52,7 +52,8 @@ eco-function-checks: eco-sources
 # patched design has.
 # eco-bench-sim runs the patched bench in the simulator, four-state, which
 # builds it without BENCH_PERIOD_NS, so that it takes the period at run time.
-ECO_TESTS ?= workload frames collisions malformed tables core_reset settings random_start keep_holes keep_holes_resets
+comma := ,
+ECO_TESTS ?= $(BENCH_TESTS) $(patsubst +test=%,%,$(subst $(comma), ,$(ECO_RUNS)))
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(shell grep -v '^ *\#' $(RTL_FILE_LIST)))
 ECO_VERILATOR_OPTIONS = $(RTL_VERILATOR_OPTIONS) -DBENCH_PERIOD_NS=$(BENCH_PERIOD_NS) \
     --cc --main --exe --prefix Vbench --top-module muslin_dru_tb -o bench \
@@ -88,25 +89,13 @@ eco-bench: eco-sources
 	@$(call eco_verilate,$(ECO_DIR)/bench,$(addprefix $(ECO_DIR)/,$(POWER_PROBE_BENCH)))
 	@$(call eco_run_all,$(ECO_DIR)/bench,$(ECO_DIR)/bench/obj/bench)
 
-eco-bench-locked: ECO_TESTS = workload frames collisions malformed tables core_reset settings random_start
+eco-bench-locked: ECO_TESTS = $(BENCH_TESTS)
 eco-bench-locked: eco-sources
 	@$(call eco_verilate,$(ECO_DIR)/bench_locked,$(POWER_PROBE_BENCH))
 	@$(call eco_run_all,$(ECO_DIR)/bench_locked,$(ECO_DIR)/bench_locked/obj/bench)
 
-# The random start asks for Verilator's own plusargs, so the simulator leaves it out.
-ECO_SIM_TESTS ?= $(filter-out random_start,$(ECO_TESTS))
+# The loop is the bench checks' (tests/bench/bench.mk), which leave out the random start.
+ECO_SIM_TESTS ?= $(ECO_TESTS)
 
 eco-bench-sim: eco-sources
-	@mkdir -p $(ECO_DIR)/sim
-	@status=0; \
-	for test in $(ECO_SIM_TESTS); do \
-	    log=$(ECO_DIR)/sim/$$test.log; \
-	    start=$$(date +%s.%N); \
-	    if $(SIM_NETLIST) muslin_dru_tb $$log $(ECO_RTL) $(addprefix $(ECO_DIR)/,$(POWER_PROBE_BENCH)) \
-	           +test=$$test +period_ns=$(BENCH_PERIOD_NS) > /dev/null && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
-	    then verdict=pass; else verdict=FAIL; status=1; fi; \
-	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    printf "eco: %-18s %s in the simulator in %5.1f s\n" $$test $$verdict $$seconds; \
-	    [ $$verdict = pass ] || { grep -m 5 'ERROR\|BENCH FAIL\|rror' $$log; echo "eco: see $$log"; }; \
-	done; \
-	exit $$status
+	@$(call bench_sim_all,eco,$(ECO_DIR)/sim,$(ECO_SIM_TESTS),$(ECO_RTL) $(addprefix $(ECO_DIR)/,$(POWER_PROBE_BENCH)))

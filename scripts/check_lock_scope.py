@@ -33,8 +33,9 @@ def problems_of(path, files, whole, no_lock_folder):
     lock = checks.get("lock")
     if lock is None:
         problems.append("the lock check did not run")
-    elif no_lock_folder and lock.get("status") == "n/a" and "no ../shared/lock" in json.dumps(lock):
-        found = "no lock folder beside this clone, so the lock check compared nothing"
+    elif (no_lock_folder and lock.get("status") == "n/a" and not lock.get("items")
+          and any("nothing was compared" in note for note in lock.get("notes", []))):
+        found = f"the lock check compared nothing ({'; '.join(lock.get('notes', []))})"
     else:
         for item in lock.get("items", []):
             if item.get("name") == "files":

@@ -113,17 +113,22 @@ bench-settings-broken: $(if $(BENCH_BROKEN_SOURCE),eco-sources)
 	    echo "bench-settings-broken: $(BENCH_BROKEN)$(if $(BENCH_BROKEN_SOURCE), on the patched design): frame $$frame fails: $$(grep -m 1 "ERROR frame $$frame output row" $$log)"; \
 	done
 
+# Four-state runs of a bench, a log each in FOLDER; the random start asks for
+# Verilator's own plusargs, so it is left out.
+# $(call bench_sim_all,LABEL,FOLDER,TESTS,SOURCES)
+bench_sim_all = mkdir -p $(2); status=0; \
+    for test in $(filter-out random_start,$(3)); do \
+        log=$(2)/$$test.log; \
+        start=$$(date +%s.%N); \
+        if $(SIM_NETLIST) muslin_dru_tb $$log $(4) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > /dev/null \
+               && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+        then verdict=pass; else verdict=FAIL; status=1; fi; \
+        seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+        printf "$(1): %-18s %s in the simulator in %5.1f s\n" $$test $$verdict $$seconds; \
+        [ $$verdict = pass ] || { grep -m 5 'ERROR\|BENCH FAIL\|rror' $$log; echo "$(1): see $$log"; }; \
+    done; \
+    exit $$status
+
 # Four-state runs on the RTL as released
 bench-sim:
-	@mkdir -p $(BENCH_DIR)/sim; status=0; \
-	for test in $(filter-out random_start,$(BENCH_TESTS)); do \
-	    log=$(BENCH_DIR)/sim/$$test.log; \
-	    start=$$(date +%s.%N); \
-	    if $(SIM_NETLIST) muslin_dru_tb $$log $(RTL_FILES) $(POWER_PROBE_BENCH) +test=$$test +period_ns=$(BENCH_PERIOD_NS) \
-	           > /dev/null && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
-	    then verdict=pass; else verdict=FAIL; status=1; fi; \
-	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    printf "bench-sim: %-12s %s in the simulator in %5.1f s\n" $$test $$verdict $$seconds; \
-	    [ $$verdict = pass ] || { grep -m 5 'ERROR\|BENCH FAIL\|rror' $$log; echo "bench-sim: see $$log"; }; \
-	done; \
-	exit $$status
+	@$(call bench_sim_all,bench-sim,$(BENCH_DIR)/sim,$(BENCH_TESTS),$(RTL_FILES) $(POWER_PROBE_BENCH))
