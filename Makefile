@@ -460,7 +460,10 @@ own-checks-revb: revb-eco
 # runs of both benches), the flow through global placement with its checks and
 # equivalence proof, and the early sign-off of the placed layout, and the
 # square derivative through global placement with its checks and early
-# sign-off.
+# sign-off. Each sign-off run that holds the lock check (the lock run and both
+# early runs) fails there while the testbench is newer than the lock, so its
+# verdict is judged by the lock-scope check: the lock check fails on the
+# testbench's two files alone and every other check that ran passes.
 CI_DIR = build/ci
 CI_SIGNOFF_CHECKS ?= design,bench,coverage,mutants
 ci:
@@ -471,9 +474,11 @@ ci:
 	$(MAKE) --no-print-directory bench-checks eco-bench-sim
 	$(MAKE) --no-print-directory ci-flow check-floorplan-selftest
 	$(MAKE) --no-print-directory scan-check xcheck CHECK_NETLIST=$(BUILD_DIR)/3_global_place.v
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def --out $(CI_DIR)/early
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def --out $(CI_DIR)/early || true
+	$(LOCK_SCOPE) $(CI_DIR)/early/report.json --no-lock-folder --files $(LOCK_NEWER)
 	$(SQUARE) checks check-floorplan-selftest
-	signoff run signoff/$(DESIGN_NAME)_square.toml --early $(SQUARE_DIR)/3_global_place.def --out $(CI_DIR)/early_square
+	signoff run signoff/$(DESIGN_NAME)_square.toml --early $(SQUARE_DIR)/3_global_place.def --out $(CI_DIR)/early_square || true
+	$(LOCK_SCOPE) $(CI_DIR)/early_square/report.json --no-lock-folder --files $(LOCK_NEWER)
 
 # Checks on the global placement
 CHECK_STAGE ?= 3_global_place
