@@ -38,8 +38,8 @@ least processor time, since the machine varied by up to 50% from run to run.
    ==================================== ======= ======
 
 A run-time delay costs about a third more. Revision A1's ten runs took
-33.7 s of processor time in the whole sign-off below, so they would take
-about 44 s that way, over sign-off's 40 s for all runs. The design
+33.7 s of processor time in the whole sign-off of commit ``eed1ea5`` below,
+so they would take about 44 s that way, over sign-off's 40 s for all runs. The design
 description's bench defines therefore give ``BENCH_PERIOD_NS=7.518``,
 which makes every delay a constant, and a run whose ``+period_ns`` differs
 from it by more than 0.5 ps fails. A build without the define takes the
@@ -332,12 +332,6 @@ only, failed as it must.
    square   8     pass      30 of 30   18 of 20   99.54, 97.97      27.0
    ======== ===== ========= ========== ========== ================= ==============
 
-CI (``.ci/run``) passed from a clean clone of commit ``543c942``, which
-differs from ``eed1ea5`` in comments and documents only, with an empty home
-folder in 10 minutes 33 seconds. It now runs ``make
-bench-checks`` and the patched bench's four-state runs too, and its lock
-check, in a clone with no lock folder beside it, compared nothing.
-
 Gate simulation passed on the synthesized and final netlists at every level.
 The bench time is the sign-off command's processor time for all runs, on a
 machine that was running the rest of the sign-off beside them. It is within
@@ -349,3 +343,56 @@ recorded, and the record check passed at every level, so no figure moved and
 ``runs/signoff.csv`` was not renewed. Slack, power and IR drop are those of
 release 1.3 (setup +0.680, +0.290, +0.579, +0.285 and +0.893 ns; hold
 +0.116 ns and +0.111 ns at the square).
+
+The same whole sign-off was run again from a clean clone of commit
+``49ed066``, beside the lock folder with an empty home folder, in 95
+minutes with nothing else on the machine. It differs from ``eed1ea5`` in
+the landing check, in one four-state loop for both benches, in the patched
+bench's run lists (now taken from the design description), in the
+lock-scope check and in the order of two comment lines of the testbench.
+The outcome was the same: SIGNOFF FAIL at each level on
+the lock check alone (29, 30, 30, 30 and 29 checks passed), ``make
+lock-scope`` passed on the five reports and its self-test failed as it
+must, each final DEF byte for byte as in the release 1.3 run, the record
+check passed at every level, gate simulation passed, and every own check
+passed (the floorplan check with its self-test cases, scan shift and the
+four-state check at every level, the view check with 17 of 17 self-test
+cases, the unit tests with 4 of 4 broken copies caught).
+
+.. table:: Function checks in the whole sign-off of ``49ed066``
+
+   ======== ===== ========= ========== ========== ================= ==============
+   level    runs  bench     mutants    control    lines, branches   bench time (s)
+                  check                           (%)
+   ======== ===== ========= ========== ========== ================= ==============
+   A        8     pass      30 of 30   18 of 20   99.54, 97.97      31.7
+   B        8     pass      30 of 30   18 of 20   99.54, 97.97      20.5
+   A1       10    pass      30 of 30   18 of 20   99.54, 98.00      35.5
+   B1       10    pass      30 of 30   18 of 20   99.54, 98.00      35.6
+   square   8     pass      30 of 30   18 of 20   99.54, 97.97      28.5
+   ======== ===== ========= ========== ========== ================= ==============
+
+Here the bench time is the sum of the simulator's processor time over the
+runs' logs. The sign-off command runs the bench beside its other checks, so
+the times vary with what runs beside them (B's 20.5 s against A's 31.7 s
+for the same eight runs). Revision B1's 35.6 s leaves 4.4 s of the 40 s;
+the settings run took 10.1 to 10.4 s of it at A1 and B1.
+
+Landing check
+-------------
+
+CI (``.ci/run``) passed from a clean clone of commit ``543c942``, which
+differs from ``eed1ea5`` in comments and documents only, with an empty home
+folder in 10 minutes 33 seconds, and from ``73bf6f1`` in 9 minutes 37
+seconds. Both clones were made where no lock folder lies beside them, so
+their lock checks compared nothing. The landing check of commit ``175714c``
+runs beside the lock folder and failed there after 594 s: the early
+sign-off runs of the placed layouts hold the lock check, which fails on the
+testbench's two files, and ``make ci`` judged their verdict alone. Commit
+``49ed066`` judges both early runs by the lock-scope check, as the lock
+run already was. From a clean clone of ``49ed066`` placed beside the lock
+folder, with an empty home folder, ``.ci/run`` then passed in 11 minutes 29
+seconds: the lock run and both early runs failed on the testbench's two
+files alone, and the lock-scope check passed on each of the three reports.
+Trial runs of the landing check are now made from a clone beside the lock
+folder.

@@ -94,6 +94,10 @@ named, with the testbench of the commit given in the testbench record.
    After the review, bench checks         A, A1       8, 10   --        --           --           pass
    Whole sign-off, clean clone            all five    8, 10   30, 18    99.54, 97.97 27.0-33.7 s  lock fails
                                                                                                   alone
+   Whole sign-off, clean clone of         all five    8, 10   30, 18    99.54, 97.97 20.5-35.6 s  lock fails
+   ``49ed066``                                                                                    alone
+   CI, clean clone of ``49ed066``         A, square   8       30, 18    99.54, 97.97 --           pass,
+   beside the lock folder                                                                         11 min
    ====================================== =========== ======= ========= ============ ============ ===========
 
 The release 1.3 testbench caught 16 of the 20 control mutants at revisions
