@@ -463,22 +463,27 @@ own-checks-revb: revb-eco
 # sign-off. Each sign-off run that holds the lock check (the lock run and both
 # early runs) fails there while the testbench is newer than the lock, so its
 # verdict is judged by the lock-scope check: the lock check fails on the
-# testbench's two files alone and every other check that ran passes.
+# testbench's two files alone and every other check that ran passes. A run
+# that cannot read its configuration (exit 2) fails at once, and a report
+# left from an earlier run is removed first.
+# $(call signoff_lock_scoped,ARGUMENTS,FOLDER)
+signoff_lock_scoped = rm -f $(2)/report.json; status=0; \
+    signoff run $(1) --out $(2) || status=$$?; \
+    [ $$status -le 1 ] || exit $$status; \
+    $(LOCK_SCOPE) $(2)/report.json --no-lock-folder --files $(LOCK_NEWER)
+
 CI_DIR = build/ci
 CI_SIGNOFF_CHECKS ?= design,bench,coverage,mutants
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
-	signoff run signoff/$(DESIGN_NAME).toml --only lock --out $(CI_DIR)/lock || true
-	$(LOCK_SCOPE) $(CI_DIR)/lock/report.json --no-lock-folder --files $(LOCK_NEWER)
+	$(call signoff_lock_scoped,signoff/$(DESIGN_NAME).toml --only lock,$(CI_DIR)/lock)
 	$(MAKE) --no-print-directory eco-rtl-checks
 	$(MAKE) --no-print-directory bench-checks eco-bench-sim
 	$(MAKE) --no-print-directory ci-flow check-floorplan-selftest
 	$(MAKE) --no-print-directory scan-check xcheck CHECK_NETLIST=$(BUILD_DIR)/3_global_place.v
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def --out $(CI_DIR)/early || true
-	$(LOCK_SCOPE) $(CI_DIR)/early/report.json --no-lock-folder --files $(LOCK_NEWER)
+	$(call signoff_lock_scoped,signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def,$(CI_DIR)/early)
 	$(SQUARE) checks check-floorplan-selftest
-	signoff run signoff/$(DESIGN_NAME)_square.toml --early $(SQUARE_DIR)/3_global_place.def --out $(CI_DIR)/early_square || true
-	$(LOCK_SCOPE) $(CI_DIR)/early_square/report.json --no-lock-folder --files $(LOCK_NEWER)
+	$(call signoff_lock_scoped,signoff/$(DESIGN_NAME)_square.toml --early $(SQUARE_DIR)/3_global_place.def,$(CI_DIR)/early_square)
 
 # Checks on the global placement
 CHECK_STAGE ?= 3_global_place

@@ -95,7 +95,5 @@ eco-bench-locked: eco-sources
 	@$(call eco_run_all,$(ECO_DIR)/bench_locked,$(ECO_DIR)/bench_locked/obj/bench)
 
 # The loop is the bench checks' (tests/bench/bench.mk), which leave out the random start.
-ECO_SIM_TESTS ?= $(ECO_TESTS)
-
 eco-bench-sim: eco-sources
-	@$(call bench_sim_all,eco,$(ECO_DIR)/sim,$(ECO_SIM_TESTS),$(ECO_RTL) $(addprefix $(ECO_DIR)/,$(POWER_PROBE_BENCH)))
+	@$(call bench_sim_all,eco,$(ECO_DIR)/sim,$(ECO_TESTS),$(ECO_RTL) $(addprefix $(ECO_DIR)/,$(POWER_PROBE_BENCH)))
