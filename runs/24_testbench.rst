@@ -395,4 +395,8 @@ folder, with an empty home folder, ``.ci/run`` then passed in 11 minutes 29
 seconds: the lock run and both early runs failed on the testbench's two
 files alone, and the lock-scope check passed on each of the three reports.
 Trial runs of the landing check are now made from a clone beside the lock
-folder.
+folder. Commit ``60617e7`` puts the three lock-scoped runs into one make
+function, which removes an earlier report first and fails at once when the
+sign-off command cannot read its configuration (exit 2, seen on a missing
+configuration file); ``.ci/run`` passed from a clean clone of it beside
+the lock folder, with an empty home folder, in 9 minutes 7 seconds.

@@ -98,6 +98,8 @@ named, with the testbench of the commit given in the testbench record.
    ``49ed066``                                                                                    alone
    CI, clean clone of ``49ed066``         A, square   8       30, 18    99.54, 97.97 --           pass,
    beside the lock folder                                                                         11 min
+   CI, clean clone of ``60617e7``         A, square   8       30, 18    99.54, 97.97 --           pass,
+   beside the lock folder                                                                         9 min
    ====================================== =========== ======= ========= ============ ============ ===========
 
 The release 1.3 testbench caught 16 of the 20 control mutants at revisions
