@@ -13,7 +13,9 @@ global_route -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing
 repair_limits -cap_margin $capacitance_margin -slew_margin $slew_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$global_route_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 global_route -start_incremental

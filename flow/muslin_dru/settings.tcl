@@ -42,6 +42,10 @@ set hold_margin 0.1
 set capacitance_margin 15
 set slew_margin 10
 
+# Hold is repaired on the global routes' estimates as well as after the
+# clock tree and on routed wires.
+set global_route_hold_repair 1
+
 # On routed wires, setup is repaired to this margin at the slow corner (ns),
 # which leaves room for the metal-only changes that the spares serve.
 set routed_setup_margin 0.4

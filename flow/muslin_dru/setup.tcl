@@ -5,6 +5,10 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_THREADS)
 source $::env(PNR_HOOKS)
 source flow/muslin_dru/settings.tcl
+# A level may change some settings in a file of its own.
+if {[info exists ::env(LEVEL_SETTINGS_FILE)] && $::env(LEVEL_SETTINGS_FILE) ne ""} {
+    source $::env(LEVEL_SETTINGS_FILE)
+}
 
 # Corners
 # A session for one corner's views or reports names it in CORNERS.
