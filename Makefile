@@ -12,16 +12,21 @@ include flow/muslin_dru/config.mk
 -include eco/eco.mk
 -include tests/bench/bench.mk
 
-BUILD_DIR ?= build/$(DESIGN_NAME)$(if $(filter square,$(LEVEL)),_square)
+BUILD_DIR ?= build/$(DESIGN_NAME)$(if $(filter square fast,$(LEVEL)),_$(LEVEL))
 export BUILD_DIR
 
 FLOW := flow/muslin_dru
-REVB_SDC_FILE := constraints/$(DESIGN_NAME)_revb_func.sdc
-SETUP := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(FLOW)/scale_rules.py $(PNR_HOOKS)
+# The routed repair of revision A works to revision B's constraints (flow
+# eco stage); the speed grade has no revision B and works to its own.
+REVB_SDC_FILE := $(if $(filter fast,$(LEVEL)),$(SDC_FILE),constraints/$(DESIGN_NAME)_revb_func.sdc)
+SETUP := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(FLOW)/scale_rules.py $(PNR_HOOKS) $(LEVEL_SETTINGS_FILE)
 STAGE := $(FLOW)/run_stage.sh
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 RTL_FILES = $(shell grep -v '^ *\#' $(RTL_FILE_LIST))
-KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)
+# A level's own settings that its files do not show (the speed grade's
+# period and RTL defines) count as kit settings of every stage.
+LEVEL_SETTINGS = $(CORE_PERIOD_NS) $(RTL_DEFINES)
+KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)$(if $(strip $(LEVEL_SETTINGS)), $(strip $(LEVEL_SETTINGS)))
 
 .PHONY: all synth floorplan pdn global_place place cts global_route route eco final gds views final-image \
         layout picture signoff own-checks own-checks-revb ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean \
@@ -169,19 +174,21 @@ final-image: final
 
 layout: gds views final-image
 
-# The committed pictures of both routed revisions and the square derivative,
-# the square's placement and both outlines' congested gcells in the first
-# global route (yellow to red by excess), reduced to 64 colours,
+# The committed pictures of both routed revisions, the square derivative and
+# the speed grade, the square's placement and both outlines' congested
+# gcells in the first global route (yellow to red by excess), reduced to 64
+# colours,
 # and of revision A1's change: spare groups (blue, orange where taken) and
 # the changed nets' wires (red).
 PICTURE_PYTHON ?= /usr/bin/python3
-picture: final-image revb-image reva1-eco square-final-image
+picture: final-image revb-image reva1-eco square-final-image fast-final-image
 	convert $(BUILD_DIR)/final/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME).png
 	convert $(REVB_FINAL)/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_revb.png
 	$(PICTURE_PYTHON) scripts/eco_picture.py $(REVA1_DIR)/final/$(DESIGN_NAME).def --lef $(CELL_LEF) $(MACRO_LEFS) \
 	    --changed $(REVA1_DIR)/eco_changed.txt --mapping $(REVA1_DIR)/reports/eco_mapping.txt --out $(REVA1_DIR)/change.png
 	convert $(REVA1_DIR)/change.png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_reva1.png
 	convert $(SQUARE_DIR)/final/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_square.png
+	convert $(FAST_DIR)/final/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_fast.png
 	convert $(SQUARE_DIR)/3_place.png -resize 500x500 -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_square_place.png
 	$(foreach level,$(BUILD_DIR) $(SQUARE_DIR), \
 	    $(PICTURE_PYTHON) scripts/congestion_map.py $(level)/4_cts.def $(level)/reports/5_congestion.rpt \
@@ -315,6 +322,19 @@ square:
 square-%:
 	@$(SQUARE) $*
 
+# Speed grade
+# Revision A's function, outline, pins and macros at 150 MHz, from the
+# level's own constraints, built in a folder of its own:
+# make fast-TARGET runs TARGET for it.
+FAST_DIR := build/$(DESIGN_NAME)_fast
+FAST := $(MAKE) --no-print-directory LEVEL=fast BUILD_DIR=$(FAST_DIR)
+
+fast:
+	@$(FAST) layout
+
+fast-%:
+	@$(FAST) $*
+
 # Clock arrivals of a level's final layout with sign-off's cell Liberty, a
 # corner a session, and the comparison of revision A with the square derivative
 clock-report: views
@@ -388,36 +408,48 @@ define handoff_folder
 	@echo "handoff: $(2)"; ls $(2)
 endef
 
-handoff: layout revb reva1 revb1 square
+handoff: layout revb reva1 revb1 square fast
 	$(call handoff_folder,$(BUILD_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_a,$(DESIGN_NAME))
 	$(call handoff_folder,$(REVB_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b,$(DESIGN_NAME)_revb)
 	$(call handoff_folder,$(REVA1_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_a1,$(DESIGN_NAME)_reva1)
 	$(call handoff_folder,$(REVB1_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b1,$(DESIGN_NAME)_revb1)
 	$(call handoff_folder,$(SQUARE_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_square,$(DESIGN_NAME)_square)
+	$(call handoff_folder,$(FAST_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_fast,$(DESIGN_NAME)_fast)
 
-# Whole sign-off: the sign-off command on the five levels, one after the
+# Whole sign-off: the sign-off command on the six levels, one after the
 # other, then the project's own checks on their final layouts, the check of
 # their views against them, and the units' differential tests against
 # release 1.0.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv; FAST_SIGNOFF_ARGS, which
+# defaults to it, applies to the speed grade alone.
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS = $(DESIGN_NAME) $(DESIGN_NAME)_revb $(DESIGN_NAME)_reva1 $(DESIGN_NAME)_revb1 $(DESIGN_NAME)_square
+FAST_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_LEVELS = $(DESIGN_NAME) $(DESIGN_NAME)_revb $(DESIGN_NAME)_reva1 $(DESIGN_NAME)_revb1 $(DESIGN_NAME)_square \
+    $(DESIGN_NAME)_fast
 
-signoff: layout revb reva1 revb1 square
+signoff: layout revb reva1 revb1 square fast
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    if [ $$level = $(DESIGN_NAME)_fast ]; then args="$(FAST_SIGNOFF_ARGS)"; else args="$(SIGNOFF_ARGS)"; fi; \
+	    signoff run signoff/$$level.toml $$args || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
 	$(MAKE) --no-print-directory own-checks-reva1 || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb1 || status=1; \
 	$(MAKE) --no-print-directory square-own-checks || status=1; \
+	$(MAKE) --no-print-directory fast-own-checks || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
 	$(MAKE) --no-print-directory unit-diff unit-diff-selftest || status=1; \
 	exit $$status
 
 # Each level's layout fails the check with the self-test cases of its own rules.
-LEVEL_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,tests/cases/spares/*.json)
-PLACED_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,tests/cases/*.json tests/cases/spares/*.json)
+# The speed grade's spare groups follow its own placement, so the case that
+# moves a group away names one of its own.
+SPARE_CASES = $(if $(filter fast,$(LEVEL)),$(filter-out %/group_moved_away.json,$(wildcard tests/cases/spares/*.json)) \
+    tests/cases/fast/*.json,tests/cases/spares/*.json)
+LEVEL_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,$(SPARE_CASES))
+PLACED_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,tests/cases/*.json $(SPARE_CASES))
 
 own-checks: final
 	$(FLOORPLAN_CHECK) $(BUILD_DIR)/final/$(DESIGN_NAME).def
@@ -438,10 +470,10 @@ own-checks-revb: revb-eco
 # design's bench for revisions A1 and B1, the bench's own checks (other
 # periods, faults, the settings run against broken copies, four-state runs
 # of both benches), the flow through global placement with its checks and
-# equivalence proof, and the early sign-off of the placed layout, and the
-# square derivative through global placement with its checks and early
-# sign-off. Each sign-off run stops the check unless its verdict is PASS
-# or, for --only and --early, PARTIAL.
+# equivalence proof, and the early sign-off of the placed layout, the square
+# derivative through global placement with its checks and early sign-off,
+# and the speed grade as revision A. Each sign-off run stops the check
+# unless its verdict is PASS or, for --only and --early, PARTIAL.
 CI_DIR = build/ci
 CI_SIGNOFF_CHECKS ?= design,bench,coverage,mutants
 ci:
@@ -454,10 +486,13 @@ ci:
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def --out $(CI_DIR)/early
 	$(SQUARE) checks check-floorplan-selftest
 	signoff run signoff/$(DESIGN_NAME)_square.toml --early $(SQUARE_DIR)/3_global_place.def --out $(CI_DIR)/early_square
+	$(FAST) ci-flow check-floorplan-selftest
+	$(FAST) scan-check xcheck CHECK_NETLIST=$(FAST_DIR)/3_global_place.v
+	signoff run signoff/$(DESIGN_NAME)_fast.toml --early $(FAST_DIR)/3_global_place.def --out $(CI_DIR)/early_fast
 
 # Checks on the global placement
 CHECK_STAGE ?= 3_global_place
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(LEFS) --level $(LEVEL) --target $(TARGET_UTILIZATION_PCT) \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(LEFS) --level $(if $(filter square,$(LEVEL)),square,a) --target $(TARGET_UTILIZATION_PCT) \
                   --tolerance $(UTILIZATION_TOLERANCE_PCT) --keepout-width $(KEEPOUT_WIDTH_UM) \
                   --keepout-height $(KEEPOUT_HEIGHT_UM) --channel $(MACRO_CHANNEL_UM) --chains $(SCAN_CHAINS) \
                   --spares $(FLOW)/settings.tcl
@@ -494,3 +529,17 @@ ci-flow: checks equiv
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Worst setup slack by path class of a saved stage at the slow corner:
+# make path-classes CLASS_STAGE=3_place (or fast-path-classes)
+CLASS_STAGE ?= 3_place
+path-classes:
+	@mkdir -p $(BUILD_DIR)/reports
+	@REPORT_STAGE=$(CLASS_STAGE) CORNERS=slow $(PNR) $(FLOW)/path_classes.tcl > $(BUILD_DIR)/logs/path_classes.log 2>&1 \
+	    || { tail -n 20 $(BUILD_DIR)/logs/path_classes.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/path_classes_$(subst /,_,$(CLASS_STAGE)).txt
+
+# A script of one's own in the flow's settings, for exploration:
+# make run-script SCRIPT=FILE (or fast-run-script)
+run-script:
+	@$(if $(CORNERS),CORNERS="$(CORNERS)") $(PNR) $(SCRIPT)

@@ -1,6 +1,6 @@
 # Checks on the gate netlist: scan shift and unknowns after reset
 
-CHECKS_DIR ?= build/checks$(if $(filter square,$(LEVEL)),_square)
+CHECKS_DIR ?= build/checks$(if $(filter square fast,$(LEVEL)),_$(LEVEL))
 
 # The routed netlist once it exists, else the placed one. The chains are
 # traced in the DEF beside the netlist where there is one.

@@ -5,34 +5,39 @@ VIEWS_WORK = build/views_work
 VIEWS_CHECK = python3 scripts/check_views.py
 VIEWS_GDS_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_views.py
 VIEW_CORNERS = slow typ fast
-VIEW_REVISIONS = a b a1 b1 square
+VIEW_REVISIONS = a b a1 b1 square fast
 
 # Sign-off's folder of each corner
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
 
-# Build folder, func constraints, sign-off run and Liberty models of each revision
+# Build folder, func constraints, sign-off run and Liberty models of each
+# revision; the speed grade's constraints take the period from the level.
 VIEWS_BUILD_a = $(BUILD_DIR)
 VIEWS_BUILD_b = $(REVB_DIR)
 VIEWS_BUILD_a1 = $(REVA1_DIR)
 VIEWS_BUILD_b1 = $(REVB1_DIR)
 VIEWS_BUILD_square = $(SQUARE_DIR)
+VIEWS_BUILD_fast = $(FAST_DIR)
 VIEWS_SDC_a = $(SDC_FILE)
 VIEWS_SDC_b = $(REVB_SDC_FILE)
 VIEWS_SDC_a1 = $(SDC_FILE)
 VIEWS_SDC_b1 = $(REVB_SDC_FILE)
 VIEWS_SDC_square = $(SDC_FILE)
+VIEWS_SDC_fast = $(FAST_SDC_FILE)
 VIEWS_SIGNOFF_a ?= build/signoff/$(DESIGN_NAME)
 VIEWS_SIGNOFF_b ?= build/signoff/$(DESIGN_NAME)_revb
 VIEWS_SIGNOFF_a1 ?= build/signoff/$(DESIGN_NAME)_reva1
 VIEWS_SIGNOFF_b1 ?= build/signoff/$(DESIGN_NAME)_revb1
 VIEWS_SIGNOFF_square ?= build/signoff/$(DESIGN_NAME)_square
+VIEWS_SIGNOFF_fast ?= build/signoff/$(DESIGN_NAME)_fast
 VIEWS_MODELS_a ?= $(VIEWS_BUILD_a)/final
 VIEWS_MODELS_b ?= $(VIEWS_BUILD_b)/final
 VIEWS_MODELS_a1 ?= $(VIEWS_BUILD_a1)/final
 VIEWS_MODELS_b1 ?= $(VIEWS_BUILD_b1)/final
 VIEWS_MODELS_square ?= $(VIEWS_BUILD_square)/final
+VIEWS_MODELS_fast ?= $(VIEWS_BUILD_fast)/final
 
 # On the layouts of revisions A, B, A1 and B1, with routed wires timed as
 # sign-off times them, the model's port slack lies at most 59 ps from
@@ -49,7 +54,7 @@ VIEWS_TOLERANCE_NS = 0.070
 # $(call view_session,REVISION,CORNER,LIBERTY,OUT): the model's port slack in a wrapper
 view_session = rm -f $(4); \
     $(VIEWS_CHECK) wrapper $(3) $(dir $(4))wrapper.v > /dev/null && \
-    CORNERS=$(2) MODEL_LIB=$(3) MODEL_LEF=$(VIEWS_BUILD_$(1))/final/views/$(DESIGN_NAME).lef \
+    $(if $(filter fast,$(1)),CORE_PERIOD_NS=$(FAST_CORE_PERIOD_NS)) CORNERS=$(2) MODEL_LIB=$(3) MODEL_LEF=$(VIEWS_BUILD_$(1))/final/views/$(DESIGN_NAME).lef \
     MODEL_WRAPPER=$(dir $(4))wrapper.v FUNC_SDC=$(VIEWS_SDC_$(1)) MODEL_SLACK=$(4) \
     SIGNOFF_TSV=$(VIEWS_SIGNOFF_$(1))/timing/func/$(SIGNOFF_CORNER_$(2))/sta.tsv \
     $(PNR) $(FLOW)/model_check.tcl > $(4:.tsv=.log) 2>&1 \

@@ -34,8 +34,20 @@ VIEW_TYP_LIBS = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(wordlist 
 VIEW_FAST_LIBS = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordlist 2,$(words $(FAST_LIBS)),$(FAST_LIBS))
 
 # Constraints
+# The speed grade muslin_dru_fast has constraints of its own, which take the
+# core period from the level: its design description's first clock.
+FAST_SDC_FILE = constraints/muslin_dru_fast_func.sdc
+FAST_SHIFT_SDC_FILE = constraints/muslin_dru_fast_shift.sdc
+FAST_CORE_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' designs/muslin_dru_fast.json)
+ifeq ($(LEVEL),fast)
+export SDC_FILE = $(FAST_SDC_FILE)
+export SHIFT_SDC_FILE = $(FAST_SHIFT_SDC_FILE)
+export CORE_PERIOD_NS := $(FAST_CORE_PERIOD_NS)
+export LEVEL_SETTINGS_FILE = flow/muslin_dru/settings_fast.tcl
+else
 export SDC_FILE = constraints/muslin_dru_func.sdc
 export SHIFT_SDC_FILE = constraints/muslin_dru_shift.sdc
+endif
 
 # Synthesis
 export RTL_FILE_LIST ?= rtl/files.f
