@@ -337,6 +337,7 @@ fast-%:
 
 # Clock arrivals of a level's final layout with sign-off's cell Liberty, a
 # corner a session, and the comparison of revision A with the square derivative
+# and the speed grade
 clock-report: views
 	@for corner in slow fast; do \
 	    STAGE_INPUTS="$(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME)_$$corner.spef $(SDC_FILE) $(SETUP) \
@@ -348,9 +349,10 @@ clock-report: views
 	@cat $(BUILD_DIR)/reports/clock_tree_slow.txt $(BUILD_DIR)/reports/clock_tree_fast.txt
 
 COMPARE_LEVELS = a=$(BUILD_DIR):build/signoff/$(DESIGN_NAME)/report.json \
-    square=$(SQUARE_DIR):build/signoff/$(DESIGN_NAME)_square/report.json
+    square=$(SQUARE_DIR):build/signoff/$(DESIGN_NAME)_square/report.json \
+    fast=$(FAST_DIR):build/signoff/$(DESIGN_NAME)_fast/report.json
 
-compare-levels: clock-report square-clock-report
+compare-levels: clock-report square-clock-report fast-clock-report
 	python3 scripts/compare_levels.py $(COMPARE_LEVELS)
 
 # The flow's routed-wire timing against sign-off, on each level's final

@@ -14,7 +14,7 @@ POWER_GROUPS = ["clock", "sequential", "combinational", "macro"]
 CLOCK_GROUPS = [("core_clk_registers", "core_clk registers"), ("axi_clk_registers", "axi_clk registers"),
                 ("macros", "macros")]
 CLOCK_CORNERS = ["slow", "fast"]
-CLOCK_LINE = re.compile(r"(\w+)\s+(\d+)" + r"\s+(-?\d+\.\d+)" * 4)
+CLOCK_LINE = re.compile(r"(\w+)\s+(\d+)" + r"\s+(-?\d+\.\d+)" * 5)
 
 
 class Missing(Exception):
@@ -109,7 +109,7 @@ def clock_groups(build, corner):
         if match := CLOCK_LINE.fullmatch(line.strip()):
             if match[1] in found:
                 raise Missing(f"clock tree at {corner}: group {match[1]} twice in {path}")
-            found[match[1]] = (float(match[4]), float(match[6]))
+            found[match[1]] = (float(match[4]), float(match[6]), float(match[7]))
     for group, _ in CLOCK_GROUPS:
         if group not in found:
             raise Missing(f"clock tree at {corner}: no group {group} in {path}")
@@ -156,9 +156,10 @@ def level_column(build, report_path):
     for corner in CLOCK_CORNERS:
         groups = clock_groups(build, corner)
         for group, name in CLOCK_GROUPS:
-            insertion, skew = groups[group]
+            insertion, skew, slew = groups[group]
             rows.append((f"Insertion delay, {name}, {corner} (ns)", f"{insertion:.3f}"))
             rows.append((f"Skew, {name}, {corner} (ns)", f"{skew:.3f}"))
+            rows.append((f"Clock-pin slew, largest, {name}, {corner} (ns)", f"{slew:.3f}"))
     return rows
 
 

@@ -44,11 +44,20 @@ proc late_arrival {pin} {
     return $value
 }
 
+proc late_slew {pin} {
+    set value [get_property $pin slew_max]
+    if {![string is double -strict $value] || $value <= 0 || $value > 1e6} {
+        error "clock report: no late transition at [get_full_name $pin] ($value)"
+    }
+    return $value
+}
+
 set lines [list \
     "Clock arrivals of $design at the $corner corner, late rising edge with the constraints' derates, in ns" \
     "Every register that a clock reaches is counted, spare flops and lock-up latches included." \
-    "Insertion delay is the mean arrival and skew the spread (max - min) within a group." \
-    [format "%-20s %5s %7s %7s %7s %7s" group pins min mean max spread]]
+    "Insertion delay is the mean arrival and skew the spread (max - min) within a group;" \
+    "slew is the largest late transition at a clock pin of the group." \
+    [format "%-20s %5s %7s %7s %7s %7s %7s" group pins min mean max spread slew]]
 foreach {name pins} $groups {
     if {![llength $pins]} {
         error "clock report: no clock pins in group $name"
@@ -60,8 +69,9 @@ foreach {name pins} $groups {
     }
     set low [lindex $arrivals 0]
     set high [lindex $arrivals end]
-    lappend lines [format "%-20s %5d %7.3f %7.3f %7.3f %7.3f" $name [llength $arrivals] \
-        $low [expr {$sum / [llength $arrivals]}] $high [expr {$high - $low}]]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {late_slew $pin}]]
+    lappend lines [format "%-20s %5d %7.3f %7.3f %7.3f %7.3f %7.3f" $name [llength $arrivals] \
+        $low [expr {$sum / [llength $arrivals]}] $high [expr {$high - $low}] $slew]
 }
 
 file mkdir $build/reports
