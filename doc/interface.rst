@@ -14,7 +14,7 @@ Ports
    ======================= ===== ========= ========= =======================================================
    port                    dir   width     clock     description
    ======================= ===== ========= ========= =======================================================
-   core_clk                in    1                   core clock, 133 MHz
+   core_clk                in    1                   core clock, 133 MHz (150 MHz in the speed grade)
    axi_clk                 in    1                   AXI4-Lite clock, core_clk divided by two, in phase
    core_rst_n              in    1         core_clk  core reset, active low
    axi_rst_n               in    1         axi_clk   AXI4-Lite reset, active low

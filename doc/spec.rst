@@ -6,7 +6,9 @@ SoC. The depth engine delivers a 1024 x 768 depth map in the rectified frame of
 the infrared camera. Muslin-DRU re-projects that map onto the native 1024 x 768
 pixel grid of the color camera, so that every color pixel gets the depth of the
 nearest surface that lands on it, or 0 where none does. The block is one flat
-level, ``muslin_dru``, in IHP SG13G2 at 133 MHz, with 16 SRAM macros.
+level, ``muslin_dru``, in IHP SG13G2 at 133 MHz, with 16 SRAM macros, and a
+speed grade at 150 MHz, ``muslin_dru_fast`` (section Speed grade
+muslin_dru_fast).
 
 The ports, registers and the outcome of every request that can meet another
 are given in the Muslin-DRU interface specification. This document covers the
@@ -855,3 +857,82 @@ Q8). Revision A has no such cell, so its layout is unchanged. The
 integration notes give the square's pins, clock and IR figures in a section
 of their own, and its hand-off is a folder beside those of the revisions
 (design review, Q11).
+
+Speed grade muslin_dru_fast
+---------------------------
+
+The speed grade ``muslin_dru_fast`` is the same block for a product that runs
+the depth pipeline at 150 MHz, so that a chip can take either grade in the
+same slot. The RTL, the testbench and the reference model are revision A's,
+and so are the outline, the PLL keep-out, the pin sides and the macros. The
+netlist is synthesized anew at the shorter period and laid out with revision
+A's scripts. Its limits are revision A's at 150 MHz: the periods, the port
+budgets as the same shares of the period, a rate of 148.3 Mpix/s, and a
+workload power of at most 32.5 mW, which is revision A's 28.8 mW scaled by
+the clock.
+
+In cycles
+~~~~~~~~~
+
+Nothing differs in cycles. The RTL is unchanged, so every latency in this
+document holds in cycles: one pixel per cycle, the output row latency within
+seven input row times (7,168 cycles), and the frame of the testbench's
+workload in 791,836 cycles from its first input pixel to its last output
+pixel. The slack of every path class at the shorter period is given in the
+record of the speed grade; the sampler's slot select and the shift buffer's
+compare-and-select loop fit the period with placement and sizing alone, so
+no pipeline stage was added.
+
+Figures that follow the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Figures of the two grades
+
+   ============================================== =================== ===================
+   figure                                         revision A          speed grade
+   ============================================== =================== ===================
+   ``core_clk`` period                            7.518 ns (133 MHz)  6.667 ns (150 MHz)
+   ``axi_clk`` period                             15.036 ns           13.334 ns
+   scan shift period, both clock ports            40 ns (25 MHz)      40 ns (25 MHz)
+   frame of 1024 x 768, 791,836 cycles            5.953 ms            5.279 ms
+   sustained rate over that frame                 132.1 Mpix/s        149.0 Mpix/s
+   specification's rate limit                     131.5 Mpix/s        148.3 Mpix/s
+   busy share of a frame period at 120 fps        71.4% of 8.333 ms   63.4% of 8.333 ms
+   output row latency limit, 7,168 cycles         53.9 us             47.8 us
+   stream budgets, ``s_axis_*`` and ``m_axis_*``  3.0 ns              2.667 ns (40%)
+   AXI4-Lite budgets, ``s_axil_*``                6.8 ns              6.001 ns (45%)
+   resets and scan ports, mode ``func``           40% of the period   40% of the period
+   ============================================== =================== ===================
+
+At 120 frames per second a frame period is 8.333 ms and the camera delivers
+94.4 Mpix/s on average, which either grade takes with room to spare; the
+speed grade leaves 3.05 ms of each frame period idle, against 2.38 ms at
+133 MHz.
+
+The speed grade's constraints are revision A's, derived by period: the SDC
+of mode ``func`` takes the core period from the level, which its flow
+settings read from the level's design description and its sign-off
+configuration states, and sets every port budget as the specification's
+share of its clock's period, rounded up to the picosecond (2.6668 ns to
+2.667 ns, 6.0003 ns to 6.001 ns). Mode ``shift`` is revision A's, since
+scan shift runs at 25 MHz at both grades.
+
+Timing plan at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+After 0.23 ns of setup uncertainty and the 5% derate, about 6.1 ns of the
+6.667 ns cycle is left for cells and wires at the slow corner, 0.8 ns less
+than at 133 MHz. The macros keep revision A's clock advance of about 0.8 ns,
+which the read paths need more than before. The layout differs from
+revision A's in one step: hold is repaired after the clock tree, on
+placement estimates, and on routed wires, but not on the global routes'
+estimates. Those time some clock nets of the tree far too long (one that
+crosses the row buffer's macros read 0.45 pF against 0.16 pF on placement
+estimates), so their hold repair put delay cells on paths that then missed
+setup at the shorter period. Revision A keeps its steps, so that its layout
+stays as released.
+
+The spare groups are placed by revision A's rules, which follow the first
+global placement, so the speed grade's layout has its own groups: 20 groups
+of 309 cells, with 25 spare flops on ``core_clk`` and 4 on ``axi_clk``,
+against revision A's 22 groups of 339 cells.
