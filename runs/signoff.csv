@@ -12,6 +12,19 @@ muslin_dru,setup_slack_ns,0.68003
 muslin_dru,synth_cells,12942
 muslin_dru,timed_endpoints,15236
 muslin_dru,wire_length_um,1.94748e+06
+muslin_dru_fast,bench_mpix_per_s,148.969
+muslin_dru_fast,cell_area_um2,378879
+muslin_dru_fast,core_area_um2,3.65917e+06
+muslin_dru_fast,die_area_um2,3.7446e+06
+muslin_dru_fast,excepted_endpoints,0
+muslin_dru_fast,exceptions,2
+muslin_dru_fast,hold_slack_ns,0.110623
+muslin_dru_fast,period_ns,6.667
+muslin_dru_fast,power_mw,28.5809
+muslin_dru_fast,setup_slack_ns,0.665266
+muslin_dru_fast,synth_cells,13152
+muslin_dru_fast,timed_endpoints,15232
+muslin_dru_fast,wire_length_um,1.98078e+06
 muslin_dru_reva1,bench_mpix_per_s,132.106
 muslin_dru_reva1,cell_area_um2,379475
 muslin_dru_reva1,core_area_um2,3.65917e+06
