@@ -17,11 +17,16 @@ depth input on the north edge, the output stream on the south edge and the
 AXI4-Lite port, clocks, resets and scan on the west edge. It has revision
 A's function, registers and budgets, and its own section below.
 
-These notes are written for the chip's physical designer and cover all five.
+The speed grade ``muslin_dru_fast`` is revision A at 150 MHz: the same RTL,
+outline, keep-out, pins and macros, laid out again at the shorter period,
+so that a chip can take either grade in the same slot. Its budgets are the
+same shares of the shorter period, and it has its own section below.
+
+These notes are written for the chip's physical designer and cover all six.
 Ports and registers are given in the Muslin-DRU interface specification, and
 the figures below come from the whole sign-off runs of release 1.2 (the
-square derivative's from its run of release 1.3) unless a sentence names
-another source.
+square derivative's from its run of release 1.3, the speed grade's from its
+record run) unless a sentence names another source.
 
 Outline and keep-out
 --------------------
@@ -100,7 +105,8 @@ GDS and DEF contain.
 Clocks
 ------
 
-``core_clk`` runs at 133 MHz (7.518 ns) and ``axi_clk`` at half of it. The
+``core_clk`` runs at 133 MHz (7.518 ns) and ``axi_clk`` at half of it, and
+at 150 MHz (6.667 ns) in the speed grade (section Speed grade). The
 chip divides ``axi_clk`` from the source of ``core_clk``, so that every rising
 edge of ``axi_clk`` falls on a rising edge of ``core_clk``. The block times
 every path between the two clocks as synchronous.
@@ -388,12 +394,71 @@ hand-off folder ``muslin_dru_square``, and the view check holds its models
 within 36 ps of sign-off at the slow corner, 20 ps at the typical and 12 ps
 at the fast one.
 
+Speed grade
+-----------
+
+The speed grade has revision A's RTL, ports, registers, outline, keep-out,
+pin plan, macro arrangement, grid and scan chains, so every table of
+revision A under Outline and keep-out, Pins and Power holds for it. Its
+netlist is synthesized and laid out anew at 6.667 ns, so its cells, its
+clock trees and its spare groups are its own (the Muslin-DRU specification,
+section Speed grade muslin_dru_fast).
+
+.. table:: Clocks and budgets of the speed grade, mode ``func``
+
+   =========================== =================== ===================
+   item                        revision A          speed grade
+   =========================== =================== ===================
+   ``core_clk``                7.518 ns (133 MHz)  6.667 ns (150 MHz)
+   ``axi_clk``                 15.036 ns           13.334 ns
+   ``s_axis_*``, ``m_axis_*``  3.0 ns              2.667 ns
+   ``s_axil_*``                6.8 ns              6.001 ns
+   resets, scan                40% of the period   40% of the period
+   =========================== =================== ===================
+
+The clock pins, their 100 ps skew limit between the two and mode ``shift``
+at 25 MHz are as for revision A.
+
+.. table:: Clock insertion delay of the speed grade (ns)
+
+   ========= =========================== =========================== ===========================
+   clock     slow                        typical                     fast
+   ========= =========================== =========================== ===========================
+   core_clk  2.141 to 2.454, mean 2.308  1.340 to 1.522, mean 1.444  0.873 to 0.997, mean 0.948
+   axi_clk   2.293 to 2.349, mean 2.301  1.432 to 1.451, mean 1.440  0.955 to 0.970, mean 0.961
+   ========= =========================== =========================== ===========================
+
+The table counts 2,973 ``core_clk`` and 131 ``axi_clk`` register clock
+pins (spare flops and the lockup latch included, SRAMs left out) in
+sign-off's timing at each corner. The SRAM clocks arrive 0.86 ns ahead of
+the registers at the slow corner, and the largest clock-pin slew there is
+0.110 ns (the flow's clock report with sign-off's cell Liberty and
+extraction). The SRAM inputs keep at least 0.119 ns of hold at the fast
+corner in sign-off's timing.
+
+The least port slack in sign-off is +0.907 ns for setup at the slow corner
+(``m_axis_tready``, into the output stage's clock gate) and +0.127 ns for
+hold at the fast corner (``s_axis_tdata[9]``). The block's worst setup
+slack is +0.665 ns, from the shift buffer's capture registers into the line
+drain, and its worst hold slack +0.111 ns. Sign-off measured a static drop
+of 0.16% (1.88 mV) at 28.58 mW of workload power, against revision A's
+25.11 mW at 133 MHz, with every strap fed along its length.
+The speed grade carries 309 spare cells in 20 groups, with 25 flops on
+``core_clk`` and 4 on ``axi_clk``: the seven groups beside units and
+13 tile groups, which follow its own placement.
+
+The timing models, abstract, netlists, parasitics and GDS are in the
+hand-off folder ``muslin_dru_fast``, and the view check holds its models
+within 51 ps of sign-off at the slow corner, 34 ps at the typical and
+22 ps at the fast one.
+
 Hand-off folders
 ----------------
 
 ``make handoff`` builds one folder for each level under ``build/handoff``
-(``muslin_dru_a``, ``muslin_dru_b``, ``muslin_dru_a1``, ``muslin_dru_b1`` and
-``muslin_dru_square``) from the routed databases and the last whole sign-off
+(``muslin_dru_a``, ``muslin_dru_b``, ``muslin_dru_a1``, ``muslin_dru_b1``,
+``muslin_dru_square`` and ``muslin_dru_fast``) from the routed databases and
+the last whole sign-off
 runs. It stops at a level whose sign-off report is not a whole run of that
 level's final layout. Nothing in the folders is committed.
 

@@ -62,6 +62,13 @@ without fill, and utilization counts the macros too.
    Square, first whole sign-off           sign-off      +0.894    0        +0.111    0        3     373,614    59.9
    Square, Metal1 by macros rerouted      sign-off      +0.893    0        +0.111    0        0     373,614    59.9
    Release 1.3, clean clone, square       sign-off      +0.893    0        +0.111    0        0     373,614    59.9
+   Speed grade, first placement, 6.667 ns placement     +0.430    0        --        --       --    360,474    52.9
+   Speed grade, first routed layout       GDS           -0.199    -1.663   +0.076    0        0     398,045    54.0
+   Speed grade, no hold repair at global  GDS           +0.468    0        +0.065    0        0     378,879    53.4
+   route
+   Speed grade, partial sign-off          sign-off      +0.665    0        +0.111    --       --    378,879    53.4
+   Whole sign-off, six levels, speed      sign-off      +0.665    0        +0.111    0        0     378,879    53.4
+   grade (``7bc3073``, record)
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
@@ -70,7 +77,11 @@ change), and the second left four router violations; their slack was not
 judged. The third gives the flow's timing after the change. The first record
 run of A1 failed LVS on a GDS left from the first route (release 1.2 record).
 The square derivative's first sign-off failed DRC on three Metal1 runs along
-row buffer macros (record of the square derivative).
+row buffer macros (record of the square derivative). The speed grade's rows
+give the flow's timing with the kit's cell Liberty up to the partial
+sign-off; its first routed layout missed setup on hold delay cells added on
+the global routes' estimates, which its settings then left out (record of
+the speed grade).
 
 Testbench runs
 --------------
@@ -100,11 +111,19 @@ named, with the testbench of the commit given in the testbench record.
    beside the lock folder                                                                         11 min
    CI, clean clone of ``60617e7``         A, square   8       30, 18    99.54, 97.97 --           pass,
    beside the lock folder                                                                         9 min
+   CI, lock renewed, clean clone of       A, square   8       30, 18    99.54, 97.97 --           pass,
+   ``78244ac`` beside the lock folder                                                             11 min
+   CI, clean clone of ``771224f``         A, square,  8       30, 18    99.54, 97.97 --           pass,
+   beside the lock folder                 fast                                                    13 min
+   Whole sign-off, clean clone of         all six     8, 10   30, 18    99.54, 97.97 22.2-33.4 s  pass
+   ``7bc3073``
    ====================================== =========== ======= ========= ============ ============ ===========
 
 The release 1.3 testbench caught 16 of the 20 control mutants at revisions
 A and B (18 at A1 and B1, whose patched bench already held the reciprocal
-table case). The whole sign-off run fails only on the lock check, since the
-testbench is newer than the lock and the sign-off command refuses a pending
-row for it (record of the testbench change).
+table case). The whole sign-off runs before the lock was renewed failed
+only on the lock check, since the testbench was newer than the lock and the
+sign-off command refuses a pending row for it (record of the testbench
+change). From commit ``78244ac`` the lock holds this testbench, and the lock
+check passes at every level.
 
