@@ -151,7 +151,7 @@ reading -0.331 ns, which it no longer repairs), and the routed layout at
 against 1,871 in the first layout and 630 in revision A's. On routed
 wires the worst hold at the fast corner read -0.002 ns before the routed
 repair, which brought 179 endpoints to its 0.1 ns margin with 144 hold
-buffers.
+buffers and then 5 more with 5 in its second pass.
 
 The first layout was built again with the level's settings file left out
 (``make LEVEL=fast BUILD_DIR=build/debug/fast_run1 LEVEL_SETTINGS_FILE=
