@@ -69,6 +69,7 @@ without fill, and utilization counts the macros too.
    Speed grade, partial sign-off          sign-off      +0.665    0        +0.111    --       --    378,879    53.4
    Whole sign-off, six levels, speed      sign-off      +0.665    0        +0.111    0        0     378,879    53.4
    grade (``7bc3073``, record)
+   Release 1.4, clean clone, speed grade  sign-off      +0.665    0        +0.111    0        0     378,879    53.4
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
