@@ -24,8 +24,8 @@ STAGE := $(FLOW)/run_stage.sh
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 RTL_FILES = $(shell grep -v '^ *\#' $(RTL_FILE_LIST))
 # A level's own settings that its files do not show (the speed grade's
-# period and RTL defines) count as kit settings of every stage.
-LEVEL_SETTINGS = $(CORE_PERIOD_NS) $(RTL_DEFINES)
+# period) count as kit settings of every stage.
+LEVEL_SETTINGS = $(CORE_PERIOD_NS)
 KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)$(if $(strip $(LEVEL_SETTINGS)), $(strip $(LEVEL_SETTINGS)))
 
 .PHONY: all synth floorplan pdn global_place place cts global_route route eco final gds views final-image \
