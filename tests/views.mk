@@ -13,7 +13,8 @@ SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
 
 # Build folder, func constraints, sign-off run and Liberty models of each
-# revision; the speed grade's constraints take the period from the level.
+# revision, and the settings that a revision's constraints read from the
+# environment (the speed grade's period).
 VIEWS_BUILD_a = $(BUILD_DIR)
 VIEWS_BUILD_b = $(REVB_DIR)
 VIEWS_BUILD_a1 = $(REVA1_DIR)
@@ -38,6 +39,7 @@ VIEWS_MODELS_a1 ?= $(VIEWS_BUILD_a1)/final
 VIEWS_MODELS_b1 ?= $(VIEWS_BUILD_b1)/final
 VIEWS_MODELS_square ?= $(VIEWS_BUILD_square)/final
 VIEWS_MODELS_fast ?= $(VIEWS_BUILD_fast)/final
+VIEWS_ENV_fast = CORE_PERIOD_NS=$(FAST_CORE_PERIOD_NS)
 
 # On the layouts of revisions A, B, A1 and B1, with routed wires timed as
 # sign-off times them, the model's port slack lies at most 59 ps from
@@ -54,7 +56,7 @@ VIEWS_TOLERANCE_NS = 0.070
 # $(call view_session,REVISION,CORNER,LIBERTY,OUT): the model's port slack in a wrapper
 view_session = rm -f $(4); \
     $(VIEWS_CHECK) wrapper $(3) $(dir $(4))wrapper.v > /dev/null && \
-    $(if $(filter fast,$(1)),CORE_PERIOD_NS=$(FAST_CORE_PERIOD_NS)) CORNERS=$(2) MODEL_LIB=$(3) MODEL_LEF=$(VIEWS_BUILD_$(1))/final/views/$(DESIGN_NAME).lef \
+    $(VIEWS_ENV_$(1)) CORNERS=$(2) MODEL_LIB=$(3) MODEL_LEF=$(VIEWS_BUILD_$(1))/final/views/$(DESIGN_NAME).lef \
     MODEL_WRAPPER=$(dir $(4))wrapper.v FUNC_SDC=$(VIEWS_SDC_$(1)) MODEL_SLACK=$(4) \
     SIGNOFF_TSV=$(VIEWS_SIGNOFF_$(1))/timing/func/$(SIGNOFF_CORNER_$(2))/sta.tsv \
     $(PNR) $(FLOW)/model_check.tcl > $(4:.tsv=.log) 2>&1 \

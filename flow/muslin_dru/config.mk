@@ -38,7 +38,8 @@ VIEW_FAST_LIBS = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(wordli
 # core period from the level: its design description's first clock.
 FAST_SDC_FILE = constraints/muslin_dru_fast_func.sdc
 FAST_SHIFT_SDC_FILE = constraints/muslin_dru_fast_shift.sdc
-FAST_CORE_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' designs/muslin_dru_fast.json)
+# Read where it is used, so that other levels' make calls do not run jq.
+FAST_CORE_PERIOD_NS = $(shell jq -r '.clocks[0].period_ns' designs/muslin_dru_fast.json)
 ifeq ($(LEVEL),fast)
 export SDC_FILE = $(FAST_SDC_FILE)
 export SHIFT_SDC_FILE = $(FAST_SHIFT_SDC_FILE)

@@ -2,10 +2,11 @@
 #
 # REPORT_STAGE names the stage (3_place, 4_cts, 5_1_global_route, 5_3_eco or
 # final/NAME). Placement stages are timed on placement estimates, the global
-# route on its own estimates, routed stages on extracted wires. Each path ending at a register or port goes into the
-# first class that it matches; the table gives each class's worst slack, its
-# count of failing endpoints and its worst path's ends, and a second file
-# each class's worst path in full.
+# route on its own estimates, routed stages on extracted wires. Each path
+# ending at a register or port goes into the first class that it matches;
+# the table gives each class's worst slack, its count of failing endpoints
+# and its worst path's ends, and a second file each class's worst path in
+# full.
 
 source flow/muslin_dru/setup.tcl
 set stage $::env(REPORT_STAGE)
@@ -42,6 +43,15 @@ set failing {}
 set ends {}
 set objects {}
 set count 0
+
+# Keeps a path as its class's worst if it is worse than the one kept
+proc note_path {class slack start end} {
+    if {![dict exists $::worst $class] || $slack < [dict get $::worst $class]} {
+        dict set ::worst $class $slack
+        dict set ::ends $class "[get_full_name $start] -> [get_full_name $end]"
+        dict set ::objects $class [list $start $end]
+    }
+}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                       -corner slow] {
     incr count
@@ -63,11 +73,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
             break
         }
     }
-    if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
-        dict set worst $class $slack
-        dict set ends $class "$from -> $to"
-        dict set objects $class [list $start $end]
-    }
+    note_path $class $slack $start $end
     if {$slack < 0} {
         dict incr failing $class
     }
@@ -85,14 +91,8 @@ if {![llength $select]} {
     error "path_classes: no path from u_sampler.slot_3 into u_sampler.smp_depth"
 }
 set path_end [lindex $select 0]
-set slack [get_property $path_end slack]
-if {![dict exists $worst {sampler select}] || $slack < [dict get $worst {sampler select}]} {
-    set start [get_property $path_end startpoint]
-    set end [get_property $path_end endpoint]
-    dict set worst {sampler select} $slack
-    dict set ends {sampler select} "[get_full_name $start] -> [get_full_name $end]"
-    dict set objects {sampler select} [list $start $end]
-}
+note_path {sampler select} [get_property $path_end slack] [get_property $path_end startpoint] \
+    [get_property $path_end endpoint]
 
 set name [string map {/ _} $stage]
 set out [open $build/reports/path_classes_$name.txt w]
