@@ -61,8 +61,8 @@ The lock check passed at every level, and so did the record check. Each
 released level's final DEF was byte for byte its release 1.3 record run's,
 and the speed grade's its record run's. ``make handoff`` then built the six
 folders in 28 seconds (186 to 187 MB for the revisions and the speed grade,
-170 MB for the square derivative). Nothing is open in ``signoff/pending``
-or ``tb/pending``.
+170 MB for the square derivative). Nothing is open: there is no
+``signoff/pending`` file, and ``tb/pending`` lists nothing.
 
 CI (``.ci/run``) passed from a clean clone of commit ``5cc9572`` (the
 release commit with the speed grade's records and integration notes) with
