@@ -19,7 +19,11 @@ for lib in $SLOW_LIBS; do
 done
 
 # Reference without the scan outputs, which the RTL ties low
-gatesyn ref --top "$DESIGN_NAME" $lib_args --remove-port scan_out --threads "$NUM_THREADS" \
+define_args=""
+for define in $RTL_DEFINES; do
+    define_args="$define_args -D $define"
+done
+gatesyn ref --top "$DESIGN_NAME" $lib_args $define_args --remove-port scan_out --threads "$NUM_THREADS" \
     --findings "$folder/in/ref.found" -o "$folder/in/ref.v" $(grep -v '^ *#' "$RTL_FILE_LIST")
 
 # Netlist with the scan outputs taken off

@@ -27,7 +27,11 @@ foreach line [split [read $list_file] "\n"] {
     }
 }
 close $list_file
-read_rtl -top $top {*}$sources
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$sources
 
 # Registers
 # Every register of the RTL stays under its own name and polarity, so that
