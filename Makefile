@@ -11,14 +11,16 @@ include flow/muslin_dru/config.mk
 -include tests/units/units.mk
 -include eco/eco.mk
 -include tests/bench/bench.mk
+-include rows8/rows8.mk
 
-BUILD_DIR ?= build/$(DESIGN_NAME)$(if $(filter square fast,$(LEVEL)),_$(LEVEL))
+BUILD_DIR ?= build/$(DESIGN_NAME)$(if $(filter square fast rows8,$(LEVEL)),_$(LEVEL))
 export BUILD_DIR
 
 FLOW := flow/muslin_dru
 # The routed repair of revision A works to revision B's constraints (flow
-# eco stage); the speed grade has no revision B and works to its own.
-REVB_SDC_FILE := $(if $(filter fast,$(LEVEL)),$(SDC_FILE),constraints/$(DESIGN_NAME)_revb_func.sdc)
+# eco stage); the speed grade and the eight-row derivative have no revision
+# B and work to their own.
+REVB_SDC_FILE := $(if $(filter fast rows8,$(LEVEL)),$(SDC_FILE),constraints/$(DESIGN_NAME)_revb_func.sdc)
 SETUP := $(FLOW)/setup.tcl $(FLOW)/settings.tcl $(FLOW)/scale_rules.py $(PNR_HOOKS) $(LEVEL_SETTINGS_FILE)
 STAGE := $(FLOW)/run_stage.sh
 LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
@@ -37,7 +39,7 @@ all: place
 # Synthesis
 synth:
 	@STAGE_INPUTS="$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILE)" \
-	 STAGE_SETTINGS="$(SYNTH) $(KIT_SETTINGS) $(DONT_USE_CELLS)" \
+	 STAGE_SETTINGS="$(SYNTH) $(KIT_SETTINGS) $(DONT_USE_CELLS)$(if $(RTL_DEFINES), $(RTL_DEFINES))" \
 	 SYNTH_NETLIST=$(BUILD_DIR)/synth/$(DESIGN_NAME).v SYNTH_STAGES=$(BUILD_DIR)/synth/stages \
 	 SYNTH_LIBS="$(SLOW_LIBS)" \
 	 $(STAGE) synth sh -c 'rm -rf $(BUILD_DIR)/synth && mkdir -p $(BUILD_DIR)/synth && $(SYNTH)'
@@ -48,7 +50,7 @@ floorplan: synth
 	               $(FLOW)/macro_place.tcl $(FLOW)/scan_swap.tcl" \
 	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS) $(DIE_WIDTH_UM) $(DIE_HEIGHT_UM) $(KEEPOUT_WIDTH_UM) \
 	                 $(KEEPOUT_HEIGHT_UM) $(PIN_PLAN) $(CORE_MARGIN_UM) $(MACRO_HALO_UM) \
-	                 $(MACRO_CHANNEL_UM) $(MACRO_PAIR_GAP_UM) $(MACRO_REGION_GAP_UM) \
+	                 $(MACRO_CHANNEL_UM) $(MACRO_PAIR_GAP_UM) $(MACRO_REGION_GAP_UM)$(if $(MACRO_COLUMN_GAP_UM), $(MACRO_COLUMN_GAP_UM)) \
 	                 $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SCAN_FLOP)" \
 	 $(STAGE) floorplan $(PNR) $(FLOW)/floorplan.tcl
 
@@ -98,7 +100,8 @@ define stage_reports
 endef
 
 cts: place
-	@STAGE_INPUTS="$(BUILD_DIR)/3_place.def $(SDC_FILE) $(SETUP) $(FLOW)/cts.tcl $(FLOW)/utilization.tcl" \
+	@STAGE_INPUTS="$(BUILD_DIR)/3_place.def $(SDC_FILE) $(SETUP) $(FLOW)/cts.tcl $(FLOW)/clock_tree.tcl \
+	               $(FLOW)/utilization.tcl" \
 	 STAGE_SETTINGS="$(PNR) $(KIT_SETTINGS)" $(STAGE) cts $(PNR) $(FLOW)/cts.tcl
 	$(call stage_reports,4_cts)
 
@@ -174,14 +177,14 @@ final-image: final
 
 layout: gds views final-image
 
-# The committed pictures of both routed revisions, the square derivative and
-# the speed grade, the square's placement and both outlines' congested
-# gcells in the first global route (yellow to red by excess), reduced to 64
-# colours,
-# and of revision A1's change: spare groups (blue, orange where taken) and
-# the changed nets' wires (red).
+# The committed pictures of both routed revisions, the derivatives and the
+# speed grade, the square's placement, and the congested gcells of the
+# global route of revision A, the square and the eight-row derivative
+# (yellow to red by excess), reduced to 64 colours, and of revision A1's
+# change: spare groups (blue, orange where taken) and the changed nets'
+# wires (red).
 PICTURE_PYTHON ?= /usr/bin/python3
-picture: final-image revb-image reva1-eco square-final-image fast-final-image
+picture: final-image revb-image reva1-eco square-final-image fast-final-image rows8-final-image
 	convert $(BUILD_DIR)/final/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME).png
 	convert $(REVB_FINAL)/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_revb.png
 	$(PICTURE_PYTHON) scripts/eco_picture.py $(REVA1_DIR)/final/$(DESIGN_NAME).def --lef $(CELL_LEF) $(MACRO_LEFS) \
@@ -189,8 +192,9 @@ picture: final-image revb-image reva1-eco square-final-image fast-final-image
 	convert $(REVA1_DIR)/change.png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_reva1.png
 	convert $(SQUARE_DIR)/final/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_square.png
 	convert $(FAST_DIR)/final/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_fast.png
+	convert $(ROWS8_DIR)/final/$(DESIGN_NAME).png -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_rows8.png
 	convert $(SQUARE_DIR)/3_place.png -resize 500x500 -colors 64 -define png:exclude-chunks=date,time runs/$(DESIGN_NAME)_square_place.png
-	$(foreach level,$(BUILD_DIR) $(SQUARE_DIR), \
+	$(foreach level,$(BUILD_DIR) $(SQUARE_DIR) $(ROWS8_DIR), \
 	    $(PICTURE_PYTHON) scripts/congestion_map.py $(level)/4_cts.def $(level)/reports/5_congestion.rpt \
 	        --lef $(CELL_LEF) $(MACRO_LEFS) --out $(level)/congestion.png && \
 	    convert $(level)/congestion.png -colors 64 -define png:exclude-chunks=date,time runs/$(notdir $(level))_congestion.png &&) true
@@ -335,6 +339,30 @@ fast:
 fast-%:
 	@$(FAST) $*
 
+# Eight-row derivative
+# Revision A's RTL with ROWS = 8, two row buffer macros fewer, in an outline
+# of its own, built in a folder of its own: make rows8-TARGET runs TARGET for it.
+ROWS8_DIR := build/$(DESIGN_NAME)_rows8
+ROWS8 := $(MAKE) --no-print-directory LEVEL=rows8 BUILD_DIR=$(ROWS8_DIR)
+
+rows8:
+	@$(ROWS8) layout
+
+rows8-%:
+	@$(ROWS8) $*
+
+# Slew at every clock tree pin of a level's final layout, each mode and
+# corner, with sign-off's cell Liberty, against the constraints' clock-path
+# limit
+clock-slew: views
+	@for mode in func shift; do for corner in slow typ fast; do \
+	    if [ $$mode = func ]; then sdc=$(SDC_FILE); else sdc=$(SHIFT_SDC_FILE); fi; \
+	    SLOW_LIBS="$(VIEW_SLOW_LIBS)" TYP_LIBS="$(VIEW_TYP_LIBS)" FAST_LIBS="$(VIEW_FAST_LIBS)" CORNERS=$$corner \
+	    SLEW_MODE=$$mode SLEW_SDC=$$sdc $(PNR) $(FLOW)/clock_slew.tcl > $(BUILD_DIR)/logs/clock_slew_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 12 $(BUILD_DIR)/logs/clock_slew_$${mode}_$$corner.log; exit 1; }; \
+	    head -n 3 $(BUILD_DIR)/reports/clock_slew_$${mode}_$$corner.txt; \
+	done; done
+
 # Clock arrivals of a level's final layout with sign-off's cell Liberty, a
 # corner a session, and the comparison of revision A with the square derivative
 # and the speed grade
@@ -350,9 +378,10 @@ clock-report: views
 
 COMPARE_LEVELS = a=$(BUILD_DIR):build/signoff/$(DESIGN_NAME)/report.json \
     square=$(SQUARE_DIR):build/signoff/$(DESIGN_NAME)_square/report.json \
-    fast=$(FAST_DIR):build/signoff/$(DESIGN_NAME)_fast/report.json
+    fast=$(FAST_DIR):build/signoff/$(DESIGN_NAME)_fast/report.json \
+    rows8=$(ROWS8_DIR):build/signoff/$(DESIGN_NAME)_rows8/report.json
 
-compare-levels: clock-report square-clock-report fast-clock-report
+compare-levels: clock-report square-clock-report fast-clock-report rows8-clock-report
 	python3 scripts/compare_levels.py $(COMPARE_LEVELS)
 
 # The flow's routed-wire timing against sign-off, on each level's final
@@ -410,29 +439,36 @@ define handoff_folder
 	@echo "handoff: $(2)"; ls $(2)
 endef
 
-handoff: layout revb reva1 revb1 square fast
+handoff: layout revb reva1 revb1 square fast rows8
 	$(call handoff_folder,$(BUILD_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_a,$(DESIGN_NAME))
 	$(call handoff_folder,$(REVB_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b,$(DESIGN_NAME)_revb)
 	$(call handoff_folder,$(REVA1_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_a1,$(DESIGN_NAME)_reva1)
 	$(call handoff_folder,$(REVB1_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_b1,$(DESIGN_NAME)_revb1)
 	$(call handoff_folder,$(SQUARE_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_square,$(DESIGN_NAME)_square)
 	$(call handoff_folder,$(FAST_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_fast,$(DESIGN_NAME)_fast)
+	$(call handoff_folder,$(ROWS8_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_rows8,$(DESIGN_NAME)_rows8)
 
-# Whole sign-off: the sign-off command on the six levels, one after the
-# other, then the project's own checks on their final layouts, the check of
-# their views against them, and the units' differential tests against
-# release 1.0.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv; FAST_SIGNOFF_ARGS, which
-# defaults to it, applies to the speed grade alone.
+# Whole sign-off: the sign-off command on the seven levels, one after the
+# other, then the project's own checks on their final layouts, the core
+# periods, the check of their views against them, and the units'
+# differential tests against release 1.0.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv; FAST_SIGNOFF_ARGS and
+# ROWS8_SIGNOFF_ARGS, which default to it, apply to the speed grade and the
+# eight-row derivative alone.
 SIGNOFF_ARGS ?=
 FAST_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+ROWS8_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_LEVELS = $(DESIGN_NAME) $(DESIGN_NAME)_revb $(DESIGN_NAME)_reva1 $(DESIGN_NAME)_revb1 $(DESIGN_NAME)_square \
-    $(DESIGN_NAME)_fast
+    $(DESIGN_NAME)_fast $(DESIGN_NAME)_rows8
 
-signoff: layout revb reva1 revb1 square fast
+signoff: layout revb reva1 revb1 square fast rows8 rows8-sources
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	    if [ $$level = $(DESIGN_NAME)_fast ]; then args="$(FAST_SIGNOFF_ARGS)"; else args="$(SIGNOFF_ARGS)"; fi; \
+	    case $$level in \
+	        $(DESIGN_NAME)_fast) args="$(FAST_SIGNOFF_ARGS)";; \
+	        $(DESIGN_NAME)_rows8) args="$(ROWS8_SIGNOFF_ARGS)";; \
+	        *) args="$(SIGNOFF_ARGS)";; \
+	    esac; \
 	    signoff run signoff/$$level.toml $$args || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -441,6 +477,8 @@ signoff: layout revb reva1 revb1 square fast
 	$(MAKE) --no-print-directory own-checks-revb1 || status=1; \
 	$(MAKE) --no-print-directory square-own-checks || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
+	$(MAKE) --no-print-directory rows8-own-checks || status=1; \
+	$(MAKE) --no-print-directory check-periods || status=1; \
 	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
 	$(MAKE) --no-print-directory unit-diff unit-diff-selftest || status=1; \
 	exit $$status
@@ -449,14 +487,18 @@ signoff: layout revb reva1 revb1 square fast
 # The speed grade's spare groups follow its own placement, so the case that
 # moves a group away names one of its own.
 SPARE_CASES = $(if $(filter fast,$(LEVEL)),$(filter-out %/group_moved_away.json,$(wildcard tests/cases/spares/*.json)) \
-    tests/cases/fast/*.json,tests/cases/spares/*.json)
+    tests/cases/fast/*.json,tests/cases/spares/*.json) $(if $(filter rows8,$(LEVEL)),tests/cases/rows8/*.json)
 LEVEL_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,$(SPARE_CASES))
 PLACED_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,tests/cases/*.json $(SPARE_CASES))
+
+# A level whose constraints limit the clock-path slew has it measured too.
+CLOCK_SLEW_LEVELS = rows8
 
 own-checks: final
 	$(FLOORPLAN_CHECK) $(BUILD_DIR)/final/$(DESIGN_NAME).def
 	$(call floorplan_selftest,$(FLOORPLAN_CHECK),$(LEVEL_CASES),$(BUILD_DIR)/final/$(DESIGN_NAME).def)
 	$(MAKE) --no-print-directory scan-check xcheck
+	$(if $(filter $(CLOCK_SLEW_LEVELS),$(LEVEL)),$(MAKE) --no-print-directory clock-slew)
 
 # Revision B is held to its own pin rule: the output stream on the north
 # edge, west of the keep-out, and every other pin where revision A has it.
@@ -474,7 +516,8 @@ own-checks-revb: revb-eco
 # of both benches), the flow through global placement with its checks and
 # equivalence proof, and the early sign-off of the placed layout, the square
 # derivative through global placement with its checks and early sign-off,
-# and the speed grade as revision A. Each sign-off run stops the check
+# the speed grade as revision A, the core periods of every level, and the
+# eight-row derivative as revision A. Each sign-off run stops the check
 # unless its verdict is PASS or, for --only and --early, PARTIAL.
 CI_DIR = build/ci
 CI_SIGNOFF_CHECKS ?= design,bench,coverage,mutants
@@ -491,10 +534,30 @@ ci:
 	$(FAST) ci-flow check-floorplan-selftest
 	$(FAST) scan-check xcheck CHECK_NETLIST=$(FAST_DIR)/3_global_place.v
 	signoff run signoff/$(DESIGN_NAME)_fast.toml --early $(FAST_DIR)/3_global_place.def --out $(CI_DIR)/early_fast
+	$(MAKE) --no-print-directory check-periods rows8-sources
+	$(ROWS8) ci-flow check-floorplan-selftest
+	$(ROWS8) scan-check xcheck CHECK_NETLIST=$(ROWS8_DIR)/3_global_place.v
+	signoff run signoff/$(DESIGN_NAME)_rows8.toml --early $(ROWS8_DIR)/3_global_place.def --out $(CI_DIR)/early_rows8
+
+# Core periods
+# Each level states its core period in its limits, its design description
+# and its func constraints, and the speed grade once more in its flow
+# settings; all must agree. A copy of the speed grade's configuration with
+# another period must fail.
+PERIOD_CONFIGS = $(filter-out %.limits.toml,$(wildcard signoff/$(DESIGN_NAME)*.toml))
+PERIOD_CASE = build/checks_periods/fast_other_period.toml
+
+check-periods: eco-sources
+	python3 scripts/check_periods.py $(PERIOD_CONFIGS) --flow $(DESIGN_NAME)_fast=$(FAST_CORE_PERIOD_NS)
+	@mkdir -p $(dir $(PERIOD_CASE))
+	@sed 's/CORE_PERIOD_NS = "[0-9.]*"/CORE_PERIOD_NS = "6.6"/' signoff/$(DESIGN_NAME)_fast.toml > $(PERIOD_CASE)
+	@! cmp -s signoff/$(DESIGN_NAME)_fast.toml $(PERIOD_CASE) || { echo "check-periods: the self-test case changed nothing"; exit 1; }
+	python3 scripts/check_periods.py --case $(PERIOD_CASE) --expect "gives 6.6 ns" \
+	    --flow $(DESIGN_NAME)_fast=$(FAST_CORE_PERIOD_NS)
 
 # Checks on the global placement
 CHECK_STAGE ?= 3_global_place
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(LEFS) --level $(if $(filter square,$(LEVEL)),square,a) --target $(TARGET_UTILIZATION_PCT) \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(LEFS) --level $(or $(filter square rows8,$(LEVEL)),a) --target $(TARGET_UTILIZATION_PCT) \
                   --tolerance $(UTILIZATION_TOLERANCE_PCT) --keepout-width $(KEEPOUT_WIDTH_UM) \
                   --keepout-height $(KEEPOUT_HEIGHT_UM) --channel $(MACRO_CHANNEL_UM) --chains $(SCAN_CHAINS) \
                   --spares $(FLOW)/settings.tcl
@@ -523,7 +586,7 @@ check-floorplan-selftest: global_place
 # Equivalence of the last netlist against the RTL
 equiv: global_place
 	@STAGE_INPUTS="$(BUILD_DIR)/3_global_place.v $(RTL_FILE_LIST) $(RTL_FILES) tools/equiv.sh tools/equiv_job.yaml.in" \
-	 STAGE_SETTINGS="$(SLOW_LIBS) $(EQUIV_BUDGET_S)" \
+	 STAGE_SETTINGS="$(SLOW_LIBS) $(EQUIV_BUDGET_S)$(if $(RTL_DEFINES), $(RTL_DEFINES))" \
 	 $(STAGE) equiv $(EQUIV) $(BUILD_DIR)/3_global_place.v $(BUILD_DIR)/equiv
 	@tail -n 3 $(BUILD_DIR)/logs/equiv.log
 

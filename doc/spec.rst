@@ -936,3 +936,173 @@ The spare groups are placed by revision A's rules, which follow the first
 global placement, so the speed grade's layout has its own groups: 20 groups
 of 309 cells, with 25 spare flops on ``core_clk`` and 4 on ``axi_clk``,
 against revision A's 22 groups of 339 cells.
+
+Eight-row derivative muslin_dru_rows8
+-------------------------------------
+
+The derivative ``muslin_dru_rows8`` is revision A with a window of eight
+rows, the lower end of the range that ROWS allows, for a camera module whose
+two cameras are aligned closely enough in height that a vertical correction
+of three rows serves. It has two row buffer macros fewer, 14 macros in all,
+and a smaller outline. Its RTL is revision A's with the top parameter ROWS at
+8, which the define ``DRU_ROWS`` sets for synthesis, simulation and sign-off;
+without the define ROWS stays 10, so every other level builds as released.
+Its limits are revision A's, with a die-area goal of 3.34 to 3.45 mm2.
+
+Window at eight rows
+~~~~~~~~~~~~~~~~~~~~
+
+The row buffer holds eight rows, and global row ``g`` goes into slot
+``g mod 8``. One slot is always the next to be written, so seven rows can be
+read, and the reach is ``floor((8 - 2) / 2)`` = 3 rows. Output row ``y``
+reads rectified rows ``y - 3`` to ``y + 3``, limited to the frame.
+
+* Output row ``y`` starts when rectified rows up to ``min(y + 3, 767)`` of
+  its frame are in the row buffer, so output rows 764 to 767 each wait for
+  row 767.
+* The drain of global row ``g`` overwrites the slot of row ``g - 8``, which
+  output rows up to ``g - 5`` read. It starts only when output row ``g - 5``
+  is done, that is while the drained count is at most four rows ahead of
+  the output rows read. The count reaches five when that drain ends.
+* Input rows, the line drain and the ping-pong of the shift buffer are as at
+  ten rows.
+
+The sampler takes the rounded ``(u, v)`` as before. A pixel with
+``|v - y| > 3`` is beyond the reach, reads as 0 and counts in
+``REACH_MISS``, so offsets of exactly 3 rows are sampled and offsets of 4
+rows, which revision A samples, count as misses. Otherwise it reads word
+``u >> 2`` of slot ``(g(y) + v - y) mod 8`` and takes lane ``u & 3``. The
+slot arithmetic wraps at 8 in the sampler's row slot and the window
+control's drain slot alike, and both carry on across frames.
+
+Latency and rate at eight rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rectified row ``y + 3`` enters 3 row times after row ``y`` and is in the row
+buffer 1.25 row times later. Output row ``y`` then starts and takes one row
+time, so it leaves about 5.25 row times after its input row began to enter.
+The slot margin stays 0.75 row time: output row ``g - 5`` is done about 0.25
+row time after row ``g`` begins to enter, and the drain of row ``g`` waits
+until row ``g`` has fully entered.
+
+The latency limit stays seven input row times (7,168 cycles), with the same
+allowance for cycles in which ``s_axis_tvalid`` or ``m_axis_tready`` was low
+during the row's own time. A limit that follows the reach (six row times)
+would fail a correct unit after a long output stall. For example, with
+``m_axis_tready`` held low until the window is full and the input always
+valid, input row ``y`` can start only after output row ``y - 7`` is done.
+Once the stall ends, output rows ``y - 6`` to ``y`` take seven row times, so
+every later row of the frame leaves about 6.75 row times after it entered,
+and no stall falls in its own time (design review, E3). The seven row times
+keep 0.25 row time over that case at eight rows. The testbench of the
+derivative checks every output row against 7,168 cycles and reports the
+worst latency less the allowance.
+
+Over a frame, the last output row ends about 4.25 row times after the last
+input row ends, one row time sooner than at ten rows. That gives 786,432
+pixels in about 790,800 cycles, or 132.3 Mpix/s at 7.518 ns, against the
+specification's 131.5 Mpix/s. The testbench's frame budget of 795,487 cycles
+is the same at both depths.
+
+Area
+~~~~
+
+The macros take 1,229,488 um2: eight row buffer macros of 93,180 um2, the
+four shift buffer macros (385,066 um2) and the two tables (98,977 um2). The
+first synthesis at ROWS = 8 gave 12,664 cells, 294 fewer than at ten rows,
+with 9,089 um2 less cell area, so the routed block is estimated at about
+370,000 um2 of cells against revision A's 379,475 um2. Utilization is
+counted as for revision A. At 53% the usable core is
+
+``(1,229,488 + 370,000) / 0.53 = 3,017,900 um2``.
+
+A 3:2 core of width ``W`` less the keep-out's share of it
+(582.5 x 516.665 um inside the 10 um margin, 300,958 um2) gives
+
+``(2/3) W^2 - 300,958 = 3,017,900``,
+
+so ``W`` is 2,231 um, the core 2,231 x 1,487.5 um, and the die 2,251 x
+1,508 um (3,394,508 um2) with the 10 um core margin. The keep-out keeps its
+size, 592.5 x 526.665 um in the north-east corner, since the chip's PLL is
+the same, so it takes 9.1% of the core against 8.2% at revision A. The
+global placement reads about one point lower than the routed layout, as at
+revision A, and the floorplan check holds both to 53% within two points.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows revision A's data flow and edges: the depth input at
+mid-height on the west edge, the output stream on the east edge just below
+the keep-out, and the AXI4-Lite port, the clocks, the resets and the scan
+ports on the south edge, in the same places relative to the die's middle.
+
+.. code-block:: text
+
+   y (um)  west region           row buffer column          east region
+   1498  +------------------+   +--------------------+ +-+-----------------+
+         | shift buffer     |   | row buffer pair 0  | | |  PLL keep-out   |
+         | pair 0           |   +--------------------+ | |  592.5 x 526.7  |
+   1153  +------------------+   +--------------------+ | |                 |
+         | shift buffer     |   | row buffer pair 1  | | +-----------------+ 981
+    794  | pair 1           |   +--------------------+ |   mesh table (R0) |
+         +------------------+   +--------------------+ |   sampler, mesh   |
+         | disparity, input |   | row buffer pair 2  | |   interpolator,   |
+         | stage, forward   |   +--------------------+ |   output stage    |
+         | shift            |   | row buffer pair 3  | |                   |
+    130  +------+           |   +--------------------+ |                   |
+         | recip|           |    register file, scan   |                   |
+     10  +------+-----------+--------------------------+-------------------+
+         10    427      713  835                   1619 1659            2241 x (um)
+
+The placement is computed from the level's settings, as for revision A:
+
+* The shift buffer's two facing pairs take the north-west corner, 702.9 um
+  of the west region's height, as at revision A.
+* The row buffer's eight macros form four facing pairs in one column, from
+  the top of the core down to y = 222 um, with 70 um pin channels and 15 um
+  between pairs. Revision A's fifth pair, which sat below the shift buffer,
+  is gone, so the west region below the shift buffer holds logic only.
+* The reciprocal table lies mirrored in the south-west corner, pins facing
+  north, and the mesh table upright 40 um east of the column and 40 um below
+  the keep-out, pins facing south to the mesh interpolator.
+
+At revision A the fifth pair widens the west region to 794.6 um, so the
+column stands 121.65 um east of the shift buffer, whose channels open only
+to the east. The derivative keeps the column there (x = 834.6 to 1,619.0
+um). A first layout with the column 40 um from the shift buffer, the gap
+that the settings give between other regions, overflowed in global routing
+at the mouth of the lower shift buffer pair's channel: the router counted
+302 nets that must leave the channel against 271 tracks, and the 40 um gap
+below the mouth was the most crowded place of the die (record of the
+eight-row derivative).
+
+The die is 119 um narrower than revision A's and the keep-out is not, so
+only 39.5 um remain between the column's east edge and the keep-out, against
+158.5 um at revision A. The east mouths of the two upper row buffer
+channels open into that strip. The upper channel (y = 1,308 to 1,378 um)
+sends its macros' two 16-bit samples down the strip, and the second one
+(y = 985 to 1,056 um) opens 4 um above the keep-out's south edge at y = 981
+um, so its wires turn south in the strip too. The cut at the keep-out's
+south edge carries the samples of four slots (64 wires), the read address,
+lane and macro selects (14) and a few clock, reset and scan wires, about 84
+wires on about 98 adjusted vertical tracks of Metal2 and Metal4 (design
+review, E5). Each channel also
+takes the 64-bit write word from the line drain, which the placement puts
+at the west mouths. The strip and the mouths are judged by the global route
+of the first placement before the clock trees. The east region below the
+keep-out is 622 um wide from the column to the core's east edge, against 741
+um at revision A, and holds the sampler, the mesh interpolator and the
+output stage near the output pins.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+Ports, registers, table formats, the input and output stages, clocks,
+resets, modes, the timing plan, scan (eight chains by placement, lockup
+latches) and every limit of revision A but the die area. The constraints are
+revision A's in both modes, with one addition: a slew limit of 0.150 ns on
+every clock path, at every corner, which the tree is built to at the slow
+corner and an own check measures at every tree pin. Hold is repaired after
+the clock tree and on routed wires, as at the speed grade, and not on the
+global routes' estimates. The spare groups follow the level's own first
+placement by revision A's rules.

@@ -1,6 +1,12 @@
 // Muslin-DRU depth registration unit, top level
+
+// Rows of the window: 10, or a derivative's 8 or 9 from DRU_ROWS
+`ifndef DRU_ROWS
+`define DRU_ROWS 10
+`endif
+
 module muslin_dru #(
-  parameter int ROWS = 10
+  parameter int ROWS = `DRU_ROWS
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,

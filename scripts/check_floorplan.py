@@ -16,9 +16,20 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 FACING_MASTERS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
-# Square derivative
-SQUARE_DIE_AREA = (3_310_000, 3_420_000)
+# Outlines of the derivatives: die-area goal (um2), width over height with
+# its tolerance as a share of the height, and the row buffer's macro count.
+# The eight-row die is 3:2 only to the micrometre that its derivation rounds to.
+OUTLINES = {
+    "square": ((3_310_000, 3_420_000), 1.0, 0.0, 10),
+    "rows8": ((3_340_000, 3_450_000), 1.5, 0.01, 8),
+}
+ROW_BUFFER_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 CLOCK_PIN_SPAN = 100
+
+# TopMetal2 spacing of wide lines (the kit's rule TM2.bR)
+TM2_WIDE = 5.0
+TM2_RUN = 50.0
+TM2_SPACE = 5.0
 
 # Hold repair can string ten or more buffers and delay cells between two
 # flops of a chain, so a link is followed through up to this many.
@@ -161,14 +172,18 @@ def area(box):
     return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
 
 
-def check_outline(layout, failures):
+def check_outline(layout, level, failures):
     width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
-    low, high = SQUARE_DIE_AREA
+    (low, high), aspect, share, row_macros = OUTLINES[level]
     print(f"outline: {width:.2f} x {height:.2f} um, {width * height:,.0f} um2")
-    if abs(width - height) > 0.01:
-        failures.append(f"die is {width:.2f} x {height:.2f} um, not square")
+    if abs(width - aspect * height) > max(0.01, share * height):
+        failures.append(f"die is {width:.2f} x {height:.2f} um, not "
+                        + ("square" if aspect == 1.0 else f"{aspect:g} to 1 within 1%"))
     if not low <= width * height <= high:
         failures.append(f"die area {width * height:,.0f} um2 is outside {low:,} to {high:,} um2")
+    count = sum(1 for c in layout.components.values() if c["master"] == ROW_BUFFER_MASTER)
+    if count != row_macros:
+        failures.append(f"{count} row buffer macros, not {row_macros}")
 
 
 def check_utilization(layout, target, tolerance, failures):
@@ -182,6 +197,24 @@ def check_utilization(layout, target, tolerance, failures):
     print(f"utilization: {utilization:.1f}% of {usable:.0f} um2 (target {target}% +- {tolerance})")
     if abs(utilization - target) > tolerance:
         failures.append(f"utilization {utilization:.1f}% is outside {target}% +- {tolerance}")
+
+
+def special_shapes(layout):
+    """Wire segments of the special nets: (net, layer, box in um)."""
+    shapes = []
+    for statement in layout.special:
+        net = statement.split()[1]
+        for layer, width, points in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE \S+)? ((?:\( [-\d*]+ [-\d*]+(?: [-\d*]+)? \) ?)+)",
+                                               statement):
+            coords, last = [], (0, 0)
+            for x, y in re.findall(r"\( ([-\d*]+) ([-\d*]+)", points):
+                last = (last[0] if x == "*" else int(x) / layout.units, last[1] if y == "*" else int(y) / layout.units)
+                coords.append(last)
+            half = int(width) / layout.units / 2
+            for start, end in zip(coords, coords[1:]) if len(coords) > 1 else [(coords[0], coords[0])]:
+                shapes.append((net, layer, (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                                            max(start[0], end[0]) + half, max(start[1], end[1]) + half)))
+    return shapes
 
 
 def check_keepout(layout, failures):
@@ -203,20 +236,11 @@ def check_keepout(layout, failures):
     if not any(b[0] <= keepout[0] + grid and b[1] <= keepout[1] + grid and b[2] >= keepout[2] - grid
                and b[3] >= keepout[3] - grid for b in layout.blockages):
         failures.append("no placement blockage covers the keep-out")
-    for statement in layout.special:
-        net = statement.split()[1]
-        for layer, width, points in re.findall(r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE \S+)? ((?:\( [-\d*]+ [-\d*]+(?: [-\d*]+)? \) ?)+)",
-                                               statement):
-            coords, last = [], (0, 0)
-            for x, y in re.findall(r"\( ([-\d*]+) ([-\d*]+)", points):
-                last = (last[0] if x == "*" else int(x) / layout.units, last[1] if y == "*" else int(y) / layout.units)
-                coords.append(last)
-            half = int(width) / layout.units / 2
-            xs, ys = [c[0] for c in coords], [c[1] for c in coords]
-            shape = (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)
-            if overlap(shape, keepout):
-                failures.append(f"supply net {net} has a {layer} shape in the keep-out")
-                break
+    inside = set()
+    for net, layer, shape in special_shapes(layout):
+        if overlap(shape, keepout) and net not in inside:
+            failures.append(f"supply net {net} has a {layer} shape in the keep-out")
+            inside.add(net)
 
 
 def side_of(layout, point):
@@ -346,6 +370,24 @@ def check_layers(layout, failures):
     for statement in layout.special:
         if "TopMetal2" in statement:
             failures.append(f"supply net {statement.split()[1]} uses TopMetal2")
+
+
+def check_top_metal2(layout, failures):
+    """The kit's TM2.bR: TopMetal2 lines side by side over 50 um, one wider than 5 um, stand 5 um apart."""
+    lines = [shape for net, layer, shape in special_shapes(layout) if layer == "TopMetal2"]
+    wide = [line for line in lines if min(line[2] - line[0], line[3] - line[1]) > TM2_WIDE]
+    print(f"TopMetal2: {len(lines)} shapes, {len(wide)} wider than {TM2_WIDE:g} um")
+    for index, first in enumerate(lines):
+        for second in lines[index + 1:]:
+            if first not in wide and second not in wide:
+                continue
+            run_x = min(first[2], second[2]) - max(first[0], second[0])
+            run_y = min(first[3], second[3]) - max(first[1], second[1])
+            gap_x, gap_y = -run_x, -run_y
+            if gap_y > 0 and run_x > TM2_RUN and gap_y < TM2_SPACE:
+                failures.append(f"TopMetal2 lines {gap_y:.2f} um apart over {run_x:.0f} um (TM2.bR: {TM2_SPACE:g} um)")
+            elif gap_x > 0 and run_y > TM2_RUN and gap_x < TM2_SPACE:
+                failures.append(f"TopMetal2 lines {gap_x:.2f} um apart over {run_y:.0f} um (TM2.bR: {TM2_SPACE:g} um)")
 
 
 def is_flop(master):
@@ -674,6 +716,19 @@ def reconnect(text, pin, target):
     return text.replace(f"( {target} )", f"( {target} ) ( {pin} )", 1)
 
 
+def add_special(text, die, wire):
+    """Adds a straight special wire to a supply net, its ends given as shares of the die."""
+    (x1, y1), (x2, y2) = [(round(die[2] * x), round(die[3] * y)) for x, y in (wire["from"], wire["to"])]
+    width = round(wire["width"] * 1000)
+    head = text.index("\nSPECIALNETS")
+    pattern = re.compile(rf"^(\s*- {re.escape(wire['net'])} [^;]*?)\+ ROUTED ", re.M)
+    added = f"\\g<1>+ ROUTED {wire['layer']} {width} ( {x1} {y1} ) ( {x2} {y2} )\n      NEW "
+    body, count = pattern.subn(added, text[head:], count=1)
+    if not count:
+        sys.exit(f"self-test: no routed supply net {wire['net']}")
+    return text[:head] + body
+
+
 def mutate(text, case):
     """Applies a self-test case: places given as shares of the die (and an orientation), components removed or
     resized, pins moved, the die scaled."""
@@ -694,6 +749,8 @@ def mutate(text, case):
         text = resize(text, name, master)
     for pin, target in case.get("reconnect", {}).items():
         text = reconnect(text, pin, target)
+    for wire in case.get("add_special", []):
+        text = add_special(text, die, wire)
     if "die" in case:
         scale_x, scale_y = case["die"]
         corner = f"( {round(die[2] * scale_x)} {round(die[3] * scale_y)} )"
@@ -714,8 +771,9 @@ def main():
     parser.add_argument("--spares-in-use", action="store_true",
                         help="a metal-only change: spare cells wired into the logic are exempt from the tie rule")
     parser.add_argument("--case", help="self-test case (JSON): the check must fail with its message")
-    parser.add_argument("--level", choices=("a", "square"), default="a",
-                        help="the rules of revision A (and its revisions) or of the square derivative")
+    parser.add_argument("--level", choices=("a", "square", "rows8"), default="a",
+                        help="the rules of revision A (and its revisions and speed grade), of the square "
+                             "derivative or of the eight-row derivative, which has revision A's pins")
     parser.add_argument("--keepout-width", type=float, default=592.5, help="PLL keep-out (um) in the die's north-east corner")
     parser.add_argument("--keepout-height", type=float, default=526.665)
     args = parser.parse_args()
@@ -734,14 +792,15 @@ def main():
     layout = Layout(text, sizes, keepout_size)
 
     failures = []
-    if args.level == "square":
-        check_outline(layout, failures)
+    if args.level in OUTLINES:
+        check_outline(layout, args.level, failures)
     check_utilization(layout, args.target, args.tolerance, failures)
     check_keepout(layout, failures)
     revision_a = Layout(open(args.revision_a).read(), sizes, keepout_size) if args.revision_a else None
     check_pins(layout, args.level, failures, revision_a)
     check_macros(layout, args.channel, failures)
     check_layers(layout, failures)
+    check_top_metal2(layout, failures)
     check_chains(layout, args.chains, failures)
     if spares:
         check_spares(layout, pins, spares, args.channel, args.spares_in_use, failures)

@@ -1,6 +1,6 @@
 # Checks on the gate netlist: scan shift and unknowns after reset
 
-CHECKS_DIR ?= build/checks$(if $(filter square fast,$(LEVEL)),_$(LEVEL))
+CHECKS_DIR ?= build/checks$(if $(filter square fast rows8,$(LEVEL)),_$(LEVEL))
 
 # The routed netlist once it exists, else the placed one. The chains are
 # traced in the DEF beside the netlist where there is one.
@@ -57,7 +57,8 @@ scan-check-selftest: scan-chains
 xcheck: check-netlist-copy
 	@status=0; \
 	echo "xcheck: RTL"; \
-	$(SIM_NETLIST) xcheck_tb $(XCHECK_DIR)/rtl.log $(RTL_FILES) tests/xcheck/xcheck_tb.sv +scan_out_zero \
+	$(SIM_NETLIST) xcheck_tb $(XCHECK_DIR)/rtl.log $(addprefix -D,$(RTL_DEFINES)) $(RTL_FILES) tests/xcheck/xcheck_tb.sv \
+	    +scan_out_zero \
 	    || status=1; \
 	echo "xcheck: netlist"; \
 	$(SIM_NETLIST) xcheck_tb $(XCHECK_DIR)/netlist.log $(CHECKS_DIR)/netlist.v tests/xcheck/xcheck_tb.sv \

@@ -40,18 +40,26 @@ FAST_SDC_FILE = constraints/muslin_dru_fast_func.sdc
 FAST_SHIFT_SDC_FILE = constraints/muslin_dru_fast_shift.sdc
 # Read where it is used, so that other levels' make calls do not run jq.
 FAST_CORE_PERIOD_NS = $(shell jq -r '.clocks[0].period_ns' designs/muslin_dru_fast.json)
+# The eight-row derivative muslin_dru_rows8 adds a slew limit on clock paths
+# to revision A's constraints.
 ifeq ($(LEVEL),fast)
 export SDC_FILE = $(FAST_SDC_FILE)
 export SHIFT_SDC_FILE = $(FAST_SHIFT_SDC_FILE)
 export CORE_PERIOD_NS := $(FAST_CORE_PERIOD_NS)
 export LEVEL_SETTINGS_FILE = flow/muslin_dru/settings_fast.tcl
+else ifeq ($(LEVEL),rows8)
+export SDC_FILE = constraints/muslin_dru_rows8_func.sdc
+export SHIFT_SDC_FILE = constraints/muslin_dru_rows8_shift.sdc
+export LEVEL_SETTINGS_FILE = flow/muslin_dru/settings_rows8.tcl
 else
 export SDC_FILE = constraints/muslin_dru_func.sdc
 export SHIFT_SDC_FILE = constraints/muslin_dru_shift.sdc
 endif
 
 # Synthesis
+# The eight-row derivative is revision A's RTL with ROWS = 8.
 export RTL_FILE_LIST ?= rtl/files.f
+export RTL_DEFINES = $(if $(filter rows8,$(LEVEL)),DRU_ROWS=8)
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl*
 
 # Floorplan
@@ -70,8 +78,13 @@ export PIN_PLAN = {s_axis_*} north keepout -515 -470 {m_axis_*} south middle -60
                   {s_axil_*} west start 30 230 {core_clk axi_clk} west start 240 250 \
                   {core_rst_n axi_rst_n} west start 255 275 {scan_*} west start 280 420
 else
+ifeq ($(LEVEL),rows8)
+export DIE_WIDTH_UM = 2251
+export DIE_HEIGHT_UM = 1508
+else
 export DIE_WIDTH_UM = 2370
 export DIE_HEIGHT_UM = 1580
+endif
 export PIN_PLAN = {s_axis_*} west middle -100 100 {m_axis_*} east keepout -260 -20 \
                   {core_clk axi_clk} south middle -15 15 {core_rst_n axi_rst_n} south middle -70 -20 \
                   {scan_*} south middle -400 -80 {s_axil_*} south middle 20 560
@@ -81,6 +94,13 @@ export MACRO_HALO_UM ?= 8
 export MACRO_CHANNEL_UM ?= 70
 export MACRO_PAIR_GAP_UM ?= 15
 export MACRO_REGION_GAP_UM ?= 40
+# The eight-row derivative has no fifth row buffer pair below the shift
+# buffer, which widens revision A's west region, so its column is set where
+# revision A's stands, 121.65 um east of the shift buffer. With 40 um the
+# first global route overflowed at the mouths of the shift buffer's channels.
+ifeq ($(LEVEL),rows8)
+export MACRO_COLUMN_GAP_UM = 121.65
+endif
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 

@@ -84,10 +84,9 @@ proc mean_arrival {pins} {
 # more than 25 ps short.
 proc delay_tree {loads prefix location shortfall} {
     set block [ord::get_db_block]
-    set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
-               sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set sizes $::clock_delay_cells
     set cells {}
-    while {[{*}$shortfall] > 0.025 && [llength $cells] < 8} {
+    while {[{*}$shortfall] > 0.025 && [llength $cells] < $::clock_delay_limit} {
         set name ${prefix}[llength $cells]
         set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -buffer_name $name \
                         -net_name ${name}_out -location $location]
@@ -110,6 +109,64 @@ proc delay_tree {loads prefix location shortfall} {
         puts [format "Clock delay %s: %s, %.3f ns short" [$inst getName] {*}$best]
     }
     return $cells
+}
+
+# Clock slew
+# Each tree driver with a load past the target is made one size larger, for
+# a few rounds, before the roots are delayed and once more after.
+proc size_for_slew {target} {
+    set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4
+                sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+    for {set round 0} {$round < 4} {incr round} {
+        set resized {}
+        foreach net [clock_tree_nets] {
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                    set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+                }
+            }
+            set driver [$net getFirstOutput]
+            if {$worst <= $target || $driver eq "NULL"} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $larger $master]} {
+                puts [format "Clock slew: %s (%s) drives %.3f ns and has no larger size" [$inst getName] $master $worst]
+                continue
+            }
+
+            # A larger cell loads its own driver more, which a clock gate,
+            # having one size, cannot take.
+            set input_driver [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$input_driver ne "NULL" && [string match *gcp_* [[[$input_driver getInst] getMaster] getName]]} {
+                puts "Clock slew: [$inst getName] is left as it is behind [[$input_driver getInst] getName]"
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+            lappend resized [$inst getName]
+        }
+        puts "Clock slew, round $round: [llength $resized] drivers sized up for $target ns"
+        if {![llength $resized]} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
+set slew_target 0
+if {$clock_slew_share > 0} {
+    source flow/muslin_dru/clock_tree.tcl
+    set limit [clock_path_limit $::env(SDC_FILE)]
+    if {$limit eq ""} {
+        error "clock slew: $::env(SDC_FILE) sets no clock-path slew limit"
+    }
+    set slew_target [expr {$clock_slew_share * $limit}]
+    size_for_slew $slew_target
 }
 
 # Macro advance
@@ -145,6 +202,10 @@ foreach iterm [[[$block findBTerm axi_clk] getNet] getITerms] {
     }
 }
 lappend delay_cells {*}[delay_tree $axi_loads axi_clk_delay [inside_port axi_clk 15] axi_shortfall]
+
+if {$slew_target > 0} {
+    size_for_slew $slew_target
+}
 set_dont_touch $delay_cells
 
 puts [format "Clock arrivals, slow: macros %.3f ns, core_clk registers %.3f ns, axi_clk registers %.3f ns" \

@@ -9,6 +9,13 @@ set channel $::env(MACRO_CHANNEL_UM)
 set pair_gap $::env(MACRO_PAIR_GAP_UM)
 set region_gap $::env(MACRO_REGION_GAP_UM)
 
+# The shift buffer's channels open only towards the row buffer column, so a
+# level may give that gap more room.
+set column_gap $region_gap
+if {[info exists ::env(MACRO_COLUMN_GAP_UM)] && $::env(MACRO_COLUMN_GAP_UM) ne ""} {
+    set column_gap $::env(MACRO_COLUMN_GAP_UM)
+}
+
 proc macros_of {master pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -100,7 +107,7 @@ switch "$input_side $output_side" {
             set west_x1 [expr {max($west_x1, $core_x0 + $row_width)}]
             place_pairs_down $rest $core_x0 [expr {$west_bottom - $region_gap}]
         }
-        set column_x0 [expr {$west_x1 + $region_gap}]
+        set column_x0 [expr {$west_x1 + $column_gap}]
         set column_x1 [expr {$column_x0 + $row_width}]
         place_pairs_down $column $column_x0 $core_y1
         if {$rest_east} {

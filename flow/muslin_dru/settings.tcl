@@ -34,6 +34,16 @@ set macro_advance 0.8
 # and a buf_2 at a small one. A buf_16 or a buf_1 is never the cheaper choice.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
+# Cells that may delay a tree's root, at most this many a tree
+set clock_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+                       sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clock_delay_limit 8
+
+# A level whose constraints limit the slew on clock paths has its tree
+# drivers sized up where a load is past this share of the limit on
+# placement estimates at the slow corner. Zero leaves the tree as built.
+set clock_slew_share 0
+
 # Repair
 # Hold into the SRAMs needs a margin (ns). Sign-off extracts the slow corner
 # with 12% more capacitance than the kit's rules, which the capacitance

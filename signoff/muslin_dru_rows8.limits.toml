@@ -1,0 +1,77 @@
+# Muslin-DRU, the specification's limits for the eight-row derivative muslin_dru_rows8.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 26000                  # planned size: twice the estimate of about 12,700 synthesized cells at ROWS = 8
+
+[limits]
+ir_drop_pct = 2                # static drop on each supply net
+
+[routing]
+top_layer = "Metal5"           # TopMetal1 carries the grid, TopMetal2 belongs to the chip
+top_supply_layer = "TopMetal1"
+
+[timing]
+
+# clocks, functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.518              # 133 MHz
+uncertainty_ns = [0.05, 0.23]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 15.036             # core clock divided by two, in phase
+uncertainty_ns = [0.05, 0.23]
+
+# clocks, scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0               # 25 MHz
+uncertainty_ns = [0.05, 0.23]
+
+# port budgets, functional mode
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["func"]
+input_ns = [0.0, 6.8]
+output_ns = [0.0, 6.8]
+
+# every other port and mode (scan, resets), and the drive and load of all ports
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# sustained rate over a full 1024x768 frame, from the bench's line 'FIGURE mpix_per_s N'
+[[goal]]
+figure = "bench_mpix_per_s"
+min = 131.5
+
+# outline: 3:2 die for 53% utilization of the core less the PLL keep-out, with two
+# row buffer macros fewer (1,229,488 um2 of macros and about 0.37 mm2 of cells)
+[[goal]]
+figure = "die_area_um2"
+min = 3340000
+max = 3450000
+
+# workload power of the bench's sustained run, as for revision A since release 1.1
+[[goal]]
+figure = "power_mw"
+max = 28.8

@@ -1,0 +1,43 @@
+# Muslin-DRU sign-off, eight-row derivative muslin_dru_rows8: revision A's
+# RTL with ROWS = 8, two row buffer macros fewer, in an outline of its own
+include = "signoff/muslin_dru_rows8.limits.toml"
+name = "muslin_dru_rows8"
+design = "designs/muslin_dru_rows8.json"
+
+[files]
+synth = "build/muslin_dru_rows8/synth/muslin_dru.v"
+def = "build/muslin_dru_rows8/final/muslin_dru.def"
+gds = "build/muslin_dru_rows8/final/muslin_dru.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/muslin_dru_rows8_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/muslin_dru_rows8_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the scan chain passes from axi_clk to core_clk flops, transparent while core_clk is low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the register file decodes word addresses, so the byte offset bits are not read"
