@@ -145,12 +145,14 @@ gds: final
 
 # Hand-off views of a revision: $(call revision_views,BUILD,FUNC_SDC)
 # Liberty views are written one corner a session, from constraints without
-# the ports' driving cell, which would be counted into every arc. The
+# the ports' driving cell, which would be counted into every arc; constraints
+# that a level's file sources are taken in first, so that theirs goes too. The
 # abstract, the netlists and the resolved constraints of each mode come
 # from sessions of their own.
 define revision_views
 	@mkdir -p $(1)/final/views
-	@{ grep -v '^ *set_driving_cell' $(SDC_FILE); \
+	@{ awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; next} {print}' $(SDC_FILE) \
+	       | grep -v '^ *set_driving_cell'; \
 	   if [ $(2) != $(SDC_FILE) ]; then grep -v '^source constraints/' $(2); fi; } > $(1)/final/views/model.sdc.new
 	@cmp -s $(1)/final/views/model.sdc.new $(1)/final/views/model.sdc && rm $(1)/final/views/model.sdc.new \
 	    || mv $(1)/final/views/model.sdc.new $(1)/final/views/model.sdc
@@ -484,10 +486,10 @@ signoff: layout revb reva1 revb1 square fast rows8 rows8-sources
 	exit $$status
 
 # Each level's layout fails the check with the self-test cases of its own rules.
-# The speed grade's spare groups follow its own placement, so the case that
-# moves a group away names one of its own.
-SPARE_CASES = $(if $(filter fast,$(LEVEL)),$(filter-out %/group_moved_away.json,$(wildcard tests/cases/spares/*.json)) \
-    tests/cases/fast/*.json,tests/cases/spares/*.json) $(if $(filter rows8,$(LEVEL)),tests/cases/rows8/*.json)
+# The speed grade's and the eight-row derivative's spare groups follow their
+# own placements, so the case that moves a group away names one of theirs.
+SPARE_CASES = $(if $(filter fast rows8,$(LEVEL)),$(filter-out %/group_moved_away.json,$(wildcard tests/cases/spares/*.json)) \
+    tests/cases/$(LEVEL)/*.json,tests/cases/spares/*.json)
 LEVEL_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,$(SPARE_CASES))
 PLACED_CASES = $(if $(filter square,$(LEVEL)),tests/cases/square/*.json,tests/cases/*.json $(SPARE_CASES))
 

@@ -691,3 +691,195 @@ After the fixes, ``make bench-checks`` passed, the testbench and the
 patched testbench passed two-state and four-state, and the function checks
 of the five levels passed in the whole sign-off (record of the testbench
 change).
+
+Eight-row derivative
+--------------------
+
+The plan of ``muslin_dru_rows8`` in the Muslin-DRU specification, section
+Eight-row derivative muslin_dru_rows8, was read against the statement of work
+and the sections that it builds on. Cases were worked through the window
+control, sampler and row buffer RTL at ROWS = 8, and through the level's
+floorplan settings, the macro placement script and the macros' LEF sizes. The
+latency and frame figures come from a row-level cycle model of the window
+rules, which reproduces revision A's measured frame of 791,836 cycles to
+within one cycle and its worst latency of 6.28 row times. No synthesis, layout
+or sign-off run of the level stands behind the figures, and the wire counts
+are estimated from the RTL's buses.
+
+.. list-table:: Findings on the eight-row derivative
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Slots and drains at eight rows. The sampler's row slot and the window
+       control's drain slot both count 0 to 7 and carry on across frames.
+       Since 768 is a multiple of 8, row 0 of every frame takes slot 0.
+       Output row 101 (slot 5) with v = 104 gives a slot_sum of 8 and slot 0.
+       Output row 98 (slot 2) with v = 95 gives -1 and slot 7. All 16,092
+       in-frame cases over three frames with ``|v - y|`` up to 3 agree with
+       ``(g + v - y) mod 8``. An offset of 4 is beyond the reach, so it reads
+       0 and counts in REACH_MISS. The condition ``drain_ahead <= 4`` starts
+       the drain of row g once output row g - 5 is done. In mid-frame that is
+       exactly the last reader of row g - 8 (the drain of row 100 into slot 4
+       waits for output row 95). Rows 5, 6 and 7 of a frame wait for output
+       rows 0, 1 and 2 of their own frame, although rows 765 to 767 of the
+       frame before were last read by output row 767. That extra wait of one
+       to three rows costs nothing at full rate.
+     - none
+     - None. At ROWS = 8 the RTL does what the plan states.
+     - Bench runs of the level (reach run at ±3 and ±4, frames back to
+       back) in the level's whole sign-off, and the level's bench
+       failing on the ten-row design.
+   * - E2
+     - Full rate, no stalls. Row 767 is in the row buffer at 768.25 row times
+       and output rows 764 to 767 run from 768.25 to 772.25. The drains of
+       rows 0 to 4 of the next frame wait for output rows 763 to 767, which
+       end at 768.25 to 772.25. Those rows are built only at 769 to 773, so
+       no drain waits, and output row 0 of the next frame follows output row
+       767 without a gap. In the model every output row leaves 5.28 row times
+       after its row enters. The frame takes 790,811 cycles, which is
+       132.3 Mpix/s at 7.518 ns, and no output row reads a slot after that
+       slot's drain has started.
+     - none
+     - None. The plan's 5.25 row times, 790,800 cycles and 0.75 row time of
+       slot margin hold.
+     - Run ``workload`` of the level: ``FIGURE mpix_per_s`` and the
+       cycle budget.
+   * - E3
+     - The limit of reach + 3 = 6 row times fails after an output stall. Hold
+       m_axis_tready low long enough to fill the window, with s_axis_tvalid
+       high throughout. Input row y can then start only after row y - 2 has
+       drained, and so only after output row y - 7 is done. Once the stall
+       ends, the rows enter back to back, each 0.26 row time after output
+       row y - 7 ends. Output rows y - 6 to y then take 7 row times, so every
+       later row of the frame leaves 6.75 row times (about 6,910 cycles)
+       after it enters, against a limit of 6,144 cycles. No stall falls
+       inside a row's own time, so the allowance is 0. The statement of
+       work's seven row times (7,168 cycles) hold. At ten rows the same case
+       gives 7.75 row times. Revision A's runs report 6.28 at worst, so none
+       of them reaches this case.
+     - moderate
+     - Keep seven row times (7,168 cycles) at eight rows. When no stall
+       falls inside a row's own time, the window bounds this level's latency
+       at 6.75 row times plus the pipeline, so the check keeps 0.25 row time
+       of margin. The ten-row case is left for revision A to settle, for
+       example with an allowance for the stall that filled the window.
+     - The specification keeps seven row times at eight rows; the
+       level's testbench checks 7,168 cycles in every run. Revision A's
+       ten-row case is listed among the weaknesses in the release notes.
+   * - E4
+     - Area. The LEF sizes give 1,229,488 um2 of macros. On the site and row
+       grid the core is 2,230.56 x 1,485.54 um. The keep-out takes
+       582.14 x 515.55 um of it (300,119 um2, 9.06%), which leaves
+       3,013,467 um2 of usable core. That gives 53.1% at 370,000 um2 of cells
+       and 53.4% at revision A's 379,475 um2. At 3:2, the goal's ends of 3.34
+       and 3.45 mm2 give 54.0% and 52.2%, and the die's 3,394,508 um2 lies
+       between them. The keep-out keeps the PLL's size, which is 26.3% of the
+       width by 34.9% of the height instead of a quarter by a third.
+     - none
+     - None. Sign-off's goal ``die_area_um2`` and the floorplan check hold
+       these figures.
+     - Sign-off goal ``die_area_um2`` and the floorplan check of the
+       level (52.2% placed, 52.8% routed).
+   * - E5
+     - Strip beside the keep-out. The column ends at x = 1,619.04 um and the
+       keep-out starts at 1,658.5 um. The strip therefore has 82 tracks on
+       each of Metal2 and Metal4, or 98 after the adjustments (28.7 and
+       69.7), against about 396 in revision A's 158.5 um. The second
+       channel's mouth (y = 985.5 to 1,055.5 um) lies wholly above the
+       keep-out's south edge (y = 981.3 um). It therefore opens into the
+       strip and not into the east region, and its wires turn south beside
+       those of the upper channel. The cut at y = 982 to 985 um carries the
+       samples of four slots (64 wires), the shared read address, the lane
+       and four macro selects (14), and about 6 clock, reset and scan wires.
+       That is 84 wires on 98 tracks (86%), or 71% if the read request
+       enters at the west mouths. Metal5 over the macros runs only east to
+       west, so that route leads to the gap beside the shift buffer and is
+       about 2.5 mm long to the sampler, against about 1.3 mm down the strip.
+       Below the keep-out, the mesh table (x = 1,659.0 to 2,075.7 um,
+       y = 822.6 to 941.3 um) leaves only 40 um openings to the south and to
+       the east.
+     - moderate
+     - Give this count in the plan and move the second channel out of the
+       strip. Lowering the column by about 80 um, into the 210 um of rows
+       under it, puts that channel at y = 905.5 to 975.5 um, below the
+       keep-out, and leaves the strip to the upper channel (about 50 wires,
+       51%). The first global route must show no overflow on Metal2 or
+       Metal4 in x = 1,619 to 1,658.5 um.
+     - The count is in the plan. The column was not lowered: the first
+       global route with the column where revision A's stands left no
+       congested gcell in the strip above the keep-out's south edge, and
+       the layout routed with no DRC fault (record of the eight-row
+       derivative).
+   * - E6
+     - The column gap of 121.65 um rests on a first layout whose router
+       counted 302 nets leaving the lower shift buffer channel against 271
+       tracks. The horizontal tracks at a mouth depend only on the 70 um
+       channel. There are 166 on each of Metal1, Metal3 and Metal5, about 257
+       after the adjustments, which is close to the 271 quoted. Moving the
+       column does not change them. If the count was taken at the mouth,
+       121.65 um cannot cure it. If it was the gap's vertical tracks (83 a
+       layer at 40 um, about 100 after the adjustments, against 253 and 304
+       at 121.65 um), then the plan quotes the wrong edge. The record that
+       the plan cites is not among the run records.
+     - minor
+     - State which edge overflowed, with its layer, its direction and its
+       usage before and after the change, in a record of the level's runs.
+       Cite that record.
+     - Record of the eight-row derivative, section Floorplan, and the
+       router's lines in the tools' log excerpts.
+   * - E7
+     - The plan says that the window control lets the drained count run at
+       most four rows ahead of the rows read. The window control tests this
+       only before a drain starts. Take out_read at 96 with rows up to 99
+       drained. The drain of row 100 starts, and when it ends the count is
+       five ahead. An assertion written from the sentence fires whenever the
+       window holds the input back, as in E3.
+     - minor
+     - Say that a drain starts only while the drained count is at most four
+       ahead, so the count reaches five when that drain ends.
+     - Specification, section Window at eight rows, reworded.
+   * - E8
+     - The level's limits give 26,000 cells as twice an estimate of about
+       12,700 synthesized cells, but twice 12,700 is 25,400. The figure of
+       26,000 is revision A's bound, twice its 13,000.
+     - minor
+     - Word the comment as revision A's bound, which the plan keeps. The
+       figure itself stays.
+     - None needed: the figure is revision A's bound. The comment stands
+       in the locked limits, which the project cannot change.
+   * - E9
+     - Macro places from the LEF sizes and the level's settings. The shift
+       buffer ends at x = 712.91 um and y = 794.0 um. The column runs from
+       x = 834.56 to 1,619.04 um and from the core's top (y = 1,496.88 um)
+       down to y = 221.64 um. Its channels start at y = 1,308.1, 985.5, 663.0
+       and 340.4 um. The tables take x = 10.08 to 426.72 um (reciprocal) and
+       x = 1,659.04 to 2,075.68 um (mesh). Every place agrees with the sketch
+       within 2 um, and no macro overlaps another macro or the keep-out. The
+       depth input pins (y = 654 to 854 um) have their top 60 um beside the
+       lower shift buffer macro. That is about 6 of the 20 pins, against
+       about 14 behind macros in revision A. The output pins
+       (y = 721.3 to 961.3 um) face 165 um of rows east of the mesh table,
+       and the south pins (x = 725.5 to 1,685.5 um) lie below 202 um of rows
+       under the column.
+     - none
+     - None. The floorplan check holds the macros, the keep-out and the pin
+       sides.
+     - Floorplan check of the level.
+   * - E10
+     - The plan does not say which figures of the integration notes change.
+       The level's keep-out corner is at (1,658.5, 981.335) um, against
+       (1,777.5, 1,053.335) um in revision A. Its output pins lie at
+       y = 721.3 to 961.3 um (793.3 to 1,033.3 um in revision A), and its
+       clock pins at x = 1,110.5 to 1,140.5 um (1,170 to 1,200 um). Its
+       insertion delays, SRAM clock advance and hold, and IR drop come from
+       its own tree and grid.
+     - minor
+     - Add a section of the integration notes for the level with the figures
+       of its own sign-off, and name its hand-off folder in the plan.
+     - Integration notes, section Eight-row derivative.

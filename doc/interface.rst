@@ -109,7 +109,7 @@ unchanged.
    0x000         CTRL            RW     bit 0 RUN, bit 1 SHIFT_RIGHT, bit 2 KEEP_HOLES (revisions A1 and B1); reset 0
    0x004         STATUS          RO/W1C bit 0 IDLE (RO), bit 1 CORE_RESET (RO), bits 8 to 12 sticky (W1C)
    0x008         DISP_K          RW     bits 23:0, the disparity constant K; reset 0
-   0x00C         REACH_MISS      RO/WC  output pixels beyond the reach since the last clear; any write clears it
+   0x00C         REACH_MISS      RO/WC  output pixels beyond the reach (4 rows, 3 in muslin_dru_rows8) since the last clear; any write clears it
    0x010         FRAME_COUNT     RO     frames whose last pixel has left the output, modulo 2^32
    0x400 - 0x7FC RECIP_TABLE     RW     256 words of the reciprocal table, word i at 0x400 + 4i
    0x800 - 0xBFC MESH_TABLE      RW     256 words of the mesh table, node (i, j) at 0x800 + 4 (17 j + i)

@@ -194,8 +194,9 @@ Window control keeps these rules:
 * Output row ``y`` starts when rectified rows up to ``min(y + 4, 767)`` of its
   frame are in the row buffer.
 * The drain of global row ``g`` starts only when every output row that needs
-  the row it overwrites is done, that is when the output has finished reading
-  global rows up to ``g - ROWS + 4``. At ROWS = 10 that is output row ``g - 6``.
+  the row it overwrites is done, that is when the output rows up to the one
+  of global row ``g - ROWS + REACH`` are done. At ROWS = 10 that is output
+  row ``g - 6``.
 * Input row ``r + 2`` is built in the line of row ``r``, so its first pixel
   enters only after row ``r`` has drained.
 
@@ -246,7 +247,8 @@ For each output pixel the sampler takes the rounded ``(u, v)`` and decides:
    ``g(y)`` is the global row of ``y``, and takes lane ``u & 3``.
 
 Each macro's read data goes into a register at its pins, the lane is selected
-beside the macro, and the result is registered again after the ten-way select,
+beside the macro, and the result is registered again after the ROWS-way select
+(ten-way at revision A),
 so the words cross the die in a cycle of their own.
 
 Input stage
@@ -970,8 +972,9 @@ reads rectified rows ``y - 3`` to ``y + 3``, limited to the frame.
 The sampler takes the rounded ``(u, v)`` as before. A pixel with
 ``|v - y| > 3`` is beyond the reach, reads as 0 and counts in
 ``REACH_MISS``, so offsets of exactly 3 rows are sampled and offsets of 4
-rows, which revision A samples, count as misses. Otherwise it reads word
-``u >> 2`` of slot ``(g(y) + v - y) mod 8`` and takes lane ``u & 3``. The
+rows, which revision A samples, count as misses. Otherwise a pixel outside
+the frame is 0, and a pixel inside it reads word ``u >> 2`` of slot
+``(g(y) + v - y) mod 8`` and takes lane ``u & 3``. The
 slot arithmetic wraps at 8 in the sampler's row slot and the window
 control's drain slot alike, and both carry on across frames.
 
@@ -1007,8 +1010,8 @@ is the same at both depths.
 Area
 ~~~~
 
-The macros take 1,229,488 um2: eight row buffer macros of 93,180 um2, the
-four shift buffer macros (385,066 um2) and the two tables (98,977 um2). The
+The macros take 1,229,488 um2: eight row buffer macros of 93,180.5 um2, the
+four shift buffer macros (385,066.5 um2) and the two tables (98,977 um2). The
 first synthesis at ROWS = 8 gave 12,664 cells, 294 fewer than at ten rows,
 with 9,089 um2 less cell area, so the routed block is estimated at about
 370,000 um2 of cells against revision A's 379,475 um2. Utilization is

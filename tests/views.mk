@@ -5,7 +5,7 @@ VIEWS_WORK = build/views_work
 VIEWS_CHECK = python3 scripts/check_views.py
 VIEWS_GDS_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_views.py
 VIEW_CORNERS = slow typ fast
-VIEW_REVISIONS = a b a1 b1 square fast
+VIEW_REVISIONS = a b a1 b1 square fast rows8
 
 # Sign-off's folder of each corner
 SIGNOFF_CORNER_slow = slow_1p08V_125C
@@ -21,24 +21,28 @@ VIEWS_BUILD_a1 = $(REVA1_DIR)
 VIEWS_BUILD_b1 = $(REVB1_DIR)
 VIEWS_BUILD_square = $(SQUARE_DIR)
 VIEWS_BUILD_fast = $(FAST_DIR)
+VIEWS_BUILD_rows8 = $(ROWS8_DIR)
 VIEWS_SDC_a = $(SDC_FILE)
 VIEWS_SDC_b = $(REVB_SDC_FILE)
 VIEWS_SDC_a1 = $(SDC_FILE)
 VIEWS_SDC_b1 = $(REVB_SDC_FILE)
 VIEWS_SDC_square = $(SDC_FILE)
 VIEWS_SDC_fast = $(FAST_SDC_FILE)
+VIEWS_SDC_rows8 = constraints/$(DESIGN_NAME)_rows8_func.sdc
 VIEWS_SIGNOFF_a ?= build/signoff/$(DESIGN_NAME)
 VIEWS_SIGNOFF_b ?= build/signoff/$(DESIGN_NAME)_revb
 VIEWS_SIGNOFF_a1 ?= build/signoff/$(DESIGN_NAME)_reva1
 VIEWS_SIGNOFF_b1 ?= build/signoff/$(DESIGN_NAME)_revb1
 VIEWS_SIGNOFF_square ?= build/signoff/$(DESIGN_NAME)_square
 VIEWS_SIGNOFF_fast ?= build/signoff/$(DESIGN_NAME)_fast
+VIEWS_SIGNOFF_rows8 ?= build/signoff/$(DESIGN_NAME)_rows8
 VIEWS_MODELS_a ?= $(VIEWS_BUILD_a)/final
 VIEWS_MODELS_b ?= $(VIEWS_BUILD_b)/final
 VIEWS_MODELS_a1 ?= $(VIEWS_BUILD_a1)/final
 VIEWS_MODELS_b1 ?= $(VIEWS_BUILD_b1)/final
 VIEWS_MODELS_square ?= $(VIEWS_BUILD_square)/final
 VIEWS_MODELS_fast ?= $(VIEWS_BUILD_fast)/final
+VIEWS_MODELS_rows8 ?= $(VIEWS_BUILD_rows8)/final
 VIEWS_ENV_fast = CORE_PERIOD_NS=$(FAST_CORE_PERIOD_NS)
 
 # On the layouts of revisions A, B, A1 and B1, with routed wires timed as
