@@ -347,6 +347,9 @@ fast-%:
 ROWS8_DIR := build/$(DESIGN_NAME)_rows8
 ROWS8 := $(MAKE) --no-print-directory LEVEL=rows8 BUILD_DIR=$(ROWS8_DIR)
 
+# The level's patches stand in a folder of the same name.
+.PHONY: square fast rows8
+
 rows8:
 	@$(ROWS8) layout
 
