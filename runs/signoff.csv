@@ -67,6 +67,19 @@ muslin_dru_revb1,setup_slack_ns,0.285198
 muslin_dru_revb1,synth_cells,12977
 muslin_dru_revb1,timed_endpoints,15248
 muslin_dru_revb1,wire_length_um,1.979e+06
+muslin_dru_rows8,bench_mpix_per_s,132.277
+muslin_dru_rows8,cell_area_um2,361477
+muslin_dru_rows8,core_area_um2,3.31359e+06
+muslin_dru_rows8,die_area_um2,3.39451e+06
+muslin_dru_rows8,excepted_endpoints,0
+muslin_dru_rows8,exceptions,2
+muslin_dru_rows8,hold_slack_ns,0.102154
+muslin_dru_rows8,period_ns,7.518
+muslin_dru_rows8,power_mw,24.7421
+muslin_dru_rows8,setup_slack_ns,0.8108
+muslin_dru_rows8,synth_cells,12650
+muslin_dru_rows8,timed_endpoints,14390
+muslin_dru_rows8,wire_length_um,1.76686e+06
 muslin_dru_square,bench_mpix_per_s,132.106
 muslin_dru_square,cell_area_um2,373614
 muslin_dru_square,core_area_um2,3.28606e+06
