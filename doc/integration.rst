@@ -22,11 +22,17 @@ outline, keep-out, pins and macros, laid out again at the shorter period,
 so that a chip can take either grade in the same slot. Its budgets are the
 same shares of the shorter period, and it has its own section below.
 
-These notes are written for the chip's physical designer and cover all six.
+The eight-row derivative ``muslin_dru_rows8`` is revision A with a window of
+eight rows, a vertical reach of three rows, two row buffer macros fewer and
+a smaller outline, with revision A's pin sides, budgets and registers. Its
+own section below gives its outline, pins and clocks.
+
+These notes are written for the chip's physical designer and cover all seven.
 Ports and registers are given in the Muslin-DRU interface specification, and
 the figures below come from the whole sign-off runs of release 1.2 (the
 square derivative's from its run of release 1.3, the speed grade's from its
-record run) unless a sentence names another source.
+record run, the eight-row derivative's from its whole sign-off with
+``--record`` of commit ``b7caecd``) unless a sentence names another source.
 
 Outline and keep-out
 --------------------
@@ -452,12 +458,84 @@ hand-off folder ``muslin_dru_fast``, and the view check holds its models
 within 51 ps of sign-off at the slow corner, 34 ps at the typical and
 22 ps at the fast one.
 
+Eight-row derivative
+--------------------
+
+The eight-row derivative has revision A's ports, registers, budgets, pin
+sides and scan chains, with ROWS = 8: output pixels whose source lies more
+than three rows above or below count in ``REACH_MISS``, where revision A
+samples up to four. Its die is 119 um narrower and 72 um lower than
+revision A's, with the keep-out of the same size in the north-east corner
+(the Muslin-DRU specification, section Eight-row derivative
+muslin_dru_rows8).
+
+.. table:: Outline of the eight-row derivative
+
+   ======================= ======================================
+   item                    value
+   ======================= ======================================
+   die                     (0, 0) to (2251, 1508)
+   core                    (10.08, 11.34) to (2240.64, 1496.88)
+   PLL keep-out            (1658.5, 981.335) to (2251, 1508)
+   utilization             52.8% of the core less the keep-out
+   signal routing          Metal1 to Metal5
+   supply pins             TopMetal1 straps
+   left to the chip        TopMetal2, and the keep-out on every layer
+   ======================= ======================================
+
+.. table:: Signal pins of the eight-row derivative
+
+   =========================== ======= ======= ====================================
+   pins                        edge    layer   position (um)
+   =========================== ======= ======= ====================================
+   ``s_axis_*`` (20)           west    Metal3  y = 654.78 to 670.74
+   ``m_axis_*`` (20)           east    Metal3  y = 721.98 to 754.74
+   ``s_axil_*`` (106)          south   Metal2  x = 1145.76 to 1684.32
+   ``core_clk``, ``axi_clk``   south   Metal2  x = 1111.20 and 1110.24
+   ``core_rst_n``              south   Metal2  x = 1068.00
+   ``axi_rst_n``               south   Metal2  x = 1055.52
+   ``scan_*`` (17)             south   Metal2  x = 725.28 to 1044.96
+   =========================== ======= ======= ====================================
+
+The grid is revision A's, and sign-off measured a static drop of 0.12%
+(1.44 mV) at 24.74 mW of workload power, with every strap fed along its
+length. The constraints limit the transition on every clock path to
+0.150 ns at every corner, and the trees were built to it: the largest
+transition at any tree pin is 0.144 ns at the slow corner, 0.094 ns at the
+typical and 0.073 ns at the fast one (the level's clock slew check).
+
+.. table:: Clock insertion delay of the eight-row derivative (ns)
+
+   ========= =========================== =========================== ===========================
+   clock     slow                        typical                     fast
+   ========= =========================== =========================== ===========================
+   core_clk  1.799 to 2.220, mean 2.018  1.140 to 1.380, mean 1.266  0.764 to 0.911, mean 0.847
+   axi_clk   1.767 to 2.038, mean 2.018  1.122 to 1.266, mean 1.254  0.746 to 0.854, mean 0.845
+   ========= =========================== =========================== ===========================
+
+The table counts 2,839 ``core_clk`` and 131 ``axi_clk`` register clock pins
+(spare flops and the lockup latch included, SRAMs left out) in sign-off's
+timing at each corner. The SRAM clocks arrive 0.77 ns ahead of the
+registers at the slow corner and 0.32 ns at the fast one (the flow's clock
+report with sign-off's cell Liberty and extraction), and the SRAM inputs
+keep at least 0.124 ns of hold at the fast corner in sign-off's timing
+(``A_DIN[36]`` of row buffer slot 2). The block's worst hold slack is
+0.102 ns, from ``s_axis_tuser``, and its worst setup slack 0.811 ns.
+
+The derivative carries 309 spare cells in 20 groups from its own
+placement, with 25 flops on ``core_clk`` and 4 on ``axi_clk``. Every logic
+cell lies within 625 um of a group. The timing models, abstract, netlists,
+parasitics and GDS are in the hand-off folder ``muslin_dru_rows8``, and the
+view check holds its models within 38 ps of sign-off at the slow corner,
+22 ps at the typical and 12 ps at the fast one.
+
 Hand-off folders
 ----------------
 
 ``make handoff`` builds one folder for each level under ``build/handoff``
 (``muslin_dru_a``, ``muslin_dru_b``, ``muslin_dru_a1``, ``muslin_dru_b1``,
-``muslin_dru_square`` and ``muslin_dru_fast``) from the routed databases and
+``muslin_dru_square``, ``muslin_dru_fast`` and ``muslin_dru_rows8``) from the
+routed databases and
 the last whole sign-off
 runs. It stops at a level whose sign-off report is not a whole run of that
 level's final layout. Nothing in the folders is committed.

@@ -70,6 +70,13 @@ without fill, and utilization counts the macros too.
    Whole sign-off, six levels, speed      sign-off      +0.665    0        +0.111    0        0     378,879    53.4
    grade (``7bc3073``, record)
    Release 1.4, clean clone, speed grade  sign-off      +0.665    0        +0.111    0        0     378,879    53.4
+   Eight rows, column 40 um from the      global route  +0.749    0        --        1,095    --    342,424    52.2
+   shift buffer (failed)
+   Eight rows, column where revision A's  global route  +0.850    0        -0.044    0        --    343,609    52.2
+   stands
+   Eight rows, first routed layout        GDS           +0.477    0        +0.100    0        0     357,996    52.7
+   Eight rows, tree to the slew limit     GDS           +0.666    0        +0.100    0        0     361,477    52.8
+   Eight rows, whole sign-off (record)    sign-off      +0.811    0        +0.102    0        0     361,477    52.8
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
@@ -82,7 +89,12 @@ row buffer macros (record of the square derivative). The speed grade's rows
 give the flow's timing with the kit's cell Liberty up to the partial
 sign-off; its first routed layout missed setup on hold delay cells added on
 the global routes' estimates, which its settings then left out (record of
-the speed grade).
+the speed grade). The eight-row derivative's first global route overflowed
+at the mouth of a shift buffer channel, its overflow column giving the
+gcell edges short of free tracks, and its global-route hold is before any
+hold repair, which its settings leave to the clock tree and routed stages;
+its first routed layout broke the clock-path slew limit at three tree pins
+(record of the eight-row derivative).
 
 Testbench runs
 --------------
