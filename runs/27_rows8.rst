@@ -164,6 +164,62 @@ the four-state check after reset in the RTL and the netlist, and the clock
 slew check. The view check holds the level's models within 38 ps of
 sign-off at the slow corner, 22 ps at the typical and 12 ps at the fast one.
 
+Comparison with revision A
+--------------------------
+
+``make compare-levels`` gives the figures of revision A and the derivatives
+side by side; below are revision A, from its last whole sign-off report of
+the same final DEF, and the eight-row derivative, with the fast corner's
+clock rows left out.
+
+.. table:: Revision A and the eight-row derivative
+
+   ======================================================  =============================================  =============================================
+   Figure                                                  a                                              rows8
+   ======================================================  =============================================  =============================================
+   Die (um)                                                2370.0 x 1580.0                                2251.0 x 1508.0
+   Die area (mm2)                                          3.745                                          3.395
+   Core area (mm2)                                         3.659                                          3.314
+   Utilization, flow (%)                                   53.3                                           52.8
+   Placed cells                                            21053                                          19645
+   Cell area (um2)                                         379475                                         361477
+   Wire length, Metal1 (mm)                                60.2                                           47.6
+   Wire length, Metal2 (mm)                                383.7                                          350.7
+   Wire length, Metal3 (mm)                                722.9                                          643.0
+   Wire length, Metal4 (mm)                                358.8                                          343.5
+   Wire length, Metal5 (mm)                                421.8                                          382.1
+   Wire length, total (mm)                                 1947.5                                         1766.9
+   Gcells over the adjusted capacity, first global route   896                                            680
+   Worst setup slack, func slow (ns)                       0.680                                          0.811
+   Worst setup startpoint                                  ``u_sampler.slot_3[1]$_DFF_P_/Q``              ``u_sampler.slot_3[0]$_DFF_P_/Q_N``
+   Worst setup endpoint                                    ``u_sampler.smp_depth[6]$_DFF_P_/D``           ``u_sampler.smp_depth[1]$_DFF_P_/D``
+   Worst hold slack, func fast (ns)                        0.116                                          0.102
+   Worst hold startpoint                                   ``u_sampler.smp_depth[4]$_DFF_P_/Q``           ``s_axis_tuser``
+   Worst hold endpoint                                     ``u_stream_out.g_entry[7].word[4]$_DFF_P_/D``  ``u_stream_in.g_entry[1].word[17]$_DFF_P_/D``
+   Power, total (mW)                                       25.115                                         24.742
+   Power, clock (mW)                                       5.314                                          5.232
+   Power, sequential (mW)                                  10.008                                         10.065
+   Power, combinational (mW)                               2.341                                          2.202
+   Power, macro (mW)                                       7.452                                          7.243
+   IR drop (%)                                             0.1435                                         0.1203
+   IR drop (mV)                                            1.72                                           1.44
+   Insertion delay, core_clk registers, slow (ns)          2.384                                          2.131
+   Skew, core_clk registers, slow (ns)                     0.371                                          0.440
+   Clock-pin slew, largest, core_clk registers, slow (ns)  0.114                                          0.116
+   Insertion delay, axi_clk registers, slow (ns)           2.354                                          2.129
+   Skew, axi_clk registers, slow (ns)                      0.022                                          0.046
+   Clock-pin slew, largest, axi_clk registers, slow (ns)   0.057                                          0.092
+   Insertion delay, macros, slow (ns)                      1.549                                          1.363
+   Skew, macros, slow (ns)                                 0.083                                          0.120
+   Clock-pin slew, largest, macros, slow (ns)              0.097                                          0.069
+   ======================================================  =============================================  =============================================
+
+The derivative has 9% less die, 7% fewer placed cells and 9% less wire.
+Its worst setup path is revision A's, the sampler's slot select, with
+0.13 ns more slack. Its register tree is 0.25 ns shorter at the slow corner
+and its skew 69 ps wider. Its power is 0.37 mW lower, 0.21 mW of it in the
+macros.
+
 Testbench
 ---------
 
