@@ -375,7 +375,13 @@ Not run or not checked
   the whole sign-off of commit ``7bc3073`` (35.6 s in that of ``49ed066``),
   with the other checks running beside them. The settings run takes up to
   10 s of it, since its first two cases each wait for a full frame of
-  padding.
+  padding. In the whole sign-off of the seven levels (commit ``46e1b22``)
+  revision A1's runs took 37.8 s and revision B1's 40.3 s, 0.3 s over the
+  40 s, which the sign-off command noted without failing its check (record
+  of release 1.5). Revision B1's figure moved from 27.8 s to 40.3 s between
+  two whole sign-offs of the same bench and design, with the load of the
+  checks beside it, so the patched bench of A1 and B1 has no margin left
+  for more runs.
 * The speed grade's core period is stated twice. Its flow settings read it
   from its design description, and its sign-off configuration gives it to
   the SDC. Since release 1.5, ``make check-periods`` (in CI and in ``make

@@ -77,6 +77,8 @@ without fill, and utilization counts the macros too.
    Eight rows, first routed layout        GDS           +0.477    0        +0.100    0        0     357,996    52.7
    Eight rows, tree to the slew limit     GDS           +0.666    0        +0.100    0        0     361,477    52.8
    Eight rows, whole sign-off (record)    sign-off      +0.811    0        +0.102    0        0     361,477    52.8
+   Whole sign-off, seven levels, eight    sign-off      +0.811    0        +0.102    0        0     361,477    52.8
+   rows (``46e1b22``, record)
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
@@ -130,6 +132,16 @@ named, with the testbench of the commit given in the testbench record.
    beside the lock folder                 fast                                                    13 min
    Whole sign-off, clean clone of         all six     8, 10   30, 18    99.54, 97.97 22.2-33.4 s  pass
    ``7bc3073``
+   Eight rows, patched testbench, first   rows8       8       30, 18    99.54, 97.97 29.8 s       pass
+   function checks
+   Eight-row testbench on the ten-row     rows8 copy  8       --        --           --           fails, as
+   design                                                                                         it must
+   Eight rows, whole sign-off of          rows8       8       30, 18    99.54, 97.97 32.8 s       pass
+   ``b7caecd``
+   CI, clean clone of ``de26779``         A, square,  8       30, 18    99.54, 97.97 --           pass,
+   beside the lock folder                 fast, rows8                                             16 min
+   Whole sign-off, clean clone of         all seven   8, 10   30, 18    99.54, 97.97 21.5-40.3 s  pass
+   ``46e1b22``
    ====================================== =========== ======= ========= ============ ============ ===========
 
 The release 1.3 testbench caught 16 of the 20 control mutants at revisions

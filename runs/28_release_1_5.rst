@@ -1,0 +1,64 @@
+Release 1.5 sign-off
+====================
+
+Release 1.5 adds the eight-row derivative ``muslin_dru_rows8`` to the six
+levels of release 1.4, brings the README back to its short form with the
+release notes beside it, and adds the period check and the clock slew
+check. The derivative's floorplan, closure and first sign-off have a record
+of their own. This record covers the whole sign-off of the seven levels
+and the release run.
+
+Both runs cover every level from the current text of the flow, the view
+check and the path-class script, which commits after release 1.4's release
+run (``cb552d1``) had changed, and from the RTL that reads ``DRU_ROWS``.
+
+Whole sign-off of the seven levels
+----------------------------------
+
+A clean clone of commit ``46e1b22`` was placed beside the lock folder and
+run with an empty home folder: ``make signoff ROWS8_SIGNOFF_ARGS=--record``
+rebuilt the seven layouts, their GDS and views and the patched designs from
+the committed files, and ran everything in 145 minutes 55 seconds::
+
+   SIGNOFF PASS muslin_dru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_reva1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_revb1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_square: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_rows8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   floorplan check: all passed              (each of the seven levels)
+   pins over the limit: 0                   (clock slew, eight-row derivative, each mode and corner)
+   period check: all passed                 (and its self-test case failed as it should)
+   check-views-selftest: 17 passed, 0 failed
+   unit-diff-selftest: 4 of 4 broken copies caught
+
+The record check passed at the six released levels, and the eight-row
+derivative's run wrote its rows of ``runs/signoff.csv``, which came out
+equal to those of its first whole sign-off (commit ``de26779``). The
+synthesized netlists of revision A and of the patched design and the final
+DEFs of revisions A, B, A1 and B1, the square derivative and the speed
+grade were byte for byte those of release 1.4's build, and the eight-row
+derivative's final DEF that of its first whole sign-off.
+
+.. table:: Sign-off figures of the seven levels (whole sign-off of ``46e1b22``)
+
+   ========================= ========= ========= ========= ========= ========= ========= =========
+   figure                    A         B         A1        B1        square    fast      rows8
+   ========================= ========= ========= ========= ========= ========= ========= =========
+   core clock (ns)           7.518     7.518     7.518     7.518     7.518     6.667     7.518
+   setup slack, slow (ns)    +0.680    +0.290    +0.579    +0.285    +0.893    +0.665    +0.811
+   hold slack, fast (ns)     +0.116    +0.116    +0.116    +0.116    +0.111    +0.111    +0.102
+   workload power (mW)       25.11     25.16     25.12     25.16     24.35     28.58     24.74
+   IR drop, worst rail       0.14%     0.14%     0.14%     0.14%     0.12%     0.16%     0.12%
+   die area (mm2)            3.745     3.745     3.745     3.745     3.367     3.745     3.395
+   placed cells              21,053    21,098    21,053    21,098    20,604    20,964    19,645
+   cell area (um2)           379,475   380,309   379,475   380,309   373,614   378,879   361,477
+   bench time (s)            34.7      30.6      37.8      40.3      21.5      25.5      28.0
+   ========================= ========= ========= ========= ========= ========= ========= =========
+
+The bench time is the sign-off command's own figure, the processor time of
+all runs, with the other checks of the run beside it. Revision B1's ten
+runs took 40.3 s, over the 40 s that the design descriptions give, and the
+sign-off command noted it without failing the check; in the whole sign-off
+of ``7bc3073`` the same runs took 27.8 s. Revision A1's took 37.8 s.
