@@ -560,6 +560,20 @@ The work items of the project are all closed:
               release 1.4
    ========== ============================================================
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is commit ``9ac1e35``, and ``git checkout 9ac1e35`` followed by
+``make signoff`` and ``make handoff`` rebuilds it. It adds the eight-row
+derivative ``muslin_dru_rows8``, the clock slew check and the period check,
+and moves the README's history and weaknesses into these notes; the six
+levels of release 1.4 build byte for byte as released. The record of the
+eight-row derivative gives its floorplan, closure and first sign-off, and
+the record of release 1.5 the whole sign-off of the seven levels with
+``--record`` (commit ``46e1b22``, 146 minutes) and the release run, which
+passed all seven levels with every own check in 79 minutes. CI passed from
+a clean clone of commit ``de26779`` in 16 minutes. Nothing is open.
+
 Release 1.4
 ~~~~~~~~~~~
 

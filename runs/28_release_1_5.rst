@@ -62,3 +62,42 @@ all runs, with the other checks of the run beside it. Revision B1's ten
 runs took 40.3 s, over the 40 s that the design descriptions give, and the
 sign-off command noted it without failing the check; in the whole sign-off
 of ``7bc3073`` the same runs took 27.8 s. Revision A1's took 37.8 s.
+
+Release run
+-----------
+
+Release 1.5 is commit ``9ac1e35``. A clean clone of it was placed beside
+the lock folder, and with an empty home folder ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt the seven layouts, their GDS and views and
+the patched designs from the committed files, and ran everything in
+79 minutes 23 seconds::
+
+   SIGNOFF PASS muslin_dru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_reva1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_revb1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_square: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_rows8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   floorplan check: all passed              (each of the seven levels)
+   pins over the limit: 0                   (clock slew, eight-row derivative, each mode and corner)
+   period check: all passed
+   check-views-selftest: 17 passed, 0 failed
+   unit-diff-selftest: 4 of 4 broken copies caught
+
+The lock check and the record check passed at every level. Each released
+level's final DEF, and the synthesized netlists of revision A and of the
+patched design, were byte for byte those of release 1.4's build, and the
+eight-row derivative's final DEF that of its record runs. ``make handoff``
+then built the seven folders in 34 seconds (186 to 187 MB for the
+revisions and the speed grade, 174 MB for the eight-row derivative, 170 MB
+for the square derivative). Nothing is open: there is no
+``signoff/pending`` file, and ``tb/pending`` lists nothing.
+
+Not run or not checked: as at release 1.4 (density, a feed only on every
+TopMetal1 strap, random cycles for 129 compare points of the RTL check,
+power at the typical corner only, the patched testbench's four-state runs,
+mutants on the KEEP_HOLES logic, one floorplan for the square derivative),
+and for the eight-row derivative one floorplan arrangement, with the
+column where revision A's stands, and no track count of the strip beside
+the keep-out. The release notes list every weakness.

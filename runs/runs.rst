@@ -79,6 +79,7 @@ without fill, and utilization counts the macros too.
    Eight rows, whole sign-off (record)    sign-off      +0.811    0        +0.102    0        0     361,477    52.8
    Whole sign-off, seven levels, eight    sign-off      +0.811    0        +0.102    0        0     361,477    52.8
    rows (``46e1b22``, record)
+   Release 1.5, clean clone, eight rows   sign-off      +0.811    0        +0.102    0        0     361,477    52.8
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
