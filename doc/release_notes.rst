@@ -378,7 +378,8 @@ Not run or not checked
   padding. In the whole sign-off of the seven levels (commit ``46e1b22``)
   revision A1's runs took 37.8 s and revision B1's 40.3 s, 0.3 s over the
   40 s, which the sign-off command noted without failing its check (record
-  of release 1.5). Revision B1's figure moved from 27.8 s to 40.3 s between
+  of release 1.5), and 38.1 s and 41.3 s in the release run of release
+  1.5. Revision B1's figure moved from 27.8 s to 40.3 s between
   two whole sign-offs of the same bench and design, with the load of the
   checks beside it, so the patched bench of A1 and B1 has no margin left
   for more runs.
@@ -572,7 +573,9 @@ eight-row derivative gives its floorplan, closure and first sign-off, and
 the record of release 1.5 the whole sign-off of the seven levels with
 ``--record`` (commit ``46e1b22``, 146 minutes) and the release run, which
 passed all seven levels with every own check in 79 minutes. CI passed from
-a clean clone of commit ``de26779`` in 16 minutes. Nothing is open.
+a clean clone of commit ``de26779`` in 16 minutes. Revision B1's bench
+took 41.3 s of processor time in the release run, over the 40 s budget,
+which stays open (see the listed weaknesses); no sign-off check failed.
 
 Release 1.4
 ~~~~~~~~~~~
@@ -636,7 +639,7 @@ change documents and the tool notes, and drop from the Makefile's level
 settings a variable that no level set, which leaves every stage's inputs
 as they were. CI passed again from a clean clone of that commit,
 ``58ebf91``, in 14 minutes 30 seconds. Commit ``ed036db`` then tidies the
-speed grade's helpers (the path-class report, the view check's
+speed grade's scripts (the path-class report, the view check's
 environment, where the period is read) without changing a stage's inputs,
 a report or a result, and CI passed from a clean clone of it, beside the
 lock folder with an empty home folder, in 13 minutes 43 seconds. The

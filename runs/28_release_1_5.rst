@@ -91,7 +91,12 @@ patched design, were byte for byte those of release 1.4's build, and the
 eight-row derivative's final DEF that of its record runs. ``make handoff``
 then built the seven folders in 34 seconds (186 to 187 MB for the
 revisions and the speed grade, 174 MB for the eight-row derivative, 170 MB
-for the square derivative). Nothing is open: there is no
+for the square derivative). The bench's processor time was 33.0, 28.4,
+38.1, 41.3, 32.3, 31.3 and 27.9 s at A, B, A1, B1, the square derivative,
+the speed grade and the eight-row derivative; revision B1's is over the
+40 s, and the sign-off command passed its bench check with the note
+``the runs took 41 s in all; over 40 s makes gatesim and mutants slow``.
+That budget stays open at B1. Nothing else is open: there is no
 ``signoff/pending`` file, and ``tb/pending`` lists nothing.
 
 Not run or not checked: as at release 1.4 (density, a feed only on every
