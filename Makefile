@@ -12,6 +12,7 @@ include flow/muslin_dru/config.mk
 -include eco/eco.mk
 -include tests/bench/bench.mk
 -include rows8/rows8.mk
+include latency/latency.mk
 
 BUILD_DIR ?= build/$(DESIGN_NAME)$(if $(filter square fast rows8,$(LEVEL)),_$(LEVEL))
 export BUILD_DIR
@@ -32,7 +33,7 @@ KIT_SETTINGS := $(SLOW_LIBS) $(FAST_LIBS) $(LEFS)$(if $(strip $(LEVEL_SETTINGS))
 
 .PHONY: all synth floorplan pdn global_place place cts global_route route eco final gds views final-image \
         layout picture signoff own-checks own-checks-revb ci image checks check-floorplan check-floorplan-selftest equiv ci-flow clean \
-        revb revb-eco revb-gds revb-image revb-views revb-signoff handoff lock-scope lock-scope-selftest
+        revb revb-eco revb-gds revb-image revb-views revb-signoff handoff
 
 all: place
 
@@ -466,25 +467,6 @@ ROWS8_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_LEVELS = $(DESIGN_NAME) $(DESIGN_NAME)_revb $(DESIGN_NAME)_reva1 $(DESIGN_NAME)_revb1 $(DESIGN_NAME)_square \
     $(DESIGN_NAME)_fast $(DESIGN_NAME)_rows8
 
-# The testbench is newer than the lock (tb/pending), and the sign-off command
-# refuses a pending row on its lock check, so each level's run fails there.
-# This check stands in: the lock check fails on these files alone, and every
-# other check of the run passes.
-LOCK_NEWER = tb/dru_tb_pkg.sv tb/muslin_dru_tb.sv
-LOCK_SCOPE = python3 scripts/check_lock_scope.py
-
-lock-scope:
-	$(LOCK_SCOPE) --whole $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level)/report.json) --files $(LOCK_NEWER)
-
-lock-scope-selftest:
-	@mkdir -p build
-	@if $(LOCK_SCOPE) --whole build/signoff/$(DESIGN_NAME)/report.json --files tb/muslin_dru_tb.sv \
-	        > build/lock_scope_selftest.log 2>&1; then \
-	    echo "lock-scope-selftest: the check passed a lock failure on more files than it expects"; exit 1; fi
-	@grep -q 'not on tb/muslin_dru_tb.sv alone' build/lock_scope_selftest.log \
-	    || { cat build/lock_scope_selftest.log; echo "lock-scope-selftest: failed for another reason"; exit 1; }
-	@echo "lock-scope-selftest: the check failed as expected"
-
 signoff: layout revb reva1 revb1 square fast rows8 rows8-sources
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -493,9 +475,9 @@ signoff: layout revb reva1 revb1 square fast rows8 rows8-sources
 	        $(DESIGN_NAME)_rows8) args="$(ROWS8_SIGNOFF_ARGS)";; \
 	        *) args="$(SIGNOFF_ARGS)";; \
 	    esac; \
-	    signoff run signoff/$$level.toml $$args; \
+	    signoff run signoff/$$level.toml $$args || status=1; \
 	done; \
-	$(MAKE) --no-print-directory lock-scope lock-scope-selftest || status=1; \
+	$(MAKE) --no-print-directory latency-bench || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
 	$(MAKE) --no-print-directory own-checks-reva1 || status=1; \
@@ -538,43 +520,33 @@ own-checks-revb: revb-eco
 # Landing check: the bench and its mutants, the lock check, the patched
 # design's bench for revisions A1 and B1, the bench's own checks (other
 # periods, faults, the settings run against broken copies, four-state runs
-# of both benches), the flow through global placement with its checks and
-# equivalence proof, and the early sign-off of the placed layout, the square
-# derivative through global placement with its checks and early sign-off,
-# the speed grade as revision A, the core periods of every level, and the
-# eight-row derivative as revision A. Each sign-off run stops the check
-# unless its verdict is PASS or, for --only and --early, PARTIAL, but for
-# those that hold the lock check (the lock run and the early runs): they fail
-# there while the testbench is newer than the lock, so each is judged by the
-# lock-scope check: the lock check fails on the testbench's two files alone
-# and every other check that ran passes. A run that cannot read its
-# configuration (exit 2) fails at once, and a report left from an earlier run
-# is removed first.
-# $(call signoff_lock_scoped,ARGUMENTS,FOLDER)
-signoff_lock_scoped = rm -f $(2)/report.json; status=0; \
-    signoff run $(1) --out $(2) || status=$$?; \
-    [ $$status -le 1 ] || exit $$status; \
-    $(LOCK_SCOPE) $(2)/report.json --no-lock-folder --files $(LOCK_NEWER)
-
+# of both benches), the latency runs of revisions A and A1 and their fault,
+# the flow through global placement with its checks and equivalence proof,
+# and the early sign-off of the placed layout, the square derivative through
+# global placement with its checks and early sign-off, the speed grade as
+# revision A, the core periods of every level, and the eight-row derivative
+# as revision A. Each sign-off run stops the check unless its verdict is
+# PASS or, for --only and --early, PARTIAL.
 CI_DIR = build/ci
 CI_SIGNOFF_CHECKS ?= design,bench,coverage,mutants
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
-	$(call signoff_lock_scoped,signoff/$(DESIGN_NAME).toml --only lock,$(CI_DIR)/lock)
+	signoff run signoff/$(DESIGN_NAME).toml --only lock --out $(CI_DIR)/lock
 	$(MAKE) --no-print-directory eco-rtl-checks
 	$(MAKE) --no-print-directory bench-checks eco-bench-sim
+	$(MAKE) --no-print-directory -j 3 latency-bench-a latency-bench-eco latency-fault
 	$(MAKE) --no-print-directory ci-flow check-floorplan-selftest
 	$(MAKE) --no-print-directory scan-check xcheck CHECK_NETLIST=$(BUILD_DIR)/3_global_place.v
-	$(call signoff_lock_scoped,signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def,$(CI_DIR)/early)
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def --out $(CI_DIR)/early
 	$(SQUARE) checks check-floorplan-selftest
-	$(call signoff_lock_scoped,signoff/$(DESIGN_NAME)_square.toml --early $(SQUARE_DIR)/3_global_place.def,$(CI_DIR)/early_square)
+	signoff run signoff/$(DESIGN_NAME)_square.toml --early $(SQUARE_DIR)/3_global_place.def --out $(CI_DIR)/early_square
 	$(FAST) ci-flow check-floorplan-selftest
 	$(FAST) scan-check xcheck CHECK_NETLIST=$(FAST_DIR)/3_global_place.v
-	$(call signoff_lock_scoped,signoff/$(DESIGN_NAME)_fast.toml --early $(FAST_DIR)/3_global_place.def,$(CI_DIR)/early_fast)
+	signoff run signoff/$(DESIGN_NAME)_fast.toml --early $(FAST_DIR)/3_global_place.def --out $(CI_DIR)/early_fast
 	$(MAKE) --no-print-directory check-periods rows8-sources
 	$(ROWS8) ci-flow check-floorplan-selftest
 	$(ROWS8) scan-check xcheck CHECK_NETLIST=$(ROWS8_DIR)/3_global_place.v
-	$(call signoff_lock_scoped,signoff/$(DESIGN_NAME)_rows8.toml --early $(ROWS8_DIR)/3_global_place.def,$(CI_DIR)/early_rows8)
+	signoff run signoff/$(DESIGN_NAME)_rows8.toml --early $(ROWS8_DIR)/3_global_place.def --out $(CI_DIR)/early_rows8
 
 # Core periods
 # Each level states its core period in its limits, its design description

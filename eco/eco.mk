@@ -37,7 +37,6 @@ $(ECO_DIR)/design.json: design.json eco/eco.mk $(foreach part,$(ECO_PARTS),$(ECO
 eco-sources: $(ECO_DIR)/design.json
 
 # Sign-off of the patched design
-# The lock check is left out: the testbench is newer than the lock (tb/pending).
 eco-rtl-checks: eco-sources
 	signoff run signoff/$(DESIGN_NAME)_reva1.toml -j $(ECO_CORES) --only design,bench --out $(ECO_DIR)/signoff_rtl
 
