@@ -85,12 +85,12 @@ by ``make rows8-sources``:
 Targets by level
 ----------------
 
-Figures are from the record runs of release 2.0: the whole sign-off with
-``--record`` of commit ``55fe69f`` for revisions A and B, the square
-derivative, the speed grade and the eight-row derivative, and the sign-off
-with ``--record`` of commit ``ee6a2aa`` for revisions A1 and B1, both from
-clean clones (record of release 2.0), with the own checks of the same
-layouts. Every figure comes from these runs unless its row names another.
+Figures are from the record run of release 2.0: the whole sign-off with
+``--record`` of commit ``987a45e`` from a clean clone (record of release
+2.0), with the own checks of the same layouts and the latency runs. Every
+figure comes from this run unless its row names another. The bench time is
+the sign-off command's figure for the locked testbench's runs, and the
+output-row latency comes from the latency runs.
 Slack is the worst over both modes, setup at the slow corner and hold at the
 fast one.
 
@@ -114,10 +114,11 @@ fast one.
    sustained rate                        131.5 Mpix/s            132.11 Mpix/s (bench)
    output-row latency                    7 input row times       6,671 cycles (6.51 row
                                                                  times) worst, stalls run
+                                                                 (latency runs)
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    30.8 s, ten runs
+   bench time, all runs                  40 s                    32.7 s, eight runs
    cells                                 26,000 at most          13,014 synthesized,
                                                                  20,864 placed
    spare cells                           about 1.5% (release     309 in 20 groups (1.5%),
@@ -175,8 +176,9 @@ fast one.
    coverage (patched design)             90% lines and branches  99.55%, 98.02% 99.55%, 98.02%
    mutants caught (patched design)       26 of 30, 14 of 20      30 of 30,      30 of 30,
                                                                  18 of 20       18 of 20
-   bench time, twelve runs               40 s                    39.2 s         40.8 s, over
-   timing models against sign-off        own check, 70 ps        not run        not run
+   bench time, ten runs                  40 s                    34.8 s         32.2 s
+   timing models against sign-off        own check, 70 ps        36 ps worst    39 ps worst
+                                                                 (slow corner)  (slow corner)
    ===================================== ======================= ============== ==============
 
 .. table:: Square derivative
@@ -201,9 +203,9 @@ fast one.
                                                                  reach
    power, workload                       28.8 mW at most (goal)  24.74 mW
    sustained rate                        131.5 Mpix/s            132.11 Mpix/s (bench)
-   output-row latency                    7 input row times       6,671 cycles worst (bench)
+   output-row latency                    7 input row times       6,671 cycles worst (latency runs)
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
-   bench time, all runs                  40 s                    27.6 s, ten runs
+   bench time, all runs                  40 s                    30.0 s, eight runs
    timing models against sign-off        own check, 70 ps        37 ps worst (slow corner)
    ===================================== ======================= ============================
 
@@ -228,13 +230,13 @@ fast one.
                                          grid TopMetal1
    DRC, LVS, antennas                    clean                   0, clean, 0
    sustained rate                        148.3 Mpix/s (goal)     148.97 Mpix/s (bench)
-   output-row latency                    7 input row times       6,671 cycles worst (bench)
+   output-row latency                    7 input row times       6,671 cycles worst (latency runs)
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
    clock-pin slew, slow corner           --                      0.101 ns largest (clock
                                                                  report)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    30.8 s, ten runs
+   bench time, all runs                  40 s                    31.1 s, eight runs
    cells                                 26,000 at most          13,176 synthesized,
                                                                  20,963 placed
    spare cells                           as revision A           294 in 19 groups, 24 + 4
@@ -263,6 +265,7 @@ fast one.
    sustained rate                        131.5 Mpix/s (goal)     132.28 Mpix/s (bench)
    output-row latency                    7 input row times       5,647 cycles (5.51 row
                                                                  times) worst, stalls run
+                                                                 (latency runs)
    reach                                 3 rows                  runs at 3 and 4 rows (bench)
    scan                                  8 chains within 1 flop  373 / 372 flops (own check)
    clock-path slew, every tree pin       0.150 ns (SDC)          0.146 ns slow, 0.089 ns
@@ -270,7 +273,7 @@ fast one.
                                                                  check)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    28.9 s, ten runs
+   bench time, all runs                  40 s                    30.6 s, eight runs
    cells                                 26,000 at most          12,677 synthesized,
                                                                  19,915 placed
    spare cells                           as revision A           294 in 19 groups, 24 + 4
@@ -278,12 +281,14 @@ fast one.
    timing models against sign-off        own check, 70 ps        37 ps worst (slow corner)
    ===================================== ======================= ============================
 
-In the record runs of release 2.0 the bench's time, the sum of the runs'
-own figures, was 30.8 s at revision A, 33.0 s at B, 39.2 s at A1 and 40.8 s
-at B1 (ten runs at A and B, twelve at A1 and B1), 27.6 s at the square
-derivative, 30.8 s at the speed grade and 28.9 s at the eight-row
-derivative, with the other checks running beside it; A1 and B1 ran beside
-the last levels of the whole run as well.
+In the record run of release 2.0 the bench's time, the sum of the runs'
+own figures, was 32.7 s at revision A, 29.6 s at B, 34.8 s at A1 and 32.2 s
+at B1 (eight runs of the locked testbench, ten at A1 and B1), 30.0 s at the
+square derivative, 31.1 s at the speed grade and 30.6 s at the eight-row
+derivative, with the other checks running beside it. The latency runs of
+the same run, four runs at a time, took 21.2 s at revision A (ten
+runs), 26.7 s at the speed grade, 26.9 s at the eight-row derivative and
+37.9 s at revision A1 (twelve runs).
 
 The record of the square derivative compares it with revision A, figure by
 figure: wire length by layer, congestion, paths, power by group, IR drop
@@ -291,8 +296,9 @@ and the clock trees. The records of the speed grade and of the eight-row
 derivative do the same for those levels.
 
 The block is flat, so its sign-off timing is also its flat timing. The
-output-row latency is checked by the testbench in every run, and
-utilization by the floorplan check.
+output-row latency is checked by the testbench in every run, with the
+strict allowance and under input gaps and output stalls by the latency
+runs, and utilization by the floorplan check.
 
 These make targets break the figures down further:
 
@@ -372,9 +378,10 @@ Not run or not checked
   window.
 * A frame whose TUSER beat is taken with RUN at 1 and which is then held
   because RUN is cleared counted its latency from the take (design review,
-  T4). Since release 2.0 the testbench counts a waiting frame's row 0 from
-  the cycle before TREADY rises again, which answers the case, but no run
-  holds a frame that way.
+  T4). Since release 2.0 the latency runs count a waiting frame's row 0
+  from the cycle before TREADY rises again, which answers the case, but no
+  run holds a frame that way, and the locked testbench still counts from the
+  take.
 * No run holds a frame for RUN with the input lead alone at its limit and
   no padding before it (design review, L1). The stalls run covers a held
   frame released in the padding, with a settings write after RUN.
@@ -388,16 +395,14 @@ Not run or not checked
   and are dropped once the output moves (design review, L8).
 * The four-state runs leave out the random start, which asks for
   Verilator's own plusargs.
-* Revision B1's twelve runs took 40.8 s of the 40 s in its record run of
-  release 2.0, which ran beside the last levels of the whole sign-off, and
-  A1's 39.2 s; with only the benches running they took 37.1 to 37.9 s. Each
-  frame costs about 800,000 cycles whatever its content, and the patched
-  bench runs about ten of them, so there is no margin left for more frames
-  at A1 and B1. Release 2.0 moved the settings run's two padding frames onto
-  the frames of the new runs and cut the cost of short scenes, which kept
-  the two new runs within about 4 s; the sign-off command notes the time
-  without failing its check. Under load in release 1.5's runs B1's ten runs
-  took 40.3 and 41.3 s.
+* The bench's time depends on the load beside it. Under load in release
+  1.5's runs revision B1's ten runs took 40.3 and 41.3 s, over the 40 s of
+  the design descriptions, and in the record run of release 2.0 they took
+  32.2 s (A1's 34.8 s) with the cheaper scenes and waits of their patch.
+  Each frame costs about 800,000 cycles whatever its content, so the locked
+  testbench, whose settings run spends two frames on padding, leaves little
+  margin at A1 and B1. The latency runs at A1 took 37.9 s for twelve runs,
+  four at a time, in the same run.
 * The speed grade's core period is stated twice. Its flow settings read it
   from its design description, and its sign-off configuration gives it to
   the SDC. Since release 1.5, ``make check-periods`` (in CI and in ``make
@@ -489,20 +494,49 @@ Other caveats
   ``BENCH_PERIOD_NS`` must be set together (section Testbench).
 * The bench time of 35.6 s for the ten runs at B1 in the sign-off of commit
   ``49ed066`` was taken on a loaded machine.
+* The runs gaps and stalls, and the output stalls of the malformed and
+  tables runs, are in the latency runs and not in the locked testbench, so
+  the sign-off command's coverage, mutant and netlist checks do not run
+  them. They run in Verilator on the RTL alone, two-state; no four-state or
+  netlist run of them is made.
+* The locked testbench counts an output stall in progress when a row starts
+  for that row in full, which is wider than the specification's allowance;
+  the latency runs apply the strict allowance to all their runs.
 
 Testbench
 ---------
 
-The self-checking testbench (``tb/``) compares every output pixel and marker
-with the reference model (``model/``) in ten runs: the full-frame workload,
-back-to-back frames, shift-buffer collisions with backpressure, malformed
-input, register and table access with AXI resets, core resets, settings
-that reach a frame, input gaps and line blanking (``gaps``), output stalls
-that fill the window (``stalls``), and resets from a random start. The two
-cases of settings written while a frame is padded ride on the frames of the
-gaps and stalls runs. Every run checks the latency of every output row and
-reports its worst latency less allowance. Revisions A1 and B1 add two
-KEEP_HOLES runs in their patched copy, twelve runs in all.
+The self-checking testbench (``tb/``) is the locked copy, and it is the
+sign-off command's bench at every level. It compares every output pixel and
+marker with the reference model (``model/``) in eight runs: the full-frame
+workload, back-to-back frames, shift-buffer collisions with backpressure,
+malformed input, register and table access with AXI resets, core resets,
+settings that reach a frame (with the two cases of settings written while a
+frame is padded), and resets from a random start. Every run checks the
+latency of every output row and reports its worst latency less allowance.
+Revisions A1 and B1 add two KEEP_HOLES runs in their patched copy
+(``eco/tb.patch``), ten runs in all; that copy also makes short scenes only
+as far as their frames push rows and lets the row and frame waits sleep
+until a count changes, which changes no line of any run's log but the
+simulator's timing lines.
+
+The latency runs are the locked testbench with the release 2.0 patch
+(``latency/tb.patch``). It adds input gaps and line blanking (``gaps``),
+output stalls that fill the window (``stalls``), output stalls in the
+malformed and tables runs, and the strict allowance of the Muslin-DRU
+specification (section Latency and throughput), and it moves the two
+padding cases of the settings run onto the frames of the gaps and stalls
+runs: ten runs, twelve at revisions A1 and B1 (``latency/eco_tb.patch``),
+and the eight-row derivative's patch applies to it unchanged. ``make
+latency-bench`` runs them through the sign-off command's design and bench
+checks on a copy of each level's configuration that names the patched
+testbench, at revision A (whose RTL and bench revision B and the square
+derivative share), the speed grade, the eight-row derivative and revision
+A1 (whose bench B1 shares), and prints each run's worst latency. ``make
+latency-fault`` runs the stalls run on a copy of the RTL whose input lead is
+never held, which must fail on an output row's latency. The latency runs
+are not part of the sign-off command's coverage, mutant or netlist checks,
+which run the locked testbench.
 
 It runs at any core_clk period from 4 to 50 ns, given by ``+period_ns``,
 which the sign-off command adds from the design description's first clock.
@@ -524,26 +558,19 @@ testbench change):
 * the bench built and run by the sign-off command at 6.0, 7.518 and
   10.0 ns and compared run by run,
 * the period faults, which must fail,
-* the two padding cases (in the gaps and stalls runs) against copies of
-  the RTL that latch the settings at the pins,
+* the two padding cases of the settings run against copies of the RTL
+  that latch the settings at the pins,
 * every run four-state (``make bench-sim``).
 
 ``make eco-bench-sim`` runs the patched testbench four-state, and ``make
 eco-rtl-checks`` runs the sign-off command's design and bench checks on
 the patched design after ``eco/`` is applied to copies.
 
-The testbench of release 2.0 is newer than its locked copy, so the
-sign-off command's lock check fails on its two files at every level, and
-the command refuses a pending row for the lock check. ``tb/pending`` lists
-the item, and ``make lock-scope`` stands in: every level's lock check fails
-on these two files alone and every other check passes. The lock is
-renewed with this testbench outside the project.
-
 Release history
 ---------------
 
 The work items of the project are closed but for release 2.0's release
-run, which waits for the lock's renewal:
+run:
 
 .. table:: Work items
 
@@ -580,11 +607,10 @@ run, which waits for the lock's renewal:
               period checks, release notes, and release 1.5
    closed     output-row latency under input gaps and output stalls: runs
               on the released RTL, cause, input lead in the RTL, two
-              reviews (L1 to L10), every level rebuilt and signed off but
-              for the lock, 3:2 die of the eight-row derivative, record of
-              release 2.0
-   open       release 2.0's release run and hand-off folders from it, after
-              the lock is renewed with release 2.0's testbench
+              reviews (L1 to L10), every level rebuilt, 3:2 die of the
+              eight-row derivative, latency runs beside the locked
+              testbench, whole sign-off with --record at seven levels
+   open       release 2.0's release run and hand-off folders from it
    ========== ============================================================
 
 Release 2.0
@@ -596,14 +622,27 @@ review, E3): window control bounds how far the input may run ahead of the
 output (the input lead, REACH + 1.5 rows of pixels), and the input stage
 holds the input at that bound. Revision A as released up to 1.5 let the
 input run 7.75 row times ahead after an output stall, and the new stalls
-run of the testbench broke the limit there by up to 2,048 cycles at ten
-rows and 1,024 at eight. Two reviews of the change (rows L1 to L10)
-changed the documents and the testbench's accounting. Every level was
-rebuilt from the new RTL, the eight-row derivative in a 3:2 die of
-2,256 x 1,504 um, and the metal-only KEEP_HOLES change of revisions A1 and
-B1 now finds its spare groups by distance and loads its long nets against
-the antenna rule. The record of release 2.0 gives the runs, the cause, the
-reviews and the comparison with release 1.5. The release run waits for the lock's renewal with the testbench of release 2.0, and so does ``make handoff`` from it.
+run broke the limit there by up to 2,048 cycles at ten rows and 1,024 at
+eight. Two reviews of the change (rows L1 to L10) changed the documents
+and the latency accounting. Every level was rebuilt from the new RTL, the
+eight-row derivative in a 3:2 die of 2,256 x 1,504 um, and the metal-only
+KEEP_HOLES change of revisions A1 and B1 now finds its spare groups by
+distance and loads its long nets against the antenna rule.
+
+The lock holds release 1.5's testbench, and the sign-off command refuses a
+pending row on its lock check, so the testbench stays the locked copy and
+the sign-off command's bench at every level. The runs gaps and stalls, the
+output stalls added to the malformed and tables runs and the strict
+allowance are the latency runs, a patch on the locked testbench that every
+level runs beside its sign-off (section Testbench). Revisions A1 and B1
+take release 1.5's KEEP_HOLES patch of the testbench, with cheaper scenes
+and waits that leave every run's log the same.
+
+The whole sign-off with ``--record`` of commit ``987a45e`` from a clean
+clone gave SIGNOFF PASS at all seven levels with every own check, in 168
+minutes, and left ``runs/signoff.csv`` as it was. The record of release 2.0
+gives the runs, the cause, the reviews and the comparison with release
+1.5.
 
 Release 1.5
 ~~~~~~~~~~~

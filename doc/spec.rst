@@ -329,6 +329,14 @@ actual start instead of the take, as follows.
   time after the row before began, with its allowance from the beat that
   started the padding.
 
+These rules are those of the latency runs: the locked testbench with the
+release 2.0 patch, which adds the runs ``gaps`` and ``stalls``, and which
+``make latency-bench`` runs at every level through the sign-off command's
+design and bench checks. The sign-off command's own bench is the locked
+testbench, whose eight runs count as release 1.5 did: a row whose first beat
+waited counts from the take, which is stricter, and an output stall in
+progress when a row starts counts for that row in full, which is wider.
+
 
 Input lead
 ~~~~~~~~~~
@@ -380,9 +388,9 @@ eight rows) after input row ``y`` began, plus the input's own gaps, which are
 allowed for. The latency less its allowance is therefore at most about 6,690
 cycles at ten rows and 5,670 at eight, within the 7,168 of the limit by about
 480 and 1,500 cycles (0.47 and 1.46 row times). This is a derivation, not a
-proof; the testbench measures it in every run, and its stalls run, which
-fills the window and stalls the output at random, gave 6,671 cycles at ten
-rows and 5,647 at eight.
+proof; the latency runs measure it in every run, and their stalls run,
+which fills the window and stalls the output at random, gave 6,671 cycles
+at ten rows and 5,647 at eight.
 
 Steady-state rate. With the input always valid and the output always ready
 the lead limit does not bind, so a frame still takes about 791,800 cycles at
@@ -596,7 +604,7 @@ review, rows P1 and on). Ports, registers, throughput and latency are as
 before.
 
 Release 2.0 changes the RTL after freeze for the output-row latency (design
-review E3, and the stalls run of the testbench, which fails on the RTL of
+review E3, and the stalls run of the latency runs, which fails on the RTL of
 release 1.5 at ten and at eight rows). Window control bounds the input lead
 and the input stage holds the input while it is at its limit (Latency and
 throughput, Input lead). Ports, registers, the throughput at full rate and

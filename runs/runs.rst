@@ -98,6 +98,8 @@ without fill, and utilization counts the macros too.
    (record)
    Same run, speed grade (record)         sign-off      +0.517    0        +0.111    0        0     379,754    53.5
    Same run, eight rows (record)          sign-off      +0.844    0        +0.111    0        0     364,175    52.9
+   Whole sign-off of ``987a45e``,         sign-off      +0.459    0        +0.095    0        0     379,654    --
+   seven levels, worst (record)
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
@@ -176,12 +178,24 @@ named, with the testbench of the commit given in the testbench record.
    beside the lock folder                 fast, rows8                                             16 min
    Whole sign-off, clean clone of         all seven   10, 12  30, 18    99.54, 97.99 27.6-40.8 s  lock fails
    ``55fe69f`` (A1 and B1 of ``ee6a2aa``)                                                         alone
+   Release 2.0 RTL, locked testbench      A           8       30, 18    99.54, 97.99 31.2 s       pass
+   Latency runs, ``987a45e``              A, fast,    10, 12  --        --           21.2-37.9 s  pass
+                                          rows8, A1
+   Latency runs, input lead never held    A           1       --        --           --           fails, as
+                                                                                                  it must
+   CI, clean clone of ``987a45e``         A, square,  8       30, 18    99.54, 97.99 --           pass,
+   beside the lock folder                 fast, rows8                                             18 min
+   Whole sign-off, clean clone of         all seven   8, 10   30, 18    99.54, 97.99 29.6-34.8 s  pass
+   ``987a45e``, ``--record``
    ====================================== =========== ======= ========= ============ ============ ===========
 
-Release 2.0's testbench is newer than the lock again, so its whole sign-off
-fails the lock check at every level, on the two testbench files alone (the
-lock-scope check), and A1 and B1 come from their own runs of ``ee6a2aa``
-(record of release 2.0).
+Release 2.0's testbench was newer than the lock, so its first whole
+sign-off failed the lock check at every level, on the two testbench files
+alone (the lock-scope check of that time), and A1 and B1 came from their
+own runs of ``ee6a2aa``. From commit ``987a45e`` the testbench is the
+locked copy again, and release 2.0's runs are the latency runs beside it;
+the whole sign-off of that commit passed at all seven levels (record of
+release 2.0).
 
 The release 1.3 testbench caught 16 of the 20 control mutants at revisions
 A and B (18 at A1 and B1, whose patched bench already held the reciprocal
