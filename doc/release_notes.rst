@@ -569,8 +569,7 @@ the patched design after ``eco/`` is applied to copies.
 Release history
 ---------------
 
-The work items of the project are closed but for release 2.0's release
-run:
+The work items of the project are closed:
 
 .. table:: Work items
 
@@ -609,14 +608,16 @@ run:
               on the released RTL, cause, input lead in the RTL, two
               reviews (L1 to L10), every level rebuilt, 3:2 die of the
               eight-row derivative, latency runs beside the locked
-              testbench, whole sign-off with --record at seven levels
-   open       release 2.0's release run and hand-off folders from it
+              testbench, whole sign-off with --record at seven levels,
+              release run and hand-off folders of release 2.0
    ========== ============================================================
 
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 changes the RTL after freeze so that every output row leaves
+Release 2.0 is commit ``b07dd64`` (the code of ``987a45e``), and ``git
+checkout b07dd64`` followed by ``make signoff`` and ``make handoff``
+rebuilds it. It changes the RTL after freeze so that every output row leaves
 within seven input row times of its input row in every condition (design
 review, E3): window control bounds how far the input may run ahead of the
 output (the input lead, REACH + 1.5 rows of pixels), and the input stage
@@ -640,9 +641,11 @@ and waits that leave every run's log the same.
 
 The whole sign-off with ``--record`` of commit ``987a45e`` from a clean
 clone gave SIGNOFF PASS at all seven levels with every own check, in 168
-minutes, and left ``runs/signoff.csv`` as it was. The record of release 2.0
-gives the runs, the cause, the reviews and the comparison with release
-1.5.
+minutes, and left ``runs/signoff.csv`` as it was. The release run from a
+clean clone of ``b07dd64`` passed all seven levels with every own check in
+85 minutes, and ``make handoff`` built the seven folders from it. The
+record of release 2.0 gives the runs, the cause, the reviews and the
+comparison with release 1.5.
 
 Release 1.5
 ~~~~~~~~~~~

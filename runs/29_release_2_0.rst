@@ -407,11 +407,41 @@ check passed at every level.
    worst latency (cycles)       6,671  as A   6,671  as A1  as A   6,671  5,647
    ============================ ====== ====== ====== ====== ====== ====== ======
 
+Release run
+-----------
+
+Release 2.0 is commit ``b07dd64``, whose code is that of ``987a45e``. A
+clean clone of it was placed beside the lock folder, and with an empty home
+folder ``make signoff SIGNOFF_ARGS=--release`` rebuilt the seven layouts,
+their GDS and views and the patched designs from the committed files, and
+ran everything in 85 minutes 29 seconds::
+
+   SIGNOFF PASS muslin_dru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_revb: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_reva1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_revb1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_square: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS muslin_dru_rows8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   latency a, fast, eco: worst 6,671 cycles (stalls); rows8: worst 5,647 cycles (stalls)
+   latency-fault: an unbounded input lead fails the stalls run (row 7 of frame 0, 11,265 cycles against 10,241)
+   floorplan check: all passed           (each of the seven levels)
+   pins over the limit: 0                (clock slew, eight-row derivative, each mode and corner)
+   period check: all passed
+   check-views-selftest: 17 passed, 0 failed
+   unit-diff-selftest: 4 of 4 broken copies caught
+
+The lock check and the record check passed at every level, and every
+slack, power and area figure equals the record run's. The bench's time was
+30.9, 31.0, 34.9, 33.2, 30.8, 28.3 and 31.1 s at A, B, A1, B1, the square
+derivative, the speed grade and the eight-row derivative. ``make handoff``
+in the same clone then built the seven hand-off folders in 32 seconds, every
+stage up to date (185 to 187 MB for the revisions and the speed grade,
+174 MB for the eight-row derivative, 170 MB for the square derivative).
+
 What was not run
 ----------------
 
-* The release run (``make signoff SIGNOFF_ARGS=--release`` from a clean
-  clone of the release commit), when this record was written.
 * The latency runs are not part of the sign-off command's coverage,
   mutant or netlist checks, and they run two-state only.
 * No natural frame end under input gaps or output stalls (section Runs that

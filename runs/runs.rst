@@ -100,6 +100,7 @@ without fill, and utilization counts the macros too.
    Same run, eight rows (record)          sign-off      +0.844    0        +0.111    0        0     364,175    52.9
    Whole sign-off of ``987a45e``,         sign-off      +0.459    0        +0.095    0        0     379,654    --
    seven levels, worst (record)
+   Release 2.0, clean clone, --release    sign-off      +0.459    0        +0.095    0        0     379,654    --
    ====================================== ============= ========= ======== ========= ======== ===== ========== =====
 
 The first three A1 rows are revision A1's ECO: the first failed sign-off's
@@ -187,6 +188,8 @@ named, with the testbench of the commit given in the testbench record.
    beside the lock folder                 fast, rows8                                             18 min
    Whole sign-off, clean clone of         all seven   8, 10   30, 18    99.54, 97.99 29.6-34.8 s  pass
    ``987a45e``, ``--record``
+   Release run, clean clone of            all seven   8, 10   30, 18    99.54, 97.99 28.3-34.9 s  pass
+   ``b07dd64``, ``--release``
    ====================================== =========== ======= ========= ============ ============ ===========
 
 Release 2.0's testbench was newer than the lock, so its first whole
