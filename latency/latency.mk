@@ -2,7 +2,7 @@
 #
 # The runs gaps and stalls hold every output row to the latency limit under
 # input gaps, line blanking and output stalls, with the strict allowance
-# (Muslin-DRU specification, section Output-row latency). They live in a
+# (Muslin-DRU specification, section Latency and throughput). They live in a
 # patch on the locked testbench, since the locked copy is the sign-off
 # command's bench, and run here through the sign-off command's design and
 # bench checks, on a copy of each level's configuration whose design
