@@ -190,6 +190,8 @@ named, with the testbench of the commit given in the testbench record.
    ``987a45e``, ``--record``
    Release run, clean clone of            all seven   8, 10   30, 18    99.54, 97.99 28.3-34.9 s  pass
    ``b07dd64``, ``--release``
+   CI, clean clone of ``8c72a74``         A, square,  8       30, 18    99.54, 97.99 --           pass,
+   beside the lock folder                 fast, rows8                                             16 min
    ====================================== =========== ======= ========= ============ ============ ===========
 
 Release 2.0's testbench was newer than the lock, so its first whole
