@@ -637,7 +637,8 @@ output stalls added to the malformed and tables runs and the strict
 allowance are the latency runs, a patch on the locked testbench that every
 level runs beside its sign-off (section Testbench). Revisions A1 and B1
 take release 1.5's KEEP_HOLES patch of the testbench, with cheaper scenes
-and waits that leave every run's log the same.
+and waits that leave every run's log the same but for the simulator's
+timing lines.
 
 The whole sign-off with ``--record`` of commit ``987a45e`` from a clean
 clone gave SIGNOFF PASS at all seven levels with every own check, in 168

@@ -387,6 +387,8 @@ it for its first 18 minutes::
    check-views: all passed, worst 43 ps  (every level and corner, A1 and B1 included; self-test 17 passed, 0 failed)
    unit-diff-selftest: 4 of 4 broken copies caught
 
+The verdict lines are the sign-off command's; the lines below them are
+condensed from the run's log, one line for several levels where they agree.
 The record check wrote every level's figures to ``runs/signoff.csv``, and
 the file came out the same, figure for figure: every layout and power
 figure is that of the record runs of ``55fe69f`` and ``ee6a2aa``. The lock
