@@ -117,13 +117,17 @@ package dru_tb_pkg;
 
     // Scenes
 
-    // Slanted floor, boxes, spheres, sky, small near objects and dropouts
-    static function void scene_natural(ref depth_t f[], input int unsigned seed);
+    // Slanted floor, boxes, spheres, sky, small near objects and dropouts. Only the first rows rows are
+    // made, as the full scene has them: every random number is still drawn, so a scene of fewer rows is
+    // the top of the full one. A frame of a few rows thus costs a few rows to make; a full scene took
+    // about 65 ms.
+    static function void scene_natural(ref depth_t f[], input int unsigned seed, input int rows = HEIGHT);
       int unsigned s = seed;
       int          boxes = random_range(s, 6, 12);
+      int          size = rows * WIDTH;
 
-      f = new[PIXELS];
-      for (int y = 0; y < HEIGHT; y++)
+      f = new[size];
+      for (int y = 0; y < rows; y++)
         for (int x = 0; x < WIDTH; x++)
           f[y * WIDTH + x] = depth_t'(y < 96 ? 40000 + 20 * x + 7 * y : 2500 + 3 * y + 2 * x);
 
@@ -131,7 +135,7 @@ package dru_tb_pkg;
         int w = random_range(s, 20, 260), h = random_range(s, 10, 200);
         int x0 = random_range(s, -40, WIDTH - 1), y0 = random_range(s, 0, HEIGHT - 1);
         int depth = random_range(s, 600, 2200), slope = random_range(s, -3, 3);
-        for (int y = y0; y < y0 + h && y < HEIGHT; y++)
+        for (int y = y0; y < y0 + h && y < rows; y++)
           for (int x = x0 < 0 ? 0 : x0; x < x0 + w && x < WIDTH; x++)
             f[y * WIDTH + x] = depth_t'(depth + slope * (x - x0));
       end
@@ -140,7 +144,7 @@ package dru_tb_pkg;
         int r = random_range(s, 20, 90);
         int cx = random_range(s, 0, WIDTH - 1), cy = random_range(s, 0, HEIGHT - 1);
         int depth = random_range(s, 500, 1500);
-        for (int y = cy - r; y <= cy + r; y++)
+        for (int y = cy - r; y <= cy + r && y < rows; y++)
           for (int x = cx - r; x <= cx + r; x++) begin
             int q = (x - cx) * (x - cx) + (y - cy) * (y - cy);
             if (x < 0 || x >= WIDTH || y < 0 || y >= HEIGHT || q > r * r) continue;
@@ -152,29 +156,32 @@ package dru_tb_pkg;
         int x0 = random_range(s, 0, WIDTH - 8), y0 = random_range(s, 0, HEIGHT - 8);
         int depth = random_range(s, 40, 400);
         for (int y = y0; y < y0 + random_range(s, 1, 8); y++)
-          for (int x = x0; x < x0 + random_range(s, 1, 8); x++) f[y * WIDTH + x] = depth_t'(depth);
+          for (int x = x0; x < x0 + random_range(s, 1, 8); x++) if (y < rows) f[y * WIDTH + x] = depth_t'(depth);
       end
 
-      for (int n = 0; n < PIXELS / 200; n++) f[random_range(s, 0, PIXELS - 1)] = 0;
+      for (int n = 0; n < PIXELS / 200; n++) begin
+        int at = random_range(s, 0, PIXELS - 1);
+        if (at < size) f[at] = 0;
+      end
       for (int b = 0; b < 20; b++) begin
         int x0 = random_range(s, 0, WIDTH - 30), y0 = random_range(s, 0, HEIGHT - 30);
         for (int y = y0; y < y0 + random_range(s, 2, 30); y++)
-          for (int x = x0; x < x0 + random_range(s, 2, 30); x++) f[y * WIDTH + x] = 0;
+          for (int x = x0; x < x0 + random_range(s, 2, 30); x++) if (y < rows) f[y * WIDTH + x] = 0;
       end
     endfunction
 
-    // Sparse rows with a few far samples, so stale codes of an earlier frame would show
-    static function void scene_sparse(ref depth_t f[], input int unsigned seed);
+    // Sparse rows with a few far samples, so stale codes of an earlier frame would show; the first rows rows
+    static function void scene_sparse(ref depth_t f[], input int unsigned seed, input int rows = HEIGHT);
       int unsigned s = seed;
-      f = new[PIXELS];
-      for (int n = 0; n < PIXELS; n++) f[n] = chance(s, 3) ? depth_t'(random_range(s, 20000, 65535)) : 0;
+      f = new[rows * WIDTH];
+      for (int n = 0; n < rows * WIDTH; n++) f[n] = chance(s, 3) ? depth_t'(random_range(s, 20000, 65535)) : 0;
     endfunction
 
-    // Dense near rows, the opposite of scene_sparse
-    static function void scene_dense_near(ref depth_t f[], input int unsigned seed);
+    // Dense near rows, the opposite of scene_sparse; the first rows rows
+    static function void scene_dense_near(ref depth_t f[], input int unsigned seed, input int rows = HEIGHT);
       int unsigned s = seed;
-      f = new[PIXELS];
-      for (int n = 0; n < PIXELS; n++) f[n] = depth_t'(random_range(s, 200, 900));
+      f = new[rows * WIDTH];
+      for (int n = 0; n < rows * WIDTH; n++) f[n] = depth_t'(random_range(s, 200, 900));
     endfunction
 
     // Rows that collide in the shift buffer: same column, same word, the other macro, the other line

@@ -152,7 +152,6 @@ module muslin_dru_tb;
   longint cycle = 0;
   longint stall_count = 0;
   longint last_progress = 0;
-  longint ready_low_since = -1;
 
   // register shadows, as the last accepted writes left them
   bit          reg_run = 0;
@@ -173,6 +172,8 @@ module muslin_dru_tb;
   bit          source_late = 0;
   int          source_valid_pct = 100;
   bit          source_pause = 0;
+  int          source_blank_max = 0;      // line blanking: up to this many idle cycles after each TLAST
+  int          source_blank = 0;
   input_state_t in_state;
   dru_frame_record frames[$];
   dru_frame_record open_frame;
@@ -185,6 +186,13 @@ module muslin_dru_tb;
   bit          held_grace = 0;
   dru_frame_record held_frame;
   int          held_count = 0;
+  dru_frame_record waiting_start;         // the frame whose TUSER beat was taken last, until it has surely started
+  longint      waiting_since = 0;
+  bit          waiting_low = 0;           // TREADY seen low since that beat was taken
+  dru_frame_record waiting_row_frame;     // a row whose first beat was taken behind the padding of a short row
+  int          waiting_row = 0;
+  longint      waiting_row_since = 0;
+  bit          waiting_row_low = 0;
 
   // output side
   int          sink_ready_pct = 100;
@@ -296,13 +304,22 @@ module muslin_dru_tb;
 
   // A row starts in the core no earlier than a row time after the row before. Padded rows have no beat
   // of their own and a beat may wait in the input buffer, so a row starts at the later of its first
-  // beat and that bound. An output stall in progress counts for the row in full.
+  // beat and that bound. Its allowance counts the cycles after this one.
   function automatic void start_row(dru_frame_record f, int y);
     longint start = cycle;
     if (last_row_start >= 0 && last_row_start + WIDTH > start) start = last_row_start + WIDTH;
     f.row_start[y] = start;
-    f.row_stall[y] = stall_count - (ready_low_since >= 0 ? cycle - ready_low_since : 0);
+    f.row_stall[y] = stall_count;
     last_row_start = start;
+  endfunction
+
+  // A row whose first beat waited in the input buffer starts no earlier than the cycle before TREADY
+  // rose again, where that is later than its bound, and its allowance counts from then.
+  function automatic void start_row_at_ready(dru_frame_record f, int y);
+    if (cycle - 1 <= f.row_start[y]) return;
+    if (last_row_start == f.row_start[y]) last_row_start = cycle - 1;
+    f.row_start[y] = cycle - 1;
+    f.row_stall[y] = stall_count;
   endfunction
 
   function automatic void close_frame(dru_frame_record f);
@@ -344,6 +361,7 @@ module muslin_dru_tb;
 
   function automatic void note_input(beat_t b);
     input_step_t step;
+    bit          grace_beat = 0;
 
     // a second beat taken behind a frame's TUSER beat shows that the TUSER beat has left the two-entry
     // input buffer, so the frame has started
@@ -354,9 +372,10 @@ module muslin_dru_tb;
     end
 
     // the TUSER that ends a frame may wait in the input buffer
-    if (cycle < padding_end && !b.user && padding_grace)
+    if (cycle < padding_end && !b.user && padding_grace) begin
       padding_grace = 0;
-    else if (cycle < padding_end && !b.user)
+      grace_beat    = 1;
+    end else if (cycle < padding_end && !b.user)
       fail($sformatf("a beat was taken %0d cycles before the input could have completed a row or frame with invalid pixels",
                      padding_end - cycle));
 
@@ -378,6 +397,9 @@ module muslin_dru_tb;
         held_grace  = 1;
       end
       f.bound_before = last_row_start;
+      waiting_start  = f;
+      waiting_since  = cycle;
+      waiting_low    = 0;
       frames.push_back(f);
       open_frame = f;
       frames_in++;
@@ -391,10 +413,17 @@ module muslin_dru_tb;
 
     if (step.write) begin
       open_frame.pixels[step.y * WIDTH + step.x] = b.data;
+      waiting_row_frame = null;
       if (step.x == 0) begin
         start_row(open_frame, step.y);
         open_frame.rows_started = step.y + 1;
         if (step.start) open_frame.start_earliest = open_frame.row_start[0];
+        if (grace_beat && !step.start) begin
+          waiting_row_frame = open_frame;
+          waiting_row       = step.y;
+          waiting_row_since = cycle;
+          waiting_row_low   = 0;
+        end
       end
       if (step.row_done) open_frame.rows_in = step.y + 1;
       if (step.close_after) close_frame(open_frame);
@@ -489,10 +518,41 @@ module muslin_dru_tb;
 
   // The output-row latency in cycles, in time at the period in use, and in input row times of WIDTH
   // cycles, which the specification's limit of seven row times is stated in
+  bit latency_reported = 0;
+
   function automatic void report_latency();
+    latency_reported = 1;
     $display("[%0t] worst output row latency less slack: %0d cycles, %.1f ns, %.2f input row times (limit %0d cycles, 7 row times)",
              $time, worst_latency, real'(worst_latency) * PERIOD_NS, real'(worst_latency) / real'(WIDTH), LATENCY_LIMIT);
   endfunction
+
+  // Row and frame counts as the last rising edge left them; progress fires at an edge that changes one
+  event        progress;
+  int          seen_rows_out = 0;
+  int          seen_rows_in = -1;
+  int          seen_open = -1;
+  int          seen_frames_in = 0;
+  int          seen_frames_out = 0;
+  int          seen_frames_started = 0;
+
+  function automatic void note_progress();
+    int open   = open_frame == null ? -1 : open_frame.number;
+    int rows_in = open_frame == null ? -1 : open_frame.rows_in;
+    if (rows_out != seen_rows_out || rows_in != seen_rows_in || open != seen_open || frames_in != seen_frames_in ||
+        frames_out != seen_frames_out || frames_started != seen_frames_started) begin
+      seen_rows_out       = rows_out;
+      seen_rows_in        = rows_in;
+      seen_open           = open;
+      seen_frames_in      = frames_in;
+      seen_frames_out     = frames_out;
+      seen_frames_started = frames_started;
+      -> progress;
+    end
+  endfunction
+
+  // Output stalls at random: TREADY low for 1 to 4,096 cycles after every 1 to 3 row times
+  bit          stall_gen = 0;
+  int          stall_left = 0;
 
   // Core clock edge: source, sink and checks
 
@@ -501,8 +561,6 @@ module muslin_dru_tb;
 
     cycle++;
     if (!s_axis_tvalid || !m_axis_tready) stall_count++;
-    if (m_axis_tready) ready_low_since = -1;
-    else if (ready_low_since < 0) ready_low_since = cycle - 1;
     if (cycle > max_cycles) begin
       fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
       finish_run();
@@ -537,6 +595,34 @@ module muslin_dru_tb;
     if (core_rst_n && !core_in_reset && cycle - core_release <= 256 && s_axis_tready)
       fail($sformatf("s_axis_tready high %0d cycles after a core reset, before the shift buffer clear", cycle - core_release));
 
+    // A TUSER beat may wait in the input buffer, behind the padding of the frame before or for CTRL.RUN,
+    // with TREADY low. Its frame starts no earlier than the cycle before TREADY rises again, when the
+    // beat can have left the buffer, so the frame's start window begins there, and row 0 counts from
+    // there where this is later than the bound from the padding's length; its allowance counts from the
+    // cycle after. A frame whose start the ports have shown before TREADY fell did not wait.
+    if (waiting_start != null && cycle > waiting_since && !core_in_reset) begin
+      if (s_axis_tready !== 1'b1) begin
+        waiting_low = 1;
+      end else if (waiting_low) begin
+        if (waiting_start.start_earliest < cycle - 2) waiting_start.start_earliest = cycle - 2;
+        if (waiting_start.rows_started > 0) start_row_at_ready(waiting_start, 0);
+        waiting_start = null;
+      end else if (waiting_start.start_latest >= 0) begin
+        waiting_start = null;
+      end
+    end
+
+    // The first beat of the row after a short row waits in the input buffer while the short row is
+    // completed, and the row starts no earlier than the cycle before TREADY rises again.
+    if (waiting_row_frame != null && cycle > waiting_row_since && !core_in_reset) begin
+      if (s_axis_tready !== 1'b1) begin
+        waiting_row_low = 1;
+      end else if (waiting_row_low) begin
+        start_row_at_ready(waiting_row_frame, waiting_row);
+        waiting_row_frame = null;
+      end
+    end
+
     // input
     taken = s_axis_tvalid && s_axis_tready;
     if (!core_in_reset) begin
@@ -544,8 +630,10 @@ module muslin_dru_tb;
       if (taken) note_input(beat_t'{data: s_axis_tdata, user: s_axis_tuser, last: s_axis_tlast});
     end
     if (taken && source.size() > 0) void'(source.pop_front());
+    if (source_blank > 0) source_blank--;
+    if (taken && s_axis_tlast && source_blank_max > 0) source_blank = $urandom_range(source_blank_max, 1);
     if (!s_axis_tvalid || taken) begin
-      if (source.size() > 0 && !source_pause && !core_in_reset &&
+      if (source.size() > 0 && !source_pause && source_blank == 0 && !core_in_reset &&
           (source_valid_pct >= 100 || $urandom_range(99) < source_valid_pct)) begin
         source_offer = 1;
         source_beat  = source[0];
@@ -567,7 +655,15 @@ module muslin_dru_tb;
     out_stalled      = m_axis_tvalid && !m_axis_tready && !core_in_reset;
     out_stalled_beat = {m_axis_tdata, m_axis_tuser, m_axis_tlast};
     if (moved && !core_in_reset) note_output(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+    if (stall_gen) begin
+      if (stall_left > 0) stall_left--;
+      if (stall_left == 0) begin
+        sink_block = !sink_block;
+        stall_left = sink_block ? $urandom_range(4 * WIDTH, 1) : $urandom_range(3 * WIDTH, WIDTH);
+      end
+    end
     m_axis_tready <= !sink_block && (sink_ready_pct >= 100 || $urandom_range(99) < sink_ready_pct);
+    note_progress();
   end
 
   // With source_late set, the source changes its pins a quarter cycle before the rising edge, as a
@@ -897,24 +993,32 @@ module muslin_dru_tb;
   // The waits on bench state poll it at each falling edge, when the rising edge's updates are done.
   // The simulator evaluates the condition of every wait statement in every delta cycle, and a few
   // dozen of them took up to a quarter of the run time.
+  // The waits on the row and frame counts sleep until a rising edge changes one of them and then look at
+  // the falling edge after it, so they end at the same falling edge as a wait that looks at every one,
+  // without waking a thousand times a row.
+  task automatic wait_progress();
+    @(progress);
+    @(negedge core_clk);
+  endtask
+
   task automatic wait_rows_out(input int rows);
-    while (rows_out < rows) @(negedge core_clk);
+    while (rows_out < rows) wait_progress();
   endtask
 
   task automatic wait_rows_in(input int rows);
-    while (open_frame == null || open_frame.rows_in < rows) @(negedge core_clk);
+    while (open_frame == null || open_frame.rows_in < rows) wait_progress();
   endtask
 
   task automatic wait_frames_in(input int count);
-    while (frames_in < count) @(negedge core_clk);
+    while (frames_in < count) wait_progress();
   endtask
 
   task automatic wait_frames_started(input int count);
-    while (frames_started < count) @(negedge core_clk);
+    while (frames_started < count) wait_progress();
   endtask
 
   task automatic wait_frames_out(input int count);
-    while (frames_out < count) @(negedge core_clk);
+    while (frames_out < count) wait_progress();
   endtask
 
   // Nothing in flight but a held frame, and fewer than beats beats left at the source
@@ -956,6 +1060,8 @@ module muslin_dru_tb;
     open_frame      = null;
     held_frame      = null;
     held_count      = 0;
+    waiting_start   = null;
+    waiting_row_frame = null;
     last_row_start  = -1;
     padding_end     = 0;
     padding_grace   = 0;
@@ -1147,7 +1253,7 @@ module muslin_dru_tb;
     dru_stimulus::copy_rows(scene, holes, HEIGHT / 2, HEIGHT / 2);
     push_frame(scene);
     source[source.size() - 1].last = 0;
-    dru_stimulus::scene_natural(scene, 43);
+    dru_stimulus::scene_natural(scene, 43, 10);
     push_rows(scene, 0, 10);
 
     fork
@@ -1202,6 +1308,21 @@ module muslin_dru_tb;
     dru_stimulus::mesh_gentle(mesh, 61);
     start_run(60000, 0, mesh);
     source_late = 1;
+
+    // TREADY low for 6,000 cycles from row 2 of frame 1 and for 3,000 from row 690, so that the
+    // input is held back for the output while it pads, drops or is cut
+    fork
+      begin
+        wait_rows_in(2);
+        sink_block = 1;
+        repeat (6000) @(posedge core_clk);
+        sink_block = 0;
+        wait_rows_in(690);
+        sink_block = 1;
+        repeat (3000) @(posedge core_clk);
+        sink_block = 0;
+      end
+    join_none
     fork
       begin
         wait_rows_in(13);
@@ -1229,7 +1350,7 @@ module muslin_dru_tb;
     set_ctrl(0, 0);
 
     // frame 2 has a one-pixel row
-    dru_stimulus::scene_natural(scene, 63);
+    dru_stimulus::scene_natural(scene, 63, 8);
     for (int y = 0; y < 8; y++) dru_stimulus::append_row(source, scene, y, y == 2 ? 1 : WIDTH, 1);
     wait_source_below(8 * WIDTH);
     repeat (2000) @(posedge core_clk);
@@ -1329,8 +1450,19 @@ module muslin_dru_tb;
     push_frame(scene);
     source[source.size() - 1].last = 0;
     for (int n = 0; n < 600; n++) push_beat(depth_t'(n + 1), 0, n == 99 || n == 450);
-    dru_stimulus::scene_natural(scene, 74);
+    dru_stimulus::scene_natural(scene, 74, 12);
     push_rows(scene, 0, 12);
+
+    // TREADY low for 3,000 cycles from row 767, so that the input is held back for the output while it
+    // drops the long row and the extra rows
+    fork
+      begin
+        wait_rows_in(HEIGHT - 1);
+        sink_block = 1;
+        repeat (3000) @(posedge core_clk);
+        sink_block = 0;
+      end
+    join_none
 
     // refused while running, and while stopped with the frame in flight
     wait_rows_out(10);
@@ -1426,7 +1558,7 @@ module muslin_dru_tb;
       // within a few cycles of a frame's start may or may not apply to it
       if (n == 1) begin
         repeat (32) @(posedge core_clk);
-        dru_stimulus::scene_natural(scene, 75);
+        dru_stimulus::scene_natural(scene, 75, 12);
         push_rows(scene, 0, 12);
       end
       wait_frames_started(frames_before + 1);
@@ -1444,7 +1576,7 @@ module muslin_dru_tb;
       frames_before = frames_started;
       reg_write(ADDR_DISP_K, 32'd40000);
       set_ctrl(1, 0);
-      dru_stimulus::scene_sparse(scene, 76 + n);
+      dru_stimulus::scene_sparse(scene, 76 + n, 12);
       push_rows(scene, 0, 12);
       wait_frames_started(frames_before + 1);
       wait_rows_out(rows_out + 4);
@@ -1465,7 +1597,7 @@ module muslin_dru_tb;
       bit        started;
       word_t     status;
 
-      dru_stimulus::scene_sparse(scene, 80 + n);
+      dru_stimulus::scene_sparse(scene, 80 + n, 12);
       scene[0] = FIRST_DEPTH;
       if (n < 4) begin
         push_rows(scene, 0, 12);
@@ -1544,7 +1676,7 @@ module muslin_dru_tb;
     // mid-frame and mid-traffic at both phases, each followed by an access in its first cycle and a frame
     for (int n = 0; n < 6; n++) begin
       int frames_before = frames_in;
-      dru_stimulus::scene_dense_near(scene, 100 + n);
+      dru_stimulus::scene_dense_near(scene, 100 + n, 40);
       push_rows(scene, 0, 40);
       wait_frames_in(frames_before + 1);
       wait_rows_out(rows_out + 2 + n);
@@ -1562,7 +1694,7 @@ module muslin_dru_tb;
 
       // rows 0 and 1 of the next frame must hold nothing of the aborted one
       frames_before = frames_in;
-      dru_stimulus::scene_sparse(scene, 110 + n);
+      dru_stimulus::scene_sparse(scene, 110 + n, 12);
       push_rows(scene, 0, 12);
       wait_frames_in(frames_before + 1);
       wait_rows_out(rows_out + 4);
@@ -1617,7 +1749,7 @@ module muslin_dru_tb;
       // and a frame after it
       frames_before = frames_in;
       set_ctrl(1, 0);
-      dru_stimulus::scene_sparse(scene, 120 + n);
+      dru_stimulus::scene_sparse(scene, 120 + n, 10);
       push_rows(scene, 0, 10);
       wait_frames_in(frames_before + 1);
       wait_rows_out(rows_out + 2);
@@ -1642,7 +1774,7 @@ module muslin_dru_tb;
     reg_write(ADDR_DISP_K, 32'd60000);
     repeat (30) @(posedge core_clk);
     set_ctrl(1, 0);
-    dru_stimulus::scene_natural(scene, seed);
+    dru_stimulus::scene_natural(scene, seed, 12);
     push_rows(scene, 0, 12);
     wait_frames_in(frames_before + 1);
     wait_rows_out(rows_out + 4);
@@ -1746,7 +1878,7 @@ module muslin_dru_tb;
     dru_frame_record f;
 
     reg_write(ADDR_DISP_K, 32'(k_before));
-    dru_stimulus::scene_natural(scene, 150 + offset);
+    dru_stimulus::scene_natural(scene, 150 + offset, 12);
     source_pause = 1;
     push_rows(scene, 0, 12);
     repeat (20) @(posedge core_clk);
@@ -1789,7 +1921,7 @@ module muslin_dru_tb;
 
     reg_write(ADDR_DISP_K, 32'd60000);
     set_ctrl(1, 0);
-    dru_stimulus::scene_natural(scene, 170 + cycles);
+    dru_stimulus::scene_natural(scene, 170 + cycles, 12);
     source_pause = 1;
     push_rows(scene, 0, 12);
     repeat (20) @(posedge core_clk);
@@ -1817,18 +1949,14 @@ module muslin_dru_tb;
     repeat (300) @(posedge core_clk);
   endtask
 
-  // 1. Frame 0 is cut in row 700 by the TUSER of frame 1. DISP_K and SHIFT_RIGHT are written while the
-  //    input pads frame 0, so frame 1, which starts once the padding is done, takes the new values.
-  // 2. With RUN cleared in frame 1, the TUSER of frame 2 cuts frame 1 in row 20 and waits. RUN is set,
-  //    with SHIFT_RIGHT and after a DISP_K write, while the input pads frame 1, so frame 2 starts once
-  //    the padding is done, on those values, and its latency counts from there.
-  // 3. DISP_K is written at 16 offsets around a frame's start, before and after the source lets its TUSER
+  // Settings written while a frame is padded are run in the gaps and stalls runs, on the frames of those runs.
+  // 1. DISP_K is written at 16 offsets around a frame's start, before and after the source lets its TUSER
   //    go; the frame may take either value where the write stands within four cycles of the start, and
   //    must take the one that stands otherwise.
-  // 4. After a run of depths on one reciprocal table word, a core reset and a read of another word leave
+  // 2. After a run of depths on one reciprocal table word, a core reset and a read of another word leave
   //    that other word at the table's output, and the next frame begins on the first word, at columns 300
   //    to 315 so that the shifted samples stay in the row: the converter must read the word again.
-  // 5. A DISP_K write is cut by an AXI reset in each of its cycles while a frame's TUSER is let go.
+  // 3. A DISP_K write is cut by an AXI reset in each of its cycles while a frame's TUSER is let go.
   task automatic run_settings();
     word_t     mesh[256];
     depth_t    held_depth;
@@ -1839,40 +1967,11 @@ module muslin_dru_tb;
     start_run(60000, 0, mesh);
 
     // 1
-    dru_stimulus::scene_natural(scene, 142);
-    push_rows(scene, 0, 700);
-    dru_stimulus::scene_holes(scene, 40000, recommended_recip, 143);
-    push_rows(scene, 0, 20);
-    wait_frames_in(2);
-    repeat (5000) @(posedge core_clk);
-    $display("[%0t] DISP_K and SHIFT_RIGHT written while frame 0 is padded; frame 1 waits in the input buffer", $time);
-    reg_write(ADDR_DISP_K, 32'd40000);
-    set_ctrl(1, 1);
-    wait_rows_out(HEIGHT + 8);
-    expect_settings("written in the padding", 40000, 1);
-
-    // 2
-    set_ctrl(0, 1);
-    wait_rows_in(20);
-    dru_stimulus::scene_natural(scene, 144);
-    push_rows(scene, 0, 12);
-    wait_frames_in(3);
-    repeat (5000) @(posedge core_clk);
-    if (held_frame == null) fail("frame 2 does not wait for CTRL.RUN");
-    $display("[%0t] RUN set while frame 1 is padded; frame 2 waits for it in the input buffer", $time);
-    reg_write(ADDR_DISP_K, 32'd90000);
-    set_ctrl(1, 0);
-    wait_rows_out(2 * HEIGHT + 6);
-    expect_settings("released in the padding", 90000, 0);
-    reset_pulse(1, 0, 4, 0);
-    repeat (300) @(posedge core_clk);
-
-    // 3
     for (int n = 0; n < 16; n++) settings_around_start(n % 8, n < 8, n % 2);
 
-    // 4
+    // 2
     reg_write(ADDR_DISP_K, 32'd60000);
-    dru_stimulus::scene_natural(scene, 160);
+    dru_stimulus::scene_natural(scene, 160, 40);
     push_rows(scene, 0, 40);
     while (open_frame == null || open_frame.rows_started < 3 || in_state.col < 100 || !same_word_taken(8))
       @(negedge core_clk);
@@ -1886,7 +1985,7 @@ module muslin_dru_tb;
     read_expect(ADDR_RECIP + 12'(4 * other_word), shadow_recip[other_word], OKAY);
     set_ctrl(1, 0);
     frames_before = frames_in;
-    dru_stimulus::scene_natural(scene, 161);
+    dru_stimulus::scene_natural(scene, 161, 12);
     for (int x = 0; x < 300; x++) scene[x] = 0;
     for (int x = 300; x < 316; x++) scene[x] = held_depth;
     push_rows(scene, 0, 12);
@@ -1895,9 +1994,118 @@ module muslin_dru_tb;
     reset_pulse(1, 0, 4, 0);
     repeat (300) @(posedge core_clk);
 
-    // 5
+    // 3
     for (int n = 0; n < 10; n++) settings_cut_by_axi_reset(n);
     wait_idle("settings");
+  endtask
+
+  // Input gaps and output stalls (design review E3). Both runs check every pixel and every output
+  // row's latency, as the others do, and each carries one of the cases of settings written while a frame
+  // is padded (K1 of the design review), on a frame that it needs anyway.
+
+  // Cycles in which the source offers a beat that the input does not take
+  task automatic wait_input_held(input int cycles);
+    int held = 0;
+    while (held < cycles) begin
+      @(negedge core_clk);
+      held = (s_axis_tvalid && !s_axis_tready) ? held + 1 : 0;
+    end
+  endtask
+
+  // Frame 0 has rows 0 to 127 with TVALID high in about 70% of cycles, rows 128 to 255 in about 85%,
+  // rows 256 to 383 in bursts at the full rate with line blanking of 1 to 1,024 cycles after each TLAST,
+  // and rows 384 to 699 at the full rate; the output is always ready. Frame 0 is cut in row 700 by the
+  // TUSER of frame 1, which follows with no gap. DISP_K and SHIFT_RIGHT are written while the input pads
+  // frame 0, so frame 1, which starts once the padding is done, takes the new values. Frame 1 is cut by
+  // a core reset once 8 of its rows are out.
+  task automatic run_gaps();
+    word_t mesh[256];
+
+    dru_stimulus::mesh_gentle(mesh, 141);
+    start_run(60000, 0, mesh);
+    dru_stimulus::scene_natural(scene, 142);
+    push_rows(scene, 0, 700);
+    dru_stimulus::scene_holes(scene, 40000, recommended_recip, 143);
+    push_rows(scene, 0, 20);
+    source_valid_pct = 70;
+    wait_rows_in(128);
+    $display("[%0t] input valid in about 85%% of cycles from row 128", $time);
+    source_valid_pct = 85;
+    wait_rows_in(256);
+    $display("[%0t] rows in bursts with line blanking from row 256", $time);
+    source_valid_pct = 100;
+    source_blank_max = WIDTH;
+    wait_rows_in(384);
+    $display("[%0t] rows at the full rate from row 384", $time);
+    source_blank_max = 0;
+
+    wait_frames_in(2);
+    repeat (5000) @(posedge core_clk);
+    $display("[%0t] DISP_K and SHIFT_RIGHT written while frame 0 is padded; frame 1 waits in the input buffer", $time);
+    reg_write(ADDR_DISP_K, 32'd40000);
+    set_ctrl(1, 1);
+    wait_rows_out(HEIGHT + 8);
+    expect_settings("written in the padding", 40000, 1);
+    reset_pulse(1, 0, 4, 0);
+    repeat (300) @(posedge core_clk);
+    wait_idle("gaps");
+    report_latency();
+  endtask
+
+  // Frame 0: TREADY low from the start, with the input always valid, until the input has been held for
+  // two row times, so the window is full; then rows up to 127 at the full rate. In rows 128 to 255,
+  // TVALID is high in about 85% of cycles and TREADY drops for 1 to 4,096 cycles after every 1 to 3 row
+  // times; then the input is always valid again. With RUN cleared in row 600, the TUSER of frame 1 cuts
+  // frame 0 in row 700 and waits. RUN is set, with SHIFT_RIGHT cleared and after a DISP_K write, while
+  // the input pads frame 0, and DISP_K is written again 2,000 cycles later. Frame 1 starts once the
+  // padding is done, on the values that stand then, and its latency counts from there. The output stalls again from row 680 of frame 0 until 6 rows of frame 1 are out,
+  // and frame 1 is then cut by a core reset.
+  task automatic run_stalls();
+    word_t mesh[256];
+
+    dru_stimulus::mesh_gentle(mesh, 191);
+    start_run(40000, 1, mesh);
+    dru_stimulus::scene_natural(scene, 192);
+    push_rows(scene, 0, 700);
+    dru_stimulus::scene_natural(scene, 144, 12);
+    push_rows(scene, 0, 12);
+    sink_block = 1;
+    wait_input_held(2 * WIDTH);
+    $display("[%0t] TREADY released with %0d rows in", $time, open_frame.rows_in);
+    sink_block = 0;
+
+    wait_rows_in(128);
+    $display("[%0t] output stalls and input gaps from row 128", $time);
+    stall_left = $urandom_range(3 * WIDTH, WIDTH);
+    stall_gen = 1;
+    source_valid_pct = 85;
+    wait_rows_in(256);
+    stall_gen = 0;
+    sink_block = 0;
+    source_valid_pct = 100;
+    wait_rows_in(600);
+    set_ctrl(0, 1);
+    wait_rows_in(680);
+    $display("[%0t] output stalls from row 680", $time);
+    stall_left = $urandom_range(3 * WIDTH, WIDTH);
+    stall_gen = 1;
+    wait_frames_in(2);
+    repeat (5000) @(posedge core_clk);
+    if (held_frame == null) fail("frame 1 does not wait for CTRL.RUN");
+    $display("[%0t] RUN set while frame 0 is padded; frame 1 waits for it in the input buffer", $time);
+    reg_write(ADDR_DISP_K, 32'd90000);
+    set_ctrl(1, 0);
+    repeat (2000) @(posedge core_clk);
+    if (frames[frames.size() - 1].start_latest >= 0) fail("frame 1 started before the second DISP_K write");
+    reg_write(ADDR_DISP_K, 32'd95000);
+    wait_rows_out(HEIGHT + 6);
+    stall_gen = 0;
+    sink_block = 0;
+    expect_settings("released in the padding", 95000, 0);
+    reset_pulse(1, 0, 4, 0);
+    repeat (300) @(posedge core_clk);
+    wait_idle("stalls");
+    report_latency();
   endtask
 
   // Main
@@ -1930,11 +2138,14 @@ module muslin_dru_tb;
         "collisions":   run_collisions();
         "malformed":    run_malformed();
         "tables":       run_tables();
+        "gaps":         run_gaps();
+        "stalls":       run_stalls();
         "core_reset":   run_core_reset();
         "random_start": run_random_start();
         "settings":     run_settings();
         default:        fail($sformatf("no run named %s", test_name));
       endcase
+      if (!latency_reported) report_latency();
       $display("[%0t] %0d frames in, %0d frames out, %0d cycles", $time, frames_in, frames_out, cycle);
     end
     finish_run();
