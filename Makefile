@@ -12,7 +12,7 @@ include flow/muslin_dru/config.mk
 -include eco/eco.mk
 -include tests/bench/bench.mk
 -include rows8/rows8.mk
-include latency/latency.mk
+include tests/rate/rate.mk
 
 BUILD_DIR ?= build/$(DESIGN_NAME)$(if $(filter square fast rows8,$(LEVEL)),_$(LEVEL))
 export BUILD_DIR
@@ -455,9 +455,9 @@ handoff: layout revb reva1 revb1 square fast rows8
 	$(call handoff_folder,$(ROWS8_DIR),$(HANDOFF_DIR)/$(DESIGN_NAME)_rows8,$(DESIGN_NAME)_rows8)
 
 # Whole sign-off: the sign-off command on the seven levels, one after the
-# other, then the project's own checks on their final layouts, the core
-# periods, the check of their views against them, and the units'
-# differential tests against release 1.0.
+# other, then the sustained rate with frames back to back, the project's own
+# checks on their final layouts, the core periods, the check of their views
+# against them, and the units' differential tests against release 1.0.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv; FAST_SIGNOFF_ARGS and
 # ROWS8_SIGNOFF_ARGS, which default to it, apply to the speed grade and the
 # eight-row derivative alone.
@@ -477,7 +477,7 @@ signoff: layout revb reva1 revb1 square fast rows8 rows8-sources
 	    esac; \
 	    signoff run signoff/$$level.toml $$args || status=1; \
 	done; \
-	$(MAKE) --no-print-directory latency-bench || status=1; \
+	$(MAKE) --no-print-directory rate-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
 	$(MAKE) --no-print-directory own-checks-reva1 || status=1; \
@@ -517,24 +517,24 @@ own-checks-revb: revb-eco
 	$(MAKE) --no-print-directory scan-check xcheck CHECKS_DIR=build/checks_revb \
 	    CHECK_NETLIST=$(REVB_FINAL)/$(DESIGN_NAME).v
 
-# Landing check: the bench and its mutants, the lock check, the patched
-# design's bench for revisions A1 and B1, the bench's own checks (other
-# periods, faults, the settings run against broken copies, four-state runs
-# of both benches), the latency runs of revisions A and A1 and their fault,
-# the flow through global placement with its checks and equivalence proof,
+# Landing check: the bench, its coverage and mutants and the planted fault,
+# the lock check, the patched design's bench for revisions A1 and B1, the
+# bench's own checks (other periods, faults, the settings run against broken
+# copies, four-state runs of both benches), the sustained rate at every RTL
+# and its self-test, the flow through global placement with its checks and equivalence proof,
 # and the early sign-off of the placed layout, the square derivative through
 # global placement with its checks and early sign-off, the speed grade as
 # revision A, the core periods of every level, and the eight-row derivative
 # as revision A. Each sign-off run stops the check unless its verdict is
 # PASS or, for --only and --early, PARTIAL.
 CI_DIR = build/ci
-CI_SIGNOFF_CHECKS ?= design,bench,coverage,mutants
+CI_SIGNOFF_CHECKS ?= design,bench,coverage,mutants,faults
 ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
 	signoff run signoff/$(DESIGN_NAME).toml --only lock --out $(CI_DIR)/lock
 	$(MAKE) --no-print-directory eco-rtl-checks
 	$(MAKE) --no-print-directory bench-checks eco-bench-sim
-	$(MAKE) --no-print-directory -j 3 latency-bench-a latency-bench-eco latency-fault
+	$(MAKE) --no-print-directory -j 3 rate-check
 	$(MAKE) --no-print-directory ci-flow check-floorplan-selftest
 	$(MAKE) --no-print-directory scan-check xcheck CHECK_NETLIST=$(BUILD_DIR)/3_global_place.v
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD_DIR)/3_global_place.def --out $(CI_DIR)/early

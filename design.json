@@ -63,6 +63,8 @@
       "+test=tables",
       "+test=core_reset",
       "+test=settings",
+      "+test=gaps",
+      "+test=stalls",
       "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },

@@ -92,7 +92,7 @@
    end
 --- a/rtl/dru_stream_in.sv
 +++ b/rtl/dru_stream_in.sv
-@@ -16,6 +16,7 @@
+@@ -18,6 +18,7 @@
  
    input  logic        cfg_run,
    input  logic        cfg_shift_right,
@@ -100,7 +100,7 @@
    input  logic [23:0] cfg_k,
    input  logic        row_start_ok,
    input  logic        clearing,
-@@ -28,6 +29,7 @@
+@@ -31,6 +32,7 @@
    output logic        pix_frame_end,
    output logic [23:0] frame_k,
    output logic        frame_shift_right,
@@ -108,7 +108,7 @@
    output logic        frame_taken,
  
    output logic        evt_short_row,
-@@ -302,6 +304,7 @@
+@@ -305,6 +307,7 @@
    always_ff @(posedge settings_clk) begin
      frame_k           <= cfg_k;
      frame_shift_right <= cfg_shift_right;
@@ -118,7 +118,7 @@
  endmodule
 --- a/rtl/muslin_dru.sv
 +++ b/rtl/muslin_dru.sv
-@@ -69,6 +69,7 @@
+@@ -75,6 +75,7 @@
    // Registers
    logic        cfg_run;
    logic        cfg_shift_right;
@@ -126,7 +126,7 @@
    logic [23:0] cfg_k;
  
    // Input stage
-@@ -82,6 +83,7 @@
+@@ -89,6 +90,7 @@
    logic        pix_frame_end;
    logic [23:0] frame_k;
    logic        frame_shift_right;
@@ -134,7 +134,7 @@
    logic        frame_taken;
    logic        evt_short_row;
    logic        evt_long_row;
-@@ -100,6 +102,7 @@
+@@ -107,6 +109,7 @@
      .s_axis_tready     (s_axis_tready),
      .cfg_run           (cfg_run),
      .cfg_shift_right   (cfg_shift_right),
@@ -142,7 +142,7 @@
      .cfg_k             (cfg_k),
      .row_start_ok      (row_start_ok),
      .clearing          (clearing),
-@@ -111,6 +114,7 @@
+@@ -119,6 +122,7 @@
      .pix_frame_end     (pix_frame_end),
      .frame_k           (frame_k),
      .frame_shift_right (frame_shift_right),
@@ -150,7 +150,7 @@
      .frame_taken       (frame_taken),
      .evt_short_row     (evt_short_row),
      .evt_long_row      (evt_long_row),
-@@ -201,6 +205,8 @@
+@@ -209,6 +213,8 @@
    );
  
    // Line drain
@@ -159,7 +159,7 @@
    logic        drain_start;
    logic        drain_done;
    logic        rb_write_enable;
-@@ -212,6 +218,9 @@
+@@ -220,6 +226,9 @@
      .reset              (core_reset),
      .scan_en            (scan_en),
      .drain_start        (drain_start),
@@ -169,7 +169,7 @@
      .drain_read_enable  (drain_read_enable),
      .drain_read_addr    (drain_read_addr),
      .drain_clear_enable (drain_clear_enable),
-@@ -249,7 +258,6 @@
+@@ -257,7 +266,6 @@
    );
  
    // Window control
@@ -177,7 +177,7 @@
    logic [9:0] out_next_y;
    logic       out_row_start;
    logic       out_row_read;
-@@ -398,6 +406,7 @@
+@@ -409,6 +417,7 @@
      .s_axil_rready    (s_axil_rready),
      .cfg_run          (cfg_run),
      .cfg_shift_right  (cfg_shift_right),

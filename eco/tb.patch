@@ -34,91 +34,7 @@
    endclass
  
    // Scenes, meshes and beats are made by static methods of a class. The sign-off build compiles the
-@@ -117,13 +131,17 @@
- 
-     // Scenes
- 
--    // Slanted floor, boxes, spheres, sky, small near objects and dropouts
--    static function void scene_natural(ref depth_t f[], input int unsigned seed);
-+    // Slanted floor, boxes, spheres, sky, small near objects and dropouts. Only the first rows rows are
-+    // made, as the full scene has them: every random number is still drawn, so a scene of fewer rows is
-+    // the top of the full one. A frame of a few rows thus costs a few rows to make; a full scene took
-+    // about 65 ms.
-+    static function void scene_natural(ref depth_t f[], input int unsigned seed, input int rows = HEIGHT);
-       int unsigned s = seed;
-       int          boxes = random_range(s, 6, 12);
-+      int          size = rows * WIDTH;
- 
--      f = new[PIXELS];
--      for (int y = 0; y < HEIGHT; y++)
-+      f = new[size];
-+      for (int y = 0; y < rows; y++)
-         for (int x = 0; x < WIDTH; x++)
-           f[y * WIDTH + x] = depth_t'(y < 96 ? 40000 + 20 * x + 7 * y : 2500 + 3 * y + 2 * x);
- 
-@@ -131,7 +149,7 @@
-         int w = random_range(s, 20, 260), h = random_range(s, 10, 200);
-         int x0 = random_range(s, -40, WIDTH - 1), y0 = random_range(s, 0, HEIGHT - 1);
-         int depth = random_range(s, 600, 2200), slope = random_range(s, -3, 3);
--        for (int y = y0; y < y0 + h && y < HEIGHT; y++)
-+        for (int y = y0; y < y0 + h && y < rows; y++)
-           for (int x = x0 < 0 ? 0 : x0; x < x0 + w && x < WIDTH; x++)
-             f[y * WIDTH + x] = depth_t'(depth + slope * (x - x0));
-       end
-@@ -140,7 +158,7 @@
-         int r = random_range(s, 20, 90);
-         int cx = random_range(s, 0, WIDTH - 1), cy = random_range(s, 0, HEIGHT - 1);
-         int depth = random_range(s, 500, 1500);
--        for (int y = cy - r; y <= cy + r; y++)
-+        for (int y = cy - r; y <= cy + r && y < rows; y++)
-           for (int x = cx - r; x <= cx + r; x++) begin
-             int q = (x - cx) * (x - cx) + (y - cy) * (y - cy);
-             if (x < 0 || x >= WIDTH || y < 0 || y >= HEIGHT || q > r * r) continue;
-@@ -152,29 +170,32 @@
-         int x0 = random_range(s, 0, WIDTH - 8), y0 = random_range(s, 0, HEIGHT - 8);
-         int depth = random_range(s, 40, 400);
-         for (int y = y0; y < y0 + random_range(s, 1, 8); y++)
--          for (int x = x0; x < x0 + random_range(s, 1, 8); x++) f[y * WIDTH + x] = depth_t'(depth);
-+          for (int x = x0; x < x0 + random_range(s, 1, 8); x++) if (y < rows) f[y * WIDTH + x] = depth_t'(depth);
-       end
- 
--      for (int n = 0; n < PIXELS / 200; n++) f[random_range(s, 0, PIXELS - 1)] = 0;
-+      for (int n = 0; n < PIXELS / 200; n++) begin
-+        int at = random_range(s, 0, PIXELS - 1);
-+        if (at < size) f[at] = 0;
-+      end
-       for (int b = 0; b < 20; b++) begin
-         int x0 = random_range(s, 0, WIDTH - 30), y0 = random_range(s, 0, HEIGHT - 30);
-         for (int y = y0; y < y0 + random_range(s, 2, 30); y++)
--          for (int x = x0; x < x0 + random_range(s, 2, 30); x++) f[y * WIDTH + x] = 0;
-+          for (int x = x0; x < x0 + random_range(s, 2, 30); x++) if (y < rows) f[y * WIDTH + x] = 0;
-       end
-     endfunction
- 
--    // Sparse rows with a few far samples, so stale codes of an earlier frame would show
--    static function void scene_sparse(ref depth_t f[], input int unsigned seed);
-+    // Sparse rows with a few far samples, so stale codes of an earlier frame would show; the first rows rows
-+    static function void scene_sparse(ref depth_t f[], input int unsigned seed, input int rows = HEIGHT);
-       int unsigned s = seed;
--      f = new[PIXELS];
--      for (int n = 0; n < PIXELS; n++) f[n] = chance(s, 3) ? depth_t'(random_range(s, 20000, 65535)) : 0;
-+      f = new[rows * WIDTH];
-+      for (int n = 0; n < rows * WIDTH; n++) f[n] = chance(s, 3) ? depth_t'(random_range(s, 20000, 65535)) : 0;
-     endfunction
- 
--    // Dense near rows, the opposite of scene_sparse
--    static function void scene_dense_near(ref depth_t f[], input int unsigned seed);
-+    // Dense near rows, the opposite of scene_sparse; the first rows rows
-+    static function void scene_dense_near(ref depth_t f[], input int unsigned seed, input int rows = HEIGHT);
-       int unsigned s = seed;
--      f = new[PIXELS];
--      for (int n = 0; n < PIXELS; n++) f[n] = depth_t'(random_range(s, 200, 900));
-+      f = new[rows * WIDTH];
-+      for (int n = 0; n < rows * WIDTH; n++) f[n] = depth_t'(random_range(s, 200, 900));
-     endfunction
- 
-     // Rows that collide in the shift buffer: same column, same word, the other macro, the other line
-@@ -399,7 +420,7 @@
+@@ -406,7 +420,7 @@
        beat_t    beats[$];
  
        dru_stimulus::scene_natural(in_frame, 99);
@@ -127,7 +43,7 @@
        for (int y = 0; y < HEIGHT; y++)
          for (int x = 1; x < WIDTH - 1; x++) begin
            int n = y * WIDTH + x;
-@@ -425,6 +446,25 @@
+@@ -432,6 +446,25 @@
          return $sformatf("model: input normalization gave %0d frames, sticky %05b", count, sticky);
        return "";
      endfunction
@@ -155,7 +71,7 @@
  endpackage
 --- a/tb/muslin_dru_tb.sv
 +++ b/tb/muslin_dru_tb.sv
-@@ -157,6 +157,7 @@
+@@ -156,6 +156,7 @@
    // register shadows, as the last accepted writes left them
    bit          reg_run = 0;
    bit          reg_shift_right = 0;
@@ -163,7 +79,7 @@
    bit [23:0]   reg_k = 0;
    longint      run_changed = 0;
    word_t       shadow_recip[256];
-@@ -204,6 +205,12 @@
+@@ -212,6 +213,12 @@
    longint      row_first[HEIGHT];
    longint      row_last[HEIGHT];
  
@@ -176,7 +92,7 @@
    // resets
    bit          core_in_reset = 1;
    longint      core_reset_start = 0;
-@@ -234,7 +241,7 @@
+@@ -242,7 +249,7 @@
    longint      write_taken = 0;
  
    function automatic frame_settings_t settings_now();
@@ -185,7 +101,7 @@
    endfunction
  
    function automatic void note_settings(longint may, longint sure);
-@@ -401,6 +408,16 @@
+@@ -430,6 +437,16 @@
      end
    endfunction
  
@@ -202,7 +118,7 @@
    // Every output row is compared with the model on each of the frame's choices of settings. The choices
    // that give another row are dropped, so that the whole frame keeps to one of them.
    function automatic void check_output_row(dru_frame_record f, int y);
-@@ -443,8 +460,9 @@
+@@ -472,8 +489,9 @@
      end
      for (int c = choices - 1; c >= 0; c--) if (wrong[c] != wrong[best] || (c != best && wrong[best] > 0)) f.choices.delete(c);
      if (choices > 1 && f.choices.size() == 1)
@@ -214,46 +130,7 @@
  
      latency = cycle - f.row_start[y];
      slack   = stall_count - f.row_stall[y];
-@@ -494,6 +512,30 @@
-              $time, worst_latency, real'(worst_latency) * PERIOD_NS, real'(worst_latency) / real'(WIDTH), LATENCY_LIMIT);
-   endfunction
- 
-+  // Row and frame counts as the last rising edge left them; progress fires at an edge that changes one
-+  event        progress;
-+  int          seen_rows_out = 0;
-+  int          seen_rows_in = -1;
-+  int          seen_open = -1;
-+  int          seen_frames_in = 0;
-+  int          seen_frames_out = 0;
-+  int          seen_frames_started = 0;
-+
-+  function automatic void note_progress();
-+    int open   = open_frame == null ? -1 : open_frame.number;
-+    int rows_in = open_frame == null ? -1 : open_frame.rows_in;
-+    if (rows_out != seen_rows_out || rows_in != seen_rows_in || open != seen_open || frames_in != seen_frames_in ||
-+        frames_out != seen_frames_out || frames_started != seen_frames_started) begin
-+      seen_rows_out       = rows_out;
-+      seen_rows_in        = rows_in;
-+      seen_open           = open;
-+      seen_frames_in      = frames_in;
-+      seen_frames_out     = frames_out;
-+      seen_frames_started = frames_started;
-+      -> progress;
-+    end
-+  endfunction
-+
-   // Core clock edge: source, sink and checks
- 
-   always @(posedge core_clk) begin
-@@ -568,6 +610,7 @@
-     out_stalled_beat = {m_axis_tdata, m_axis_tuser, m_axis_tlast};
-     if (moved && !core_in_reset) note_output(m_axis_tdata, m_axis_tuser, m_axis_tlast);
-     m_axis_tready <= !sink_block && (sink_ready_pct >= 100 || $urandom_range(99) < sink_ready_pct);
-+    note_progress();
-   end
- 
-   // With source_late set, the source changes its pins a quarter cycle before the rising edge, as a
-@@ -636,6 +679,7 @@
+@@ -732,6 +750,7 @@
      if (addr == ADDR_CTRL && strb[0]) begin
        reg_run         = data[0];
        reg_shift_right = data[1];
@@ -261,7 +138,7 @@
      end
      if (addr == ADDR_DISP_K) reg_k = (reg_k & ~mask[23:0]) | (data[23:0] & mask[23:0]);
    endfunction
-@@ -852,8 +896,8 @@
+@@ -948,8 +967,8 @@
      write_expect(addr, data, OKAY, strb);
    endtask
  
@@ -272,45 +149,7 @@
    endtask
  
    task automatic load_tables(const ref word_t recip[256], const ref word_t mesh[256]);
-@@ -897,24 +941,32 @@
-   // The waits on bench state poll it at each falling edge, when the rising edge's updates are done.
-   // The simulator evaluates the condition of every wait statement in every delta cycle, and a few
-   // dozen of them took up to a quarter of the run time.
-+  // The waits on the row and frame counts sleep until a rising edge changes one of them and then look at
-+  // the falling edge after it, so they end at the same falling edge as a wait that looks at every one,
-+  // without waking a thousand times a row.
-+  task automatic wait_progress();
-+    @(progress);
-+    @(negedge core_clk);
-+  endtask
-+
-   task automatic wait_rows_out(input int rows);
--    while (rows_out < rows) @(negedge core_clk);
-+    while (rows_out < rows) wait_progress();
-   endtask
- 
-   task automatic wait_rows_in(input int rows);
--    while (open_frame == null || open_frame.rows_in < rows) @(negedge core_clk);
-+    while (open_frame == null || open_frame.rows_in < rows) wait_progress();
-   endtask
- 
-   task automatic wait_frames_in(input int count);
--    while (frames_in < count) @(negedge core_clk);
-+    while (frames_in < count) wait_progress();
-   endtask
- 
-   task automatic wait_frames_started(input int count);
--    while (frames_started < count) @(negedge core_clk);
-+    while (frames_started < count) wait_progress();
-   endtask
- 
-   task automatic wait_frames_out(input int count);
--    while (frames_out < count) @(negedge core_clk);
-+    while (frames_out < count) wait_progress();
-   endtask
- 
-   // Nothing in flight but a held frame, and fewer than beats beats left at the source
-@@ -992,6 +1044,7 @@
+@@ -1098,6 +1117,7 @@
      if (reg_run) run_changed = cycle;
      reg_run         = 0;
      reg_shift_right = 0;
@@ -318,25 +157,7 @@
      reg_k           = 0;
      note_settings(cycle, cycle + AXI_RESET_CYCLES);
      exp_sticky      = 0;
-@@ -1147,7 +1200,7 @@
-     dru_stimulus::copy_rows(scene, holes, HEIGHT / 2, HEIGHT / 2);
-     push_frame(scene);
-     source[source.size() - 1].last = 0;
--    dru_stimulus::scene_natural(scene, 43);
-+    dru_stimulus::scene_natural(scene, 43, 10);
-     push_rows(scene, 0, 10);
- 
-     fork
-@@ -1229,7 +1282,7 @@
-     set_ctrl(0, 0);
- 
-     // frame 2 has a one-pixel row
--    dru_stimulus::scene_natural(scene, 63);
-+    dru_stimulus::scene_natural(scene, 63, 8);
-     for (int y = 0; y < 8; y++) dru_stimulus::append_row(source, scene, y, y == 2 ? 1 : WIDTH, 1);
-     wait_source_below(8 * WIDTH);
-     repeat (2000) @(posedge core_clk);
-@@ -1271,7 +1324,7 @@
+@@ -1392,7 +1412,7 @@
      read_expect(ADDR_REACH_MISS, 0, OKAY);
      read_expect(ADDR_FRAME_COUNT, 0, OKAY);
      reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
@@ -345,79 +166,7 @@
      reg_write(ADDR_CTRL, 32'h0);
      reg_write(ADDR_DISP_K, 32'hFFFF_FFFF);
      read_expect(ADDR_DISP_K, 32'h00FF_FFFF, OKAY);
-@@ -1329,7 +1382,7 @@
-     push_frame(scene);
-     source[source.size() - 1].last = 0;
-     for (int n = 0; n < 600; n++) push_beat(depth_t'(n + 1), 0, n == 99 || n == 450);
--    dru_stimulus::scene_natural(scene, 74);
-+    dru_stimulus::scene_natural(scene, 74, 12);
-     push_rows(scene, 0, 12);
- 
-     // refused while running, and while stopped with the frame in flight
-@@ -1426,7 +1479,7 @@
-       // within a few cycles of a frame's start may or may not apply to it
-       if (n == 1) begin
-         repeat (32) @(posedge core_clk);
--        dru_stimulus::scene_natural(scene, 75);
-+        dru_stimulus::scene_natural(scene, 75, 12);
-         push_rows(scene, 0, 12);
-       end
-       wait_frames_started(frames_before + 1);
-@@ -1444,7 +1497,7 @@
-       frames_before = frames_started;
-       reg_write(ADDR_DISP_K, 32'd40000);
-       set_ctrl(1, 0);
--      dru_stimulus::scene_sparse(scene, 76 + n);
-+      dru_stimulus::scene_sparse(scene, 76 + n, 12);
-       push_rows(scene, 0, 12);
-       wait_frames_started(frames_before + 1);
-       wait_rows_out(rows_out + 4);
-@@ -1465,7 +1518,7 @@
-       bit        started;
-       word_t     status;
- 
--      dru_stimulus::scene_sparse(scene, 80 + n);
-+      dru_stimulus::scene_sparse(scene, 80 + n, 12);
-       scene[0] = FIRST_DEPTH;
-       if (n < 4) begin
-         push_rows(scene, 0, 12);
-@@ -1544,7 +1597,7 @@
-     // mid-frame and mid-traffic at both phases, each followed by an access in its first cycle and a frame
-     for (int n = 0; n < 6; n++) begin
-       int frames_before = frames_in;
--      dru_stimulus::scene_dense_near(scene, 100 + n);
-+      dru_stimulus::scene_dense_near(scene, 100 + n, 40);
-       push_rows(scene, 0, 40);
-       wait_frames_in(frames_before + 1);
-       wait_rows_out(rows_out + 2 + n);
-@@ -1562,7 +1615,7 @@
- 
-       // rows 0 and 1 of the next frame must hold nothing of the aborted one
-       frames_before = frames_in;
--      dru_stimulus::scene_sparse(scene, 110 + n);
-+      dru_stimulus::scene_sparse(scene, 110 + n, 12);
-       push_rows(scene, 0, 12);
-       wait_frames_in(frames_before + 1);
-       wait_rows_out(rows_out + 4);
-@@ -1617,7 +1670,7 @@
-       // and a frame after it
-       frames_before = frames_in;
-       set_ctrl(1, 0);
--      dru_stimulus::scene_sparse(scene, 120 + n);
-+      dru_stimulus::scene_sparse(scene, 120 + n, 10);
-       push_rows(scene, 0, 10);
-       wait_frames_in(frames_before + 1);
-       wait_rows_out(rows_out + 2);
-@@ -1642,7 +1695,7 @@
-     reg_write(ADDR_DISP_K, 32'd60000);
-     repeat (30) @(posedge core_clk);
-     set_ctrl(1, 0);
--    dru_stimulus::scene_natural(scene, seed);
-+    dru_stimulus::scene_natural(scene, seed, 12);
-     push_rows(scene, 0, 12);
-     wait_frames_in(frames_before + 1);
-     wait_rows_out(rows_out + 4);
-@@ -1704,6 +1757,174 @@
+@@ -1836,6 +1856,174 @@
      wait_idle("random_start");
    endtask
  
@@ -592,7 +341,7 @@
    // Settings that reach a frame (K1 of the design review) and the reciprocal table's held word
  
    // The word of the reciprocal table that a nonzero depth reads
-@@ -1725,14 +1946,16 @@
+@@ -1857,14 +2045,16 @@
    endfunction
  
    // The settings that the last frame taken kept to, once its first output rows are checked
@@ -615,38 +364,21 @@
    endtask
  
    // DISP_K written around a frame's start: the write begins 2 * offset cycles before the source lets
-@@ -1746,7 +1969,7 @@
-     dru_frame_record f;
+@@ -2015,9 +2205,9 @@
+   // Frame 0 has rows 0 to 127 with TVALID high in about 70% of cycles, rows 128 to 255 in about 85%,
+   // rows 256 to 383 in bursts at the full rate with line blanking of 1 to 1,024 cycles after each TLAST,
+   // and rows 384 to 699 at the full rate; the output is always ready. Frame 0 is cut in row 700 by the
+-  // TUSER of frame 1, which follows with no gap. DISP_K and SHIFT_RIGHT are written while the input pads
+-  // frame 0, so frame 1, which starts once the padding is done, takes the new values. Frame 1 is cut by
+-  // a core reset once 8 of its rows are out.
++  // TUSER of frame 1, which follows with no gap. DISP_K, SHIFT_RIGHT and KEEP_HOLES are written while the
++  // input pads frame 0, so frame 1, which starts once the padding is done, takes the new values. Frame 1
++  // is cut by a core reset once 8 of its rows are out.
+   task automatic run_gaps();
+     word_t mesh[256];
  
-     reg_write(ADDR_DISP_K, 32'(k_before));
--    dru_stimulus::scene_natural(scene, 150 + offset);
-+    dru_stimulus::scene_natural(scene, 150 + offset, 12);
-     source_pause = 1;
-     push_rows(scene, 0, 12);
-     repeat (20) @(posedge core_clk);
-@@ -1789,7 +2012,7 @@
+@@ -2041,11 +2231,11 @@
  
-     reg_write(ADDR_DISP_K, 32'd60000);
-     set_ctrl(1, 0);
--    dru_stimulus::scene_natural(scene, 170 + cycles);
-+    dru_stimulus::scene_natural(scene, 170 + cycles, 12);
-     source_pause = 1;
-     push_rows(scene, 0, 12);
-     repeat (20) @(posedge core_clk);
-@@ -1817,8 +2040,9 @@
-     repeat (300) @(posedge core_clk);
-   endtask
- 
--  // 1. Frame 0 is cut in row 700 by the TUSER of frame 1. DISP_K and SHIFT_RIGHT are written while the
--  //    input pads frame 0, so frame 1, which starts once the padding is done, takes the new values.
-+  // 1. Frame 0 is cut in row 700 by the TUSER of frame 1. DISP_K, SHIFT_RIGHT and KEEP_HOLES are written
-+  //    while the input pads frame 0, so frame 1, which starts once the padding is done, takes the new
-+  //    values.
-   // 2. With RUN cleared in frame 1, the TUSER of frame 2 cuts frame 1 in row 20 and waits. RUN is set,
-   //    with SHIFT_RIGHT and after a DISP_K write, while the input pads frame 1, so frame 2 starts once
-   //    the padding is done, on those values, and its latency counts from there.
-@@ -1845,16 +2069,16 @@
-     push_rows(scene, 0, 20);
      wait_frames_in(2);
      repeat (5000) @(posedge core_clk);
 -    $display("[%0t] DISP_K and SHIFT_RIGHT written while frame 0 is padded; frame 1 waits in the input buffer", $time);
@@ -657,35 +389,32 @@
      wait_rows_out(HEIGHT + 8);
 -    expect_settings("written in the padding", 40000, 1);
 +    expect_settings("written in the padding", 40000, 1, 1);
- 
-     // 2
+     reset_pulse(1, 0, 4, 0);
+     repeat (300) @(posedge core_clk);
+     wait_idle("gaps");
+@@ -2055,9 +2245,9 @@
+   // Frame 0: TREADY low from the start, with the input always valid, until the input has been held for
+   // two row times, so the window is full; then rows up to 127 at the full rate. In rows 128 to 255,
+   // TVALID is high in about 85% of cycles and TREADY drops for 1 to 4,096 cycles after every 1 to 3 row
+-  // times; then the input is always valid again. With RUN cleared in row 600, the TUSER of frame 1 cuts
+-  // frame 0 in row 700 and waits. RUN is set, with SHIFT_RIGHT cleared and after a DISP_K write, while
+-  // the input pads frame 0, and DISP_K is written again 2,000 cycles later. Frame 1 starts once the
++  // times; then the input is always valid again. With RUN cleared and KEEP_HOLES set in row 600, the TUSER
++  // of frame 1 cuts frame 0 in row 700 and waits. RUN is set, with SHIFT_RIGHT and KEEP_HOLES cleared and
++  // after a DISP_K write, while the input pads frame 0, and DISP_K is written again 2,000 cycles later. Frame 1 starts once the
+   // padding is done, on the values that stand then, and its latency counts from there. The output stalls again from row 680 of frame 0 until 6 rows of frame 1 are out,
+   // and frame 1 is then cut by a core reset.
+   task automatic run_stalls();
+@@ -2084,7 +2274,7 @@
+     sink_block = 0;
+     source_valid_pct = 100;
+     wait_rows_in(600);
 -    set_ctrl(0, 1);
 +    set_ctrl(0, 1, 1);
-     wait_rows_in(20);
--    dru_stimulus::scene_natural(scene, 144);
-+    dru_stimulus::scene_natural(scene, 144, 12);
-     push_rows(scene, 0, 12);
-     wait_frames_in(3);
-     repeat (5000) @(posedge core_clk);
-@@ -1872,7 +2096,7 @@
- 
-     // 4
-     reg_write(ADDR_DISP_K, 32'd60000);
--    dru_stimulus::scene_natural(scene, 160);
-+    dru_stimulus::scene_natural(scene, 160, 40);
-     push_rows(scene, 0, 40);
-     while (open_frame == null || open_frame.rows_started < 3 || in_state.col < 100 || !same_word_taken(8))
-       @(negedge core_clk);
-@@ -1886,7 +2110,7 @@
-     read_expect(ADDR_RECIP + 12'(4 * other_word), shadow_recip[other_word], OKAY);
-     set_ctrl(1, 0);
-     frames_before = frames_in;
--    dru_stimulus::scene_natural(scene, 161);
-+    dru_stimulus::scene_natural(scene, 161, 12);
-     for (int x = 0; x < 300; x++) scene[x] = 0;
-     for (int x = 300; x < 316; x++) scene[x] = held_depth;
-     push_rows(scene, 0, 12);
-@@ -1933,6 +2157,8 @@
+     wait_rows_in(680);
+     $display("[%0t] output stalls from row 680", $time);
+     stall_left = $urandom_range(3 * WIDTH, WIDTH);
+@@ -2143,6 +2333,8 @@
          "core_reset":   run_core_reset();
          "random_start": run_random_start();
          "settings":     run_settings();
@@ -693,4 +422,4 @@
 +        "keep_holes_resets": run_keep_holes_resets();
          default:        fail($sformatf("no run named %s", test_name));
        endcase
-       $display("[%0t] %0d frames in, %0d frames out, %0d cycles", $time, frames_in, frames_out, cycle);
+       if (!latency_reported) report_latency();

@@ -34,7 +34,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where the scan chain passes from axi_clk to core_clk flops, transparent while core_clk is low"
+reason = "lockup latch where the scan chain passes from axi_clk to core_clk flops; its GATE_N takes the clock of the last axi_clk flop on the chain, so it is transparent while axi_clk is low"
 
 [[allow]]
 what = "unread_input"
@@ -58,3 +58,10 @@ max = 0
 [[goal]]
 figure = "power_mw"
 max = 28.8
+
+# The bound on the input lead (design review E3) must hold every output row
+# to the latency limit under output stalls: without it the stalls run fails.
+[[fault]]
+patch = "tests/faults/unbounded_input_lead.patch"
+build = "make --no-print-directory eco-sources"
+fails = "bench:run/test=stalls"

@@ -35,9 +35,15 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where the scan chain passes from axi_clk to core_clk flops, transparent while core_clk is low"
+reason = "lockup latch where the scan chain passes from axi_clk to core_clk flops; its GATE_N takes the clock of the last axi_clk flop on the chain, so it is transparent while axi_clk is low"
 
 [[allow]]
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "the register file decodes word addresses, so the byte offset bits are not read"
+
+# The bound on the input lead (design review E3) must hold every output row
+# to the latency limit under output stalls: without it the stalls run fails.
+[[fault]]
+patch = "tests/faults/unbounded_input_lead.patch"
+fails = "bench:run/test=stalls"

@@ -8,8 +8,8 @@
 #                     built-in period and with periods out of range must fail
 # bench-settings-broken
 #                     a copy of the RTL that latches the frame settings when
-#                     the TUSER beat is taken at the pins must fail the
-#                     settings run in both of its padding cases
+#                     the TUSER beat is taken at the pins must fail both
+#                     padding cases (in the gaps and stalls runs)
 # bench-sim           every run but the random start in the four-state
 #                     simulator, on the RTL as released (the random start asks
 #                     for Verilator's own plusargs)
@@ -25,7 +25,7 @@ BENCH_TESTS = $(shell jq -r '.bench.plusargs[] | split(" ")[0] | sub("^\\+test="
 bench-checks: bench-periods bench-periods-selftest bench-period-faults bench-settings-broken bench-sim
 	@$(MAKE) --no-print-directory bench-settings-broken BENCH_BROKEN_SOURCE=build/eco
 	@$(MAKE) --no-print-directory bench-settings-broken BENCH_BROKEN_SOURCE=build/eco BENCH_BROKEN=keep_holes_at_pins \
-	    BENCH_BROKEN_FRAMES=1
+	    BENCH_BROKEN_RUNS=gaps
 
 # A design description and a configuration for one period: both clocks and
 # the bench's define follow it. The configuration is revision A's with that
@@ -84,17 +84,19 @@ bench-period-faults:
 	    $(RTL_FILES) $(POWER_PROBE_BENCH) +test=workload $$args > /dev/null 2>&1);) \
 	test $$failed -eq 0
 
-# The settings run on a copy of the RTL whose frame settings are latched as
-# the TUSER beat is taken at the pins, as the released bench assumed: frame 1
-# (settings written in the padding) and frame 2 (released in the padding)
-# must both show wrong pixels. BENCH_BROKEN_SOURCE=build/eco runs it on the
-# patched design of revisions A1 and B1, where frame 1 also takes KEEP_HOLES,
-# and BENCH_BROKEN=keep_holes_at_pins there latches KEEP_HOLES alone at the
-# pins, which frame 1 must show.
+# The two padding cases on a copy of the RTL whose frame settings are latched
+# as the TUSER beat is taken at the pins, as the released bench assumed:
+# frame 1 of the gaps run (settings written in the padding) and frame 1 of
+# the stalls run (released in the padding) must both show wrong pixels.
+# BENCH_BROKEN_SOURCE=build/eco runs them on the patched design of revisions
+# A1 and B1, where both frames also take KEEP_HOLES, and
+# BENCH_BROKEN=keep_holes_at_pins there latches KEEP_HOLES alone at the pins,
+# which frame 1 of the gaps run must show.
 BENCH_BROKEN_SOURCE ?=
 BENCH_BROKEN ?= latch_at_pins
-BENCH_BROKEN_FRAMES ?= 1 2
+BENCH_BROKEN_RUNS ?= gaps stalls
 BENCH_BROKEN_DIR = $(BENCH_DIR)/$(BENCH_BROKEN)$(if $(BENCH_BROKEN_SOURCE),_eco)
+comma := ,
 
 bench-settings-broken: $(if $(BENCH_BROKEN_SOURCE),eco-sources)
 	@rm -rf $(BENCH_BROKEN_DIR) && mkdir -p $(BENCH_BROKEN_DIR)
@@ -102,15 +104,15 @@ bench-settings-broken: $(if $(BENCH_BROKEN_SOURCE),eco-sources)
 	@patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(BENCH_BROKEN_DIR) -i $(CURDIR)/tests/bench/$(BENCH_BROKEN).patch \
 	    > $(BENCH_BROKEN_DIR)/patch.log 2>&1 || { cat $(BENCH_BROKEN_DIR)/patch.log; exit 1; }
 	@$(call bench_design,$(BENCH_PERIOD_NS),| .files |= map(sub("^(build/eco/)?rtl/"; "$(BENCH_BROKEN_DIR)/rtl/")) \
-	    | .bench.plusargs = ["+test=settings"],$(BENCH_BROKEN_DIR),$(if $(BENCH_BROKEN_SOURCE),$(BENCH_BROKEN_SOURCE)/design.json))
+	    | .bench.plusargs = [$(subst $(eval) ,$(comma),$(foreach run,$(BENCH_BROKEN_RUNS),"+test=$(run)"))],$(BENCH_BROKEN_DIR),$(if $(BENCH_BROKEN_SOURCE),$(BENCH_BROKEN_SOURCE)/design.json))
 	@if signoff run $(BENCH_BROKEN_DIR)/bench.toml -j $(BENCH_CORES) --only bench --out $(BENCH_BROKEN_DIR)/signoff \
 	        > $(BENCH_BROKEN_DIR)/signoff.log 2>&1; then \
-	    echo "bench-settings-broken: the settings run passed $(BENCH_BROKEN)"; exit 1; fi
-	@log=$$(ls $(BENCH_BROKEN_DIR)/signoff/bench/run.test=settings*.log | head -n 1); \
-	for frame in $(BENCH_BROKEN_FRAMES); do \
-	    grep -q "ERROR frame $$frame output row .* wrong pixels" $$log \
-	        || { echo "bench-settings-broken: no wrong pixels in frame $$frame (see $$log)"; exit 1; }; \
-	    echo "bench-settings-broken: $(BENCH_BROKEN)$(if $(BENCH_BROKEN_SOURCE), on the patched design): frame $$frame fails: $$(grep -m 1 "ERROR frame $$frame output row" $$log)"; \
+	    echo "bench-settings-broken: the padding cases passed $(BENCH_BROKEN)"; exit 1; fi
+	@for run in $(BENCH_BROKEN_RUNS); do \
+	    log=$$(ls $(BENCH_BROKEN_DIR)/signoff/bench/run.test=$$run.log | head -n 1); \
+	    grep -q "ERROR frame 1 output row .* wrong pixels" $$log \
+	        || { echo "bench-settings-broken: no wrong pixels in frame 1 of the $$run run (see $$log)"; exit 1; }; \
+	    echo "bench-settings-broken: $(BENCH_BROKEN)$(if $(BENCH_BROKEN_SOURCE), on the patched design): $$run run, frame 1 fails: $$(grep -m 1 "ERROR frame 1 output row" $$log)"; \
 	done
 
 # Four-state runs of a bench, a log each in FOLDER; the random start asks for
