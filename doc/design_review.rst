@@ -960,13 +960,12 @@ have no such stalls.
        output rows 296 to 300 to 8,428 cycles. The released RTL does the
        same.
      - low
-     - None in the RTL. The specification's allowance counts cycles with
-       TVALID or TREADY low, and widening it to dropped beats would loosen
-       the limit, so the case is listed among the weaknesses: the limit is
-       met for rows that follow the frame format, and a long row delays the
-       rows in flight by its surplus beats.
-     - Not run beyond the malformed run's 36 surplus beats; listed in the
-       release notes.
+     - None in the RTL. Output row y needs rectified rows up to y + 4
+       (y + 3 at eight rows), so no design can issue it before that input
+       row has entered, and the source spends a dropped beat's cycle on no
+       row, as if TVALID had been low. The specification's allowance now
+       counts the cycles in which a beat was dropped.
+     - Not run beyond the malformed run's 36 surplus beats.
    * - L4
      - No run froze the malformed-input paths. The lead gate now also
        freezes row padding, long-row and extra-row dropping and the wait

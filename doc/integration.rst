@@ -218,8 +218,9 @@ the clock trees, so the chip times the ports from the clock pins.
    resets, scan   own clock 40% of period     40% of period
    ============== ========= ================= =================
 
-Every stream port is driven from a register or goes straight into one. The
-table gives the port with the least setup margin, at the slow corner, and
+Every stream output is driven from a register, and the stream data inputs go
+straight into one. ``s_axis_tvalid`` and ``m_axis_tready`` pass a few gates
+on their way to clock-gate enables and the buffer pointers. The table gives the port with the least setup margin, at the slow corner, and
 the one with the least hold margin, at the fast corner, in sign-off's timing
 of each revision.
 

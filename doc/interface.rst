@@ -108,22 +108,31 @@ When the input is not ready
   the row buffer, and no pixel enters while the input is ``REACH + 1.5`` rows
   of pixels ahead of the output (5,632 at ten rows, 4,608 in
   muslin_dru_rows8). While the lead holds the input, beats that are to be
-  dropped wait too, and are dropped once the output has moved on.
+  dropped wait too, and are dropped once the output has moved on;
+* for one cycle after a TUSER beat that follows a row 767 without its TLAST,
+  because the input stage takes a cycle to pass from dropping the tail to
+  starting the frame, and the buffer fills meanwhile;
+* after row 0 of the first frame after a core reset that followed an odd
+  number of rows, until that row has drained.
+
+The list is complete.
 
 The core holds the input back only after the output has fallen behind,
 because ``m_axis_tready`` was low. With the output always ready it never
 does so at the full rate. The lead limit keeps every output row within seven
 input row times of its input row, plus the cycles in its own time in which
-``s_axis_tvalid`` or ``m_axis_tready`` was low (Muslin-DRU specification,
+``s_axis_tvalid`` or ``m_axis_tready`` was low or a beat was dropped
+(Muslin-DRU specification,
 section "Latency and throughput", which also says where a row whose first
 beat waits in the input buffer starts).
 
 Registers
 ---------
 
-All registers are 32 bits wide. Bits that the table does not name read 0 and
-ignore writes. A write with WSTRB bits cleared leaves those bytes of a register
-unchanged.
+All registers are 32 bits wide. Address bits 1:0 are ignored. Bits that the
+table does not name read 0 and ignore writes. A write with WSTRB bits cleared
+leaves those bytes of a register unchanged. A write to FRAME_COUNT or to
+STATUS bits 0 and 1 ends with OKAY and changes nothing.
 
 .. table:: Register map
 
@@ -133,7 +142,7 @@ unchanged.
    0x000         CTRL            RW     bit 0 RUN, bit 1 SHIFT_RIGHT, bit 2 KEEP_HOLES (revisions A1 and B1); reset 0
    0x004         STATUS          RO/W1C bit 0 IDLE (RO), bit 1 CORE_RESET (RO), bits 8 to 12 sticky (W1C)
    0x008         DISP_K          RW     bits 23:0, the disparity constant K; reset 0
-   0x00C         REACH_MISS      RO/WC  output pixels beyond the reach (4 rows, 3 in muslin_dru_rows8) since the last clear; any write clears it
+   0x00C         REACH_MISS      RO/WC  output pixels beyond the reach (4 rows, 3 in muslin_dru_rows8) since the last clear; any write clears it, whatever its WSTRB
    0x010         FRAME_COUNT     RO     frames whose last pixel has left the output, modulo 2^32
    0x400 - 0x7FC RECIP_TABLE     RW     256 words of the reciprocal table, word i at 0x400 + 4i
    0x800 - 0xBFC MESH_TABLE      RW     256 words of the mesh table, node (i, j) at 0x800 + 4 (17 j + i)
@@ -145,14 +154,17 @@ unchanged.
    ===== ============ =============================================================================
    bit   name         set when
    ===== ============ =============================================================================
-   0     IDLE         no frame is in flight: every frame taken at the input has left the output
+   0     IDLE         no frame is in flight: every frame that has started has left the output
    1     CORE_RESET   the core is in reset
    8     SHORT_ROW    a row ended early at TLAST
    9     LONG_ROW     beats were dropped after column 1023
    10    SHORT_FRAME  a frame ended early at TUSER
    11    EXTRA_ROWS   beats were dropped after row 767
-   12    DROPPED      beats without TUSER were dropped after a reset or between frames
+   12    DROPPED      beats without TUSER were dropped after a core reset, before the first frame
    ===== ============ =============================================================================
+
+A frame counts once it starts, so a TUSER beat waiting for CTRL.RUN leaves
+IDLE at 1. IDLE reads 1 during a core reset.
 
 CTRL.RUN lets the input take a new frame. Clearing it lets the frame in
 progress finish. DISP_K and CTRL.SHIFT_RIGHT are latched when a frame starts,
@@ -221,11 +233,13 @@ Where requests meet
    STATUS W1C in the same cycle as a new event on a bit   the bit stays set
    REACH_MISS write in the same cycle as a new miss       the count is cleared; that miss is not counted
    core reset alone                                       frame aborted; s_axis_tready and m_axis_tvalid low; REACH_MISS
-                                                          and FRAME_COUNT cleared; registers and tables kept; 256-cycle
-                                                          clear, then ready
-   AXI reset alone                                        registers and sticky bits to their defaults (RUN = 0); the
-                                                          AXI4-Lite port takes nothing while in reset; the core finishes
-                                                          its frame and then holds the next TUSER
+                                                          and FRAME_COUNT cleared; registers, sticky bits and tables
+                                                          kept; 256-cycle clear, then ready
+   AXI reset alone                                        CTRL, DISP_K and the sticky bits to their defaults (RUN = 0),
+                                                          REACH_MISS and FRAME_COUNT kept; the AXI4-Lite port takes
+                                                          nothing while in reset; the core finishes its frame and then
+                                                          holds the next TUSER; a write whose address and data were
+                                                          both valid when the reset came may still take effect
    both resets                                            both of the above
    ====================================================== ==================================================================
 

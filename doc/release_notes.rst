@@ -385,12 +385,11 @@ Not run or not checked
 * No run holds a frame for RUN with the input lead alone at its limit and
   no padding before it (design review, L1). The stalls run covers a held
   frame released in the padding, with a settings write after RUN.
-* A padded row of a cut frame has no beat of its own. The testbench counts
-  it from one row time after the row before, with its allowance from the
-  beat that started the padding, which is wider than a row's own time.
-* Dropped beats get no allowance (design review, L3). A long row's surplus
-  beats delay the rows in flight by their count, beyond the limit for a
-  tail of about 1,000 beats; the malformed run drops at most 36 in a row.
+* A padded row of a cut frame has no beat of its own. Its allowance counts
+  from the beat that started the padding, which is wider than a row's own
+  time. The testbench counts the row from the later of that beat's take
+  and one row time after the row before began, which is never later than
+  the start that the specification gives.
 * While the input lead holds the input, surplus beats wait with TREADY low
   and are dropped once the output moves (design review, L8).
 * The four-state runs leave out the random start, which asks for

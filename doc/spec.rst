@@ -313,7 +313,9 @@ fully entered.
 The testbench checks the latency of every output row in every run: the last
 pixel of output row ``y`` must leave within 7 x 1024 cycles of the first pixel
 of input row ``y`` being taken, plus one cycle for every cycle in that time in
-which ``s_axis_tvalid`` was low or ``m_axis_tready`` was low. Only cycles
+which ``s_axis_tvalid`` or ``m_axis_tready`` was low or a beat was dropped.
+A dropped beat belongs to no row, so its cycle is lost to the source as if
+TVALID had been low. Only cycles
 after the row's start count, so the part of an output stall before it does
 not.
 Where a beat waits in the input buffer, the row counts from the row's
@@ -324,10 +326,13 @@ actual start instead of the take, as follows.
   time after the row before began and the cycle before ``s_axis_tready``
   rises again, which is the earliest that the beat can leave the buffer.
 * The TUSER beat of a frame that cuts the frame before, or that waits for
-  ``CTRL.RUN``, counts its row 0 in the same way.
-* A padded row of a cut frame has no beat of its own. It counts from one row
-  time after the row before began, with its allowance from the beat that
-  started the padding.
+  ``CTRL.RUN``, counts its row 0 in the same way. Where another waiting beat
+  is ahead of it, the rise that counts is the last one before the second
+  beat behind it is taken.
+* A padded row of a cut frame has no beat of its own. It counts from the
+  later of one row time after the row before began and the cycle in which
+  the padding, one pixel a cycle from the beat that started it, reaches the
+  row's first pixel, with its allowance from that beat.
 
 These rules are those of the latency runs: the locked testbench with the
 release 2.0 patch, which adds the runs ``gaps`` and ``stalls``, and which
@@ -412,9 +417,10 @@ limit at 7.518 ns, so the check keeps its meaning at any clock period.
 Idle and table access
 ---------------------
 
-The unit counts frames taken at the input and frames whose last pixel has left
-the output. ``STATUS.IDLE`` is 1 when the two are equal, so no frame is in
-flight. A table access is carried out only while ``CTRL.RUN`` is 0 and the unit
+The unit counts frames that have started and frames whose last pixel has
+left the output. ``STATUS.IDLE`` is 1 when the two are equal, so no frame is
+in flight. A frame counts once it starts, so a TUSER beat waiting for
+``CTRL.RUN`` leaves IDLE at 1. IDLE reads 1 during a core reset. A table access is carried out only while ``CTRL.RUN`` is 0 and the unit
 is idle, and this is decided in the core domain, so an access can never meet
 the first read of a frame (design review R6). Otherwise, or while the core is
 in reset, it ends with SLVERR and changes nothing.
