@@ -222,7 +222,10 @@ Where requests meet
    ====================================================== ==================================================================
    table access with RUN = 1, or while a frame is in      SLVERR; a write changes nothing and a read returns 0
    flight (IDLE = 0)
-   table access while the core is in reset                SLVERR; nothing changes
+   table access while the core is in reset                SLVERR; nothing changes; an access taken within four
+                                                          ``core_clk`` cycles after ``core_rst_n`` rises still ends
+                                                          with SLVERR, and one taken five or more cycles after is
+                                                          carried out
    core reset while a table access is in the core         SLVERR; a write may have stored the old or the new word, so
                                                           software must write it again
    AXI reset while a table access is in the core          the access completes in the core; its response is dropped
@@ -252,8 +255,15 @@ Resets
 ------
 
 Each reset must be held low for at least 4 ``axi_clk`` cycles (8 ``core_clk``
-cycles), with both clocks running. After ``core_rst_n`` rises, ``s_axis_tready``
-stays low for the 256-cycle clear of the shift buffer and a few pipeline
-cycles. After ``axi_rst_n`` rises, the two synchronizer stages and the ready
-flops take three ``axi_clk`` cycles. A master may present an access in the first
-cycle after the rise, and it is taken and served once the port is ready.
+cycles), with both clocks running. Each reset passes a two-stage synchronizer
+in its own clock domain, so it acts at the second rising edge after its pin
+falls. ``s_axis_tready`` and ``m_axis_tvalid`` fall at the second
+``core_clk`` edge after ``core_rst_n`` falls, so a beat can still move at
+the first two edges. The AXI4-Lite readies and response valids fall at the
+second ``axi_clk`` edge after ``axi_rst_n`` falls.
+
+After ``core_rst_n`` rises, ``s_axis_tready`` rises at the 259th ``core_clk``
+edge, after the 256-cycle clear of the shift buffer. After ``axi_rst_n``
+rises, the two synchronizer stages and the ready flops take three
+``axi_clk`` cycles. A master may present an access in the first cycle after
+the rise, and it is taken and served once the port is ready.

@@ -394,6 +394,12 @@ Not run or not checked
   and are dropped once the output moves (design review, L8).
 * The four-state runs leave out the random start, which asks for
   Verilator's own plusargs.
+* A write that becomes ready at the second ``axi_clk`` edge after
+  ``axi_rst_n`` falls is taken by the ready flops at that edge and cleared
+  by the reset just after it, so AWREADY, WREADY and BVALID can show a pulse
+  shorter than a cycle (seen in an RTL simulation). They are low at every
+  later edge. The write may or may not take effect, as the interface
+  specification allows.
 * The bench's time depends on the load beside it. Under load in release
   1.5's runs revision B1's ten runs took 40.3 and 41.3 s, over the 40 s of
   the design descriptions, and in the record run of release 2.0 they took
