@@ -154,7 +154,9 @@ STATUS bits 0 and 1 ends with OKAY and changes nothing.
    ===== ============ =============================================================================
    bit   name         set when
    ===== ============ =============================================================================
-   0     IDLE         no frame is in flight: every frame that has started has left the output
+   0     IDLE         no frame is in flight: every frame that has started has left the output.
+                      A frame counts once it starts, so a TUSER beat waiting for CTRL.RUN
+                      leaves IDLE at 1. IDLE reads 1 during a core reset.
    1     CORE_RESET   the core is in reset
    8     SHORT_ROW    a row ended early at TLAST
    9     LONG_ROW     beats were dropped after column 1023
@@ -162,9 +164,6 @@ STATUS bits 0 and 1 ends with OKAY and changes nothing.
    11    EXTRA_ROWS   beats were dropped after row 767
    12    DROPPED      beats without TUSER were dropped after a core reset, before the first frame
    ===== ============ =============================================================================
-
-A frame counts once it starts, so a TUSER beat waiting for CTRL.RUN leaves
-IDLE at 1. IDLE reads 1 during a core reset.
 
 CTRL.RUN lets the input take a new frame. Clearing it lets the frame in
 progress finish. DISP_K and CTRL.SHIFT_RIGHT are latched when a frame starts,
