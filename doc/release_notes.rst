@@ -85,12 +85,17 @@ by ``make rows8-sources``:
 Targets by level
 ----------------
 
-Figures are from the record run of release 2.0: the whole sign-off with
-``--record`` of commit ``987a45e`` from a clean clone (record of release
-2.0), with the own checks of the same layouts and the latency runs. Every
-figure comes from this run unless its row names another. The bench time is
-the sign-off command's figure for the locked testbench's runs, and the
-output-row latency comes from the latency runs.
+The sign-off command's figures of revisions A, B, A1 and B1, the square
+derivative and the speed grade are from the whole sign-off of commit
+``730dabe`` from a clean clone (record of the locked testbench at every
+level), whose record check found every main figure within 2% of
+``runs/signoff.csv``. That run's eight-row level and its own checks had not
+finished, so the eight-row derivative's figures and the own checks' figures
+(utilization, scan, clock slew, timing models, units) are from the record
+run of release 2.0, whose RTL and flow are the same. The bench time is the
+sign-off command's figure for the locked testbench's runs, the output-row
+latency the worst of those runs, and the sustained rate comes from ``make
+rate-check`` in CI of ``730dabe``.
 Slack is the worst over both modes, setup at the slow corner and hold at the
 fast one.
 
@@ -111,14 +116,16 @@ fast one.
    die area                              3.70 to 3.79 mm2        3.745 mm2 (2,370 x 1,580 um)
    layers                                signals Metal1-Metal5   met
    DRC, LVS, antennas                    clean                   0, clean, 0
-   sustained rate                        131.5 Mpix/s            132.11 Mpix/s (bench)
+   sustained rate                        1 pixel per cycle,      met, 786,432 cycles a frame
+                                         frames back to back     (rate check)
+   rate over one frame, fill included    131.5 Mpix/s            132.11 Mpix/s (bench)
    output-row latency                    7 input row times       6,671 cycles (6.51 row
                                                                  times) worst, stalls run
-                                                                 (latency runs)
+                                                                 (bench)
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    32.7 s, eight runs
+   bench time, all runs                  40 s                    49.7 s, ten runs
    cells                                 26,000 at most          13,014 synthesized,
                                                                  20,864 placed
    spare cells                           about 1.5% (release     309 in 20 groups (1.5%),
@@ -172,11 +179,13 @@ fast one.
    DRC, LVS, antennas                    clean                   0, clean, 0    0, clean, 0
    static IR drop                        2% per rail             0.12%          0.12%
    power, workload                       28.8 mW at most (goal)  25.22 mW       25.26 mW
-   sustained rate (patched bench)        131.5 Mpix/s            132.1 Mpix/s   132.1 Mpix/s
+   sustained rate, frames back to back   1 pixel per cycle       met (rate      as A1
+                                                                 check)
+   rate over one frame (patched bench)   131.5 Mpix/s            132.1 Mpix/s   132.1 Mpix/s
    coverage (patched design)             90% lines and branches  99.55%, 98.02% 99.55%, 98.02%
    mutants caught (patched design)       26 of 30, 14 of 20      30 of 30,      30 of 30,
                                                                  18 of 20       18 of 20
-   bench time, ten runs                  40 s                    34.8 s         32.2 s
+   bench time, twelve runs               40 s                    57.4 s         47.1 s
    timing models against sign-off        own check, 70 ps        36 ps worst    39 ps worst
                                                                  (slow corner)  (slow corner)
    ===================================== ======================= ============== ==============
@@ -202,10 +211,12 @@ fast one.
    spare cells                           as revision A           279 in 18 groups, 655 um
                                                                  reach
    power, workload                       28.8 mW at most (goal)  24.74 mW
-   sustained rate                        131.5 Mpix/s            132.11 Mpix/s (bench)
-   output-row latency                    7 input row times       6,671 cycles worst (latency runs)
+   sustained rate                        1 pixel per cycle,      met, 786,432 cycles a frame
+                                         frames back to back     (rate check)
+   rate over one frame, fill included    131.5 Mpix/s            132.11 Mpix/s (bench)
+   output-row latency                    7 input row times       6,671 cycles worst (bench)
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
-   bench time, all runs                  40 s                    30.0 s, eight runs
+   bench time, all runs                  40 s                    47.3 s, ten runs
    timing models against sign-off        own check, 70 ps        37 ps worst (slow corner)
    ===================================== ======================= ============================
 
@@ -229,14 +240,16 @@ fast one.
    layers                                signals Metal1-Metal5,  met
                                          grid TopMetal1
    DRC, LVS, antennas                    clean                   0, clean, 0
-   sustained rate                        148.3 Mpix/s (goal)     148.97 Mpix/s (bench)
-   output-row latency                    7 input row times       6,671 cycles worst (latency runs)
+   sustained rate                        1 pixel per cycle,      met, 786,432 cycles a frame
+                                         frames back to back     (rate check at 6.667 ns)
+   rate over one frame, fill included    148.3 Mpix/s (goal)     148.97 Mpix/s (bench)
+   output-row latency                    7 input row times       6,671 cycles worst (bench)
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
    clock-pin slew, slow corner           --                      0.101 ns largest (clock
                                                                  report)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    31.1 s, eight runs
+   bench time, all runs                  40 s                    42.8 s, ten runs
    cells                                 26,000 at most          13,176 synthesized,
                                                                  20,963 placed
    spare cells                           as revision A           294 in 19 groups, 24 + 4
@@ -262,10 +275,12 @@ fast one.
    layers                                signals Metal1-Metal5,  met, no TopMetal2 (own
                                          grid TopMetal1          check)
    DRC, LVS, antennas                    clean                   0, clean, 0
-   sustained rate                        131.5 Mpix/s (goal)     132.28 Mpix/s (bench)
+   sustained rate                        1 pixel per cycle,      met, 786,432 cycles a frame
+                                         frames back to back     (rate check)
+   rate over one frame, fill included    131.5 Mpix/s (goal)     132.28 Mpix/s (bench)
    output-row latency                    7 input row times       5,647 cycles (5.51 row
                                                                  times) worst, stalls run
-                                                                 (latency runs)
+                                                                 (latency runs of 2.0)
    reach                                 3 rows                  runs at 3 and 4 rows (bench)
    scan                                  8 chains within 1 flop  373 / 372 flops (own check)
    clock-path slew, every tree pin       0.150 ns (SDC)          0.146 ns slow, 0.089 ns
@@ -273,7 +288,7 @@ fast one.
                                                                  check)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    30.6 s, eight runs
+   bench time, all runs                  40 s                    not finished in that run
    cells                                 26,000 at most          12,677 synthesized,
                                                                  19,915 placed
    spare cells                           as revision A           294 in 19 groups, 24 + 4
@@ -281,14 +296,14 @@ fast one.
    timing models against sign-off        own check, 70 ps        37 ps worst (slow corner)
    ===================================== ======================= ============================
 
-In the record run of release 2.0 the bench's time, the sum of the runs'
-own figures, was 32.7 s at revision A, 29.6 s at B, 34.8 s at A1 and 32.2 s
-at B1 (eight runs of the locked testbench, ten at A1 and B1), 30.0 s at the
-square derivative, 31.1 s at the speed grade and 30.6 s at the eight-row
-derivative, with the other checks running beside it. The latency runs of
-the same run, four runs at a time, took 21.2 s at revision A (ten
-runs), 26.7 s at the speed grade, 26.9 s at the eight-row derivative and
-37.9 s at revision A1 (twelve runs).
+In the whole sign-off of ``730dabe`` the bench's time, the sum of the
+runs' own figures, was 49.7 s at revision A, 37.2 s at B, 57.4 s at A1,
+47.1 s at B1, 47.3 s at the square derivative and 42.8 s at the speed
+grade, with the other checks of each level running beside it. It is over
+the 40 s of the design descriptions at every level but B, and
+``tb/pending`` lists it (section Listed weaknesses). The eight-row
+derivative's level had not finished when these figures were taken, and its
+column comes from the record run of release 2.0.
 
 The record of the square derivative compares it with revision A, figure by
 figure: wire length by layer, congestion, paths, power by group, IR drop
@@ -297,8 +312,9 @@ derivative do the same for those levels.
 
 The block is flat, so its sign-off timing is also its flat timing. The
 output-row latency is checked by the testbench in every run, with the
-strict allowance and under input gaps and output stalls by the latency
-runs, and utilization by the floorplan check.
+strict allowance and under input gaps and output stalls by the gaps and
+stalls runs, the sustained rate by the rate check, and utilization by the
+floorplan check.
 
 These make targets break the figures down further:
 
@@ -378,10 +394,9 @@ Not run or not checked
   window.
 * A frame whose TUSER beat is taken with RUN at 1 and which is then held
   because RUN is cleared counted its latency from the take (design review,
-  T4). Since release 2.0 the latency runs count a waiting frame's row 0
-  from the cycle before TREADY rises again, which answers the case, but no
-  run holds a frame that way, and the locked testbench still counts from the
-  take.
+  T4). The testbench now counts a waiting frame's row 0 from the cycle
+  before TREADY rises again, which answers the case, but no run holds a
+  frame that way.
 * No run holds a frame for RUN with the input lead alone at its limit and
   no padding before it (design review, L1). The stalls run covers a held
   frame released in the padding, with a settings write after RUN.
@@ -400,14 +415,18 @@ Not run or not checked
   shorter than a cycle (seen in an RTL simulation). They are low at every
   later edge. The write may or may not take effect, as the interface
   specification allows.
-* The bench's time depends on the load beside it. Under load in release
-  1.5's runs revision B1's ten runs took 40.3 and 41.3 s, over the 40 s of
-  the design descriptions, and in the record run of release 2.0 they took
-  32.2 s (A1's 34.8 s) with the cheaper scenes and waits of their patch.
-  Each frame costs about 800,000 cycles whatever its content, so the locked
-  testbench, whose settings run spends two frames on padding, leaves little
-  margin at A1 and B1. The latency runs at A1 took 37.9 s for twelve runs,
-  four at a time, in the same run.
+* The bench takes longer than the 40 s of the design descriptions on the
+  machine of the whole sign-off of ``730dabe``: 49.7 s at revision A,
+  37.2 s at B, 57.4 s at A1, 47.1 s at B1, 47.3 s at the square derivative
+  and 42.8 s at the speed grade, with each level's
+  other checks beside it, and 39.1 s for revision A's ten runs one at a time
+  with nothing else running. On release 2.0's machine the same ten runs took
+  21.2 s four at a time. Each run but the short ones simulates about one
+  frame, and a profile puts about a tenth of the time in the testbench and
+  model and the rest in the design's own evaluation, so no run of the locked
+  testbench can be cut without changing the lock or the frozen RTL. The
+  gate and mutant checks repeat the runs and take longer for it. Listed in
+  ``tb/pending``.
 * The speed grade's core period is stated twice. Its flow settings read it
   from its design description, and its sign-off configuration gives it to
   the SDC. Since release 1.5, ``make check-periods`` (in CI and in ``make
@@ -499,49 +518,42 @@ Other caveats
   ``BENCH_PERIOD_NS`` must be set together (section Testbench).
 * The bench time of 35.6 s for the ten runs at B1 in the sign-off of commit
   ``49ed066`` was taken on a loaded machine.
-* The runs gaps and stalls, and the output stalls of the malformed and
-  tables runs, are in the latency runs and not in the locked testbench, so
-  the sign-off command's coverage, mutant and netlist checks do not run
-  them. They run in Verilator on the RTL alone, two-state; no four-state or
-  netlist run of them is made.
-* The locked testbench counts an output stall in progress when a row starts
-  for that row in full, which is wider than the specification's allowance;
-  the latency runs apply the strict allowance to all their runs.
 
 Testbench
 ---------
 
 The self-checking testbench (``tb/``) is the locked copy, and it is the
-sign-off command's bench at every level. It compares every output pixel and
-marker with the reference model (``model/``) in eight runs: the full-frame
-workload, back-to-back frames, shift-buffer collisions with backpressure,
-malformed input, register and table access with AXI resets, core resets,
-settings that reach a frame (with the two cases of settings written while a
-frame is padded), and resets from a random start. Every run checks the
-latency of every output row and reports its worst latency less allowance.
-Revisions A1 and B1 add two KEEP_HOLES runs in their patched copy
-(``eco/tb.patch``), ten runs in all; that copy also makes short scenes only
-as far as their frames push rows and lets the row and frame waits sleep
-until a count changes, which changes no line of any run's log but the
-simulator's timing lines.
+sign-off command's bench at every level, so its coverage, mutant and netlist
+checks run every run. It compares every output pixel and marker with the
+reference model (``model/``) in ten runs: the full-frame workload,
+back-to-back frames, shift-buffer collisions with backpressure, malformed
+input and register and table access (both with output stalls), core resets,
+settings that reach a frame, input gaps and line blanking (``gaps``),
+output stalls that fill the window (``stalls``), and resets from a random
+start. The two cases of settings written while a frame is padded sit on the
+frames of the gaps and stalls runs. Every run checks the latency of every
+output row by the rules of the Muslin-DRU specification (section Latency
+and throughput) and reports its worst latency less allowance. Revisions A1
+and B1 add two KEEP_HOLES runs in their patched copy (``eco/tb.patch``),
+twelve runs in all, and the eight-row derivative's copy
+(``rows8/tb.patch``) changes the window. Both patches must apply with no
+offset or fuzz.
 
-The latency runs are the locked testbench with the release 2.0 patch
-(``latency/tb.patch``). It adds input gaps and line blanking (``gaps``),
-output stalls that fill the window (``stalls``), output stalls in the
-malformed and tables runs, and the strict allowance of the Muslin-DRU
-specification (section Latency and throughput), and it moves the two
-padding cases of the settings run onto the frames of the gaps and stalls
-runs: ten runs, twelve at revisions A1 and B1 (``latency/eco_tb.patch``),
-and the eight-row derivative's patch applies to it unchanged. ``make
-latency-bench`` runs them through the sign-off command's design and bench
-checks on a copy of each level's configuration that names the patched
-testbench, at revision A (whose RTL and bench revision B and the square
-derivative share), the speed grade, the eight-row derivative and revision
-A1 (whose bench B1 shares), and prints each run's worst latency. ``make
-latency-fault`` runs the stalls run on a copy of the RTL whose input lead is
-never held, which must fail on an output row's latency. The latency runs
-are not part of the sign-off command's coverage, mutant or netlist checks,
-which run the locked testbench.
+Each level's sign-off configuration plants one fault of its own, a copy of
+the RTL whose input lead is never held (``tests/faults/``), and the stalls
+run must fail on it. At revisions A and A1 it fails on row 7 of frame 0,
+11,265 cycles against the limit of 10,241.
+
+The rate with frames back to back is the project's own check, since every
+run of the testbench times one frame. ``make rate-check``
+(``tests/rate/``) runs three frames back to back at one beat a cycle with
+the output always ready, at revision A's RTL at its period and at the speed
+grade's, at the eight-row derivative and at revision A1's RTL, and fails
+unless ``s_axis_tready`` stays high once the stream runs, ``m_axis_tvalid``
+stays high from the first output beat to the last, and frames are taken and
+leave 786,432 cycles apart. Its self-test, the RTL with a lead limit of
+5,120, below the 5,396 that the lead reaches at the full rate, fails with
+TREADY low in 639,189 cycles.
 
 It runs at any core_clk period from 4 to 50 ns, given by ``+period_ns``,
 which the sign-off command adds from the design description's first clock.
@@ -552,9 +564,9 @@ for speed, and a run at another period then fails. A build without the
 define takes the period at run time and is about a third slower.
 
 Every run takes the same number of cycles at every period. The workload's
-FIGURE ``mpix_per_s`` gives the rate at the period in use, and the rate
-check is a cycle budget (795,487 cycles a frame, 131.5 Mpix/s at
-7.518 ns). For another speed grade, set the design description's clocks
+FIGURE ``mpix_per_s`` gives the rate over its one frame at the period in
+use, the window's fill included, and its check is a cycle budget (795,487
+cycles a frame, 131.5 Mpix/s at 7.518 ns). For another speed grade, set the design description's clocks
 and ``BENCH_PERIOD_NS`` together.
 
 ``make bench-checks`` runs the testbench's own checks (the record of the
@@ -563,8 +575,8 @@ testbench change):
 * the bench built and run by the sign-off command at 6.0, 7.518 and
   10.0 ns and compared run by run,
 * the period faults, which must fail,
-* the two padding cases of the settings run against copies of the RTL
-  that latch the settings at the pins,
+* the two padding cases of the gaps and stalls runs against copies of the
+  RTL that latch the settings at the pins,
 * every run four-state (``make bench-sim``).
 
 ``make eco-bench-sim`` runs the patched testbench four-state, and ``make
@@ -615,6 +627,11 @@ The work items of the project are closed:
               eight-row derivative, latency runs beside the locked
               testbench, whole sign-off with --record at seven levels,
               release run and hand-off folders of release 2.0
+   open       the locked testbench's gaps and stalls runs in every level's
+              sign-off, the input-lead fault at every level, the rate
+              check with frames back to back, documents on the latency
+              allowance, resets and registers, whole sign-off of
+              ``730dabe``
    ========== ============================================================
 
 Release 2.0
@@ -635,12 +652,12 @@ eight-row derivative in a 3:2 die of 2,256 x 1,504 um, and the metal-only
 KEEP_HOLES change of revisions A1 and B1 now finds its spare groups by
 distance and loads its long nets against the antenna rule.
 
-The lock holds release 1.5's testbench, and the sign-off command refuses a
-pending row on its lock check, so the testbench stays the locked copy and
-the sign-off command's bench at every level. The runs gaps and stalls, the
-output stalls added to the malformed and tables runs and the strict
-allowance are the latency runs, a patch on the locked testbench that every
-level runs beside its sign-off (section Testbench). Revisions A1 and B1
+At release 2.0 the lock held release 1.5's testbench, and the sign-off
+command refuses a pending row on its lock check, so the runs gaps and
+stalls, the output stalls added to the malformed and tables runs and the
+strict allowance ran as the latency runs, a patch on the locked testbench,
+beside each level's sign-off. The lock now holds that testbench (section
+Testbench). Revisions A1 and B1
 take release 1.5's KEEP_HOLES patch of the testbench, with cheaper scenes
 and waits that leave every run's log the same but for the simulator's
 timing lines.

@@ -334,13 +334,10 @@ actual start instead of the take, as follows.
   the padding, one pixel a cycle from the beat that started it, reaches the
   row's first pixel, with its allowance from that beat.
 
-These rules are those of the latency runs: the locked testbench with the
-release 2.0 patch, which adds the runs ``gaps`` and ``stalls``, and which
-``make latency-bench`` runs at every level through the sign-off command's
-design and bench checks. The sign-off command's own bench is the locked
-testbench, whose eight runs count as release 1.5 did: a row whose first beat
-waited counts from the take, which is stricter, and an output stall in
-progress when a row starts counts for that row in full, which is wider.
+The testbench applies these rules in every run, with two differences that
+make it stricter: it gives no allowance for dropped beats, and it counts a
+padded row from the later of the cut and one row time after the row before
+began.
 
 
 Input lead
@@ -393,26 +390,29 @@ eight rows) after input row ``y`` began, plus the input's own gaps, which are
 allowed for. The latency less its allowance is therefore at most about 6,690
 cycles at ten rows and 5,670 at eight, within the 7,168 of the limit by about
 480 and 1,500 cycles (0.47 and 1.46 row times). This is a derivation, not a
-proof; the latency runs measure it in every run, and their stalls run,
-which fills the window and stalls the output at random, gave 6,671 cycles
-at ten rows and 5,647 at eight.
+proof; the testbench measures it in every run, and its stalls run, which
+fills the window and stalls the output at random, gave 6,671 cycles at ten
+rows and 5,647 at eight.
 
-Steady-state rate. With the input always valid and the output always ready
-the lead limit does not bind, so a frame still takes about 791,800 cycles at
-ten rows (790,800 at eight). With the output stalled, the input is held once
-the lead reaches its limit, and the cycles lost are those of the stall; with
-the input gapped, the output follows it. The unit holds ``s_axis_tready`` low
-for the lead only after the output has fallen behind.
+Sustained rate. The unit sustains one pixel per cycle with frames back to
+back, 133 Mpix/s at 7.518 ns. With the input always valid and the output
+always ready the lead limit does not bind, ``s_axis_tready`` never falls once
+the stream runs, and ``m_axis_tvalid`` stays high from the first output beat
+to the last, so every frame takes 786,432 cycles at the input and at the
+output. Output rows must therefore follow each other with no gap, since a
+gap of a few cycles a row would add up and then stall the input. ``make
+rate-check`` runs three frames back to back this way and fails if either
+port falls or a frame period differs from 786,432 cycles. With the output
+stalled, the input is held once the lead reaches its limit, and the cycles
+lost are those of the stall; with the input gapped, the output follows it.
 
-Over one full frame, the last output row ends about 5.25 row times after the
-last input row ends, since output rows 763 to 767 can start only after row 767
-is in. That gives 786,432 pixels in about 791,800 cycles, or 132.1 Mpix/s at
-7.518 ns. The specification's limit is 131.5 Mpix/s, so fewer than about
-3,600 cycles may be lost in a frame. Output rows must therefore follow each
-other with no gap, since a gap of a few cycles a row would add up over the
-frame and then stall the input. The testbench holds a frame to 795,487
-cycles from its first input pixel to its last output pixel, which is that
-limit at 7.518 ns, so the check keeps its meaning at any clock period.
+One frame on its own takes 791,836 cycles from the take of its first pixel
+to its last output pixel (790,812 at eight rows), because the last output
+row ends about 5.25 row times after the last input row, once row 767 is in.
+That one-frame figure includes the window's fill, and is 132.1 Mpix/s at
+7.518 ns. It is the sign-off bench's figure, whose limit is 131.5 Mpix/s.
+The testbench holds a frame to 795,487 cycles, which is that limit at
+7.518 ns, so the check keeps its meaning at any clock period.
 
 Idle and table access
 ---------------------
@@ -610,7 +610,7 @@ review, rows P1 and on). Ports, registers, throughput and latency are as
 before.
 
 Release 2.0 changes the RTL after freeze for the output-row latency (design
-review E3, and the stalls run of the latency runs, which fails on the RTL of
+review E3, and the testbench's stalls run, which fails on the RTL of
 release 1.5 at ten and at eight rows). Window control bounds the input lead
 and the input stage holds the input while it is at its limit (Latency and
 throughput, Input lead). Ports, registers, the throughput at full rate and
@@ -995,7 +995,7 @@ Nothing differs in cycles. The RTL is unchanged, so every latency in this
 document holds in cycles: one pixel per cycle, the output row latency within
 seven input row times (7,168 cycles), and the frame of the testbench's
 workload in 791,836 cycles from its first input pixel to its last output
-pixel. The slack of every path class at the shorter period is given in the
+pixel, and 786,432 cycles a frame with frames back to back. The slack of every path class at the shorter period is given in the
 record of the speed grade; the sampler's slot select and the shift buffer's
 compare-and-select loop fit the period with placement and sizing alone, so
 no pipeline stage was added.
@@ -1011,9 +1011,11 @@ Figures that follow the clock
    ``core_clk`` period                            7.518 ns (133 MHz)  6.667 ns (150 MHz)
    ``axi_clk`` period                             15.036 ns           13.334 ns
    scan shift period, both clock ports            40 ns (25 MHz)      40 ns (25 MHz)
-   frame of 1024 x 768, 791,836 cycles            5.953 ms            5.279 ms
-   sustained rate over that frame                 132.1 Mpix/s        149.0 Mpix/s
-   specification's rate limit                     131.5 Mpix/s        148.3 Mpix/s
+   sustained rate, one pixel per cycle            133.0 Mpix/s        150.0 Mpix/s
+   frame period back to back, 786,432 cycles      5.912 ms            5.243 ms
+   one frame with the fill, 791,836 cycles        5.953 ms            5.279 ms
+   rate over that one frame                       132.1 Mpix/s        149.0 Mpix/s
+   limit of the one-frame figure                  131.5 Mpix/s        148.3 Mpix/s
    busy share of a frame period at 120 fps        71.4% of 8.333 ms   63.4% of 8.333 ms
    output row latency limit, 7,168 cycles         53.9 us             47.8 us
    stream budgets, ``s_axis_*`` and ``m_axis_*``  3.0 ns              2.667 ns (40%)
@@ -1114,11 +1116,12 @@ runs with random output stalls broke the limit by up to 860 cycles (design
 review, E3). The testbench of the derivative checks every output row against
 7,168 cycles and reports the worst latency less the allowance.
 
-Over a frame, the last output row ends about 4.25 row times after the last
-input row ends, one row time sooner than at ten rows. That gives 786,432
-pixels in about 790,800 cycles, or 132.3 Mpix/s at 7.518 ns, against the
-specification's 131.5 Mpix/s. The testbench's frame budget of 795,487 cycles
-is the same at both depths.
+The rate is one pixel per cycle with frames back to back, as at ten rows.
+One frame on its own ends about 4.25 row times after its last input row,
+one row time sooner than at ten rows, so it takes 790,812 cycles from its
+first pixel's take to its last output pixel, 132.3 Mpix/s at 7.518 ns
+against the one-frame limit of 131.5 Mpix/s. The testbench's frame budget
+of 795,487 cycles is the same at both depths.
 
 Area
 ~~~~

@@ -192,6 +192,16 @@ named, with the testbench of the commit given in the testbench record.
    ``b07dd64``, ``--release``
    CI, clean clone of ``8c72a74``         A, square,  8       30, 18    99.54, 97.99 --           pass,
    beside the lock folder                 fast, rows8                                             16 min
+   Locked testbench, faults, ``730dabe``  A, A1       10, 12  --        --           50-62 s      fault caught
+                                                                                                  at both
+   Rate check, three frames back to back  A, fast,    1 each  --        --           --           pass;
+                                          rows8, A1                                               self-test
+                                                                                                  fails
+   CI, clean clone of ``730dabe``         A, square,  10      30, 18    99.54, 97.99 --           pass,
+   beside the lock folder                 fast, rows8                                             22 min
+   Whole sign-off, clean clone of         six of      10, 12  30, 18    99.54, 97.99 37.2-57.4 s  pass at six;
+   ``730dabe``                            seven                                                   rows8 not
+                                                                                                  finished
    ====================================== =========== ======= ========= ============ ============ ===========
 
 Release 2.0's testbench was newer than the lock, so its first whole
