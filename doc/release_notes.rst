@@ -85,17 +85,15 @@ by ``make rows8-sources``:
 Targets by level
 ----------------
 
-The sign-off command's figures of revisions A, B, A1 and B1, the square
-derivative and the speed grade are from the whole sign-off of commit
-``730dabe`` from a clean clone (record of the locked testbench at every
-level), whose record check found every main figure within 2% of
-``runs/signoff.csv``. That run's eight-row level and its own checks had not
-finished, so the eight-row derivative's figures and the own checks' figures
-(utilization, scan, clock slew, timing models, units) are from the record
-run of release 2.0, whose RTL and flow are the same. The bench time is the
-sign-off command's figure for the locked testbench's runs, the output-row
-latency the worst of those runs, and the sustained rate comes from ``make
-rate-check`` in CI of ``730dabe``.
+Every figure in these tables that is not given with its own commit comes
+from the whole sign-off, ``make signoff`` of commit ``28a8718`` from a clean
+clone beside the lock folder (record of the locked testbench at every
+level): the sign-off command's figures, whose record check found every main
+figure within 2% of ``runs/signoff.csv`` at all seven levels, and the own
+checks' figures (utilization, scan, clock slew, timing models, units) of
+the same run. The bench time is the sign-off command's figure for the
+locked testbench's runs, the output-row latency the worst of those runs,
+and the sustained rate comes from the run's ``make rate-check``.
 Slack is the worst over both modes, setup at the slow corner and hold at the
 fast one.
 
@@ -125,7 +123,7 @@ fast one.
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    49.7 s, ten runs
+   bench time, all runs                  40 s                    39.1 s, ten runs
    cells                                 26,000 at most          13,014 synthesized,
                                                                  20,864 placed
    spare cells                           about 1.5% (release     309 in 20 groups (1.5%),
@@ -185,7 +183,7 @@ fast one.
    coverage (patched design)             90% lines and branches  99.55%, 98.02% 99.55%, 98.02%
    mutants caught (patched design)       26 of 30, 14 of 20      30 of 30,      30 of 30,
                                                                  18 of 20       18 of 20
-   bench time, twelve runs               40 s                    57.4 s         47.1 s
+   bench time, twelve runs               40 s                    53.3 s         53.6 s
    timing models against sign-off        own check, 70 ps        36 ps worst    39 ps worst
                                                                  (slow corner)  (slow corner)
    ===================================== ======================= ============== ==============
@@ -216,7 +214,7 @@ fast one.
    rate over one frame, fill included    131.5 Mpix/s            132.11 Mpix/s (bench)
    output-row latency                    7 input row times       6,671 cycles worst (bench)
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
-   bench time, all runs                  40 s                    47.3 s, ten runs
+   bench time, all runs                  40 s                    37.3 s, ten runs
    timing models against sign-off        own check, 70 ps        37 ps worst (slow corner)
    ===================================== ======================= ============================
 
@@ -249,7 +247,7 @@ fast one.
                                                                  report)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    42.8 s, ten runs
+   bench time, all runs                  40 s                    42.4 s, ten runs
    cells                                 26,000 at most          13,176 synthesized,
                                                                  20,963 placed
    spare cells                           as revision A           294 in 19 groups, 24 + 4
@@ -280,7 +278,7 @@ fast one.
    rate over one frame, fill included    131.5 Mpix/s (goal)     132.28 Mpix/s (bench)
    output-row latency                    7 input row times       5,647 cycles (5.51 row
                                                                  times) worst, stalls run
-                                                                 (latency runs of 2.0)
+                                                                 (bench)
    reach                                 3 rows                  runs at 3 and 4 rows (bench)
    scan                                  8 chains within 1 flop  373 / 372 flops (own check)
    clock-path slew, every tree pin       0.150 ns (SDC)          0.146 ns slow, 0.089 ns
@@ -288,7 +286,7 @@ fast one.
                                                                  check)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    not finished in that run
+   bench time, all runs                  40 s                    39.3 s, ten runs
    cells                                 26,000 at most          12,677 synthesized,
                                                                  19,915 placed
    spare cells                           as revision A           294 in 19 groups, 24 + 4
@@ -296,14 +294,14 @@ fast one.
    timing models against sign-off        own check, 70 ps        37 ps worst (slow corner)
    ===================================== ======================= ============================
 
-In the whole sign-off of ``730dabe`` the bench's time, the sum of the
-runs' own figures, was 49.7 s at revision A, 37.2 s at B, 57.4 s at A1,
-47.1 s at B1, 47.3 s at the square derivative and 42.8 s at the speed
-grade, with the other checks of each level running beside it. It is over
-the 40 s of the design descriptions at every level but B, and
-``tb/pending`` lists it (section Listed weaknesses). The eight-row
-derivative's level had not finished when these figures were taken, and its
-column comes from the record run of release 2.0.
+In the whole sign-off of ``28a8718`` the bench's time, the sum of the
+runs' own figures, was 39.1 s at revision A, 36.8 s at B, 53.3 s at A1,
+53.6 s at B1, 37.3 s at the square derivative, 42.4 s at the speed grade
+and 39.3 s at the eight-row derivative, with the other checks of each level
+running beside it. It is over the 40 s of the design descriptions at A1, B1
+and the speed grade and within 3.2 s of it elsewhere, so no level has a
+margin for a loaded machine, and ``tb/pending`` lists it (section Listed
+weaknesses).
 
 The record of the square derivative compares it with revision A, figure by
 figure: wire length by layer, congestion, paths, power by group, IR drop
@@ -416,17 +414,21 @@ Not run or not checked
   later edge. The write may or may not take effect, as the interface
   specification allows.
 * The bench takes longer than the 40 s of the design descriptions on the
-  machine of the whole sign-off of ``730dabe``: 49.7 s at revision A,
-  37.2 s at B, 57.4 s at A1, 47.1 s at B1, 47.3 s at the square derivative
-  and 42.8 s at the speed grade, with each level's
-  other checks beside it, and 39.1 s for revision A's ten runs one at a time
-  with nothing else running. On release 2.0's machine the same ten runs took
-  21.2 s four at a time. Each run but the short ones simulates about one
+  machine of the whole sign-off of ``28a8718``: 53.3 s at revision A1,
+  53.6 s at B1 and 42.4 s at the speed grade, with each level's other checks
+  beside it, and the other levels are within 3.2 s of it (39.1 s at A,
+  36.8 s at B, 37.3 s at the square derivative, 39.3 s at the eight-row
+  derivative), so no level has a margin for a loaded machine. On release
+  2.0's machine revision A's ten runs took 21.2 s four at a time, and on
+  this one the same run of the same build took from 3.2 to 6.8 s with
+  nothing else running. Each run but the short ones simulates about one
   frame, and a profile puts about a tenth of the time in the testbench and
-  model and the rest in the design's own evaluation, so no run of the locked
-  testbench can be cut without changing the lock or the frozen RTL. The
-  gate and mutant checks repeat the runs and take longer for it. Listed in
-  ``tb/pending``.
+  model and the rest in the design's own evaluation. A faster model of the
+  SRAM macros gave no gain beyond that spread, since the simulator already
+  inlines the kit's model and drops its tied-off test clock. No run
+  of the locked testbench can be cut without changing the lock or the frozen
+  RTL. The gate and mutant checks repeat the runs and take longer for it.
+  Listed in ``tb/pending``.
 * The speed grade's core period is stated twice. Its flow settings read it
   from its design description, and its sign-off configuration gives it to
   the SDC. Since release 1.5, ``make check-periods`` (in CI and in ``make
@@ -586,7 +588,7 @@ the patched design after ``eco/`` is applied to copies.
 Release history
 ---------------
 
-The work items of the project are closed:
+The work items of the project, closed and open:
 
 .. table:: Work items
 
@@ -627,11 +629,13 @@ The work items of the project are closed:
               eight-row derivative, latency runs beside the locked
               testbench, whole sign-off with --record at seven levels,
               release run and hand-off folders of release 2.0
-   open       the locked testbench's gaps and stalls runs in every level's
+   closed     the locked testbench's gaps and stalls runs in every level's
               sign-off, the input-lead fault at every level, the rate
               check with frames back to back, documents on the latency
               allowance, resets and registers, whole sign-off of
-              ``730dabe``
+              ``28a8718`` with every own check
+   open       the bench time within the 40 s of the design descriptions
+              with a margin for a loaded machine (``tb/pending``)
    ========== ============================================================
 
 Release 2.0

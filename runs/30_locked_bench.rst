@@ -102,24 +102,80 @@ and nothing in them is idle that could be cut without dropping a pixel
 comparison. The figure over the 40 s of the design descriptions is listed in
 ``tb/pending``.
 
-Whole sign-off
---------------
+A faster simulation model of the SRAM macros, which the sign-off command
+would take from a ``[[macro]]`` entry, was tried on revision A's bench
+before the whole sign-off of ``28a8718``: the same modules and pins, the
+same test multiplexers, reads, masked writes and write-through, without the
+kit model's time stamps. Built with the sign-off command's own command
+line, the workload run took 3.19 s at best of five against 3.32 s with the
+kit's model, while the kit's build alone ranged from 3.32 to 6.77 s over
+those five runs with nothing else running. The simulator already inlines
+the kit's model into each wrapper and drops its tied-off test clock, so the
+macros' share of the profile is their reads and writes, which any model
+must make. The model was not taken, and no ``[[macro]]`` entry was added.
 
-The whole sign-off, ``make signoff`` of ``730dabe`` from a clean clone beside the lock folder with an empty home folder, built all seven layouts in 9 minutes and then ran the sign-off command level by level, about 35 minutes a level, most of it in DRC. Six levels gave SIGNOFF PASS. The eight-row derivative's level was still running when this record was written, and the project's own checks that follow the seven levels had not started, so neither is judged here. The bench's coverage and mutant figures are those of release 2.0 at every level, with the same two control survivors (97 and 104); the gaps and stalls runs caught no further mutant. The fault was caught by the stalls run at every level that finished.
+Whole sign-off of ``730dabe``
+-----------------------------
 
-.. table:: Whole sign-off of ``730dabe``, by level
+The whole sign-off, ``make signoff`` of ``730dabe`` from a clean clone beside
+the lock folder with an empty home folder, built all seven layouts in 9
+minutes and then ran the sign-off command level by level, about 35 minutes
+a level, most of it in DRC. Six levels gave SIGNOFF PASS, with bench times
+of 49.7 s (A), 37.2 s (B), 57.4 s (A1), 47.1 s (B1), 47.3 s (square) and
+42.8 s (fast). The session ended while the eight-row derivative's level was
+running, so that level and the own checks were not judged in that run.
+
+Whole sign-off of ``28a8718``
+-----------------------------
+
+``make signoff`` of ``28a8718`` (the code of ``730dabe`` with documents and
+records only added) ran again from a clean clone beside the lock folder
+with an empty home folder, after ``make -j 2 layout revb reva1 revb1 square
+fast rows8 rows8-sources``. The layouts took 9 minutes and the seven levels
+3 hours 28 minutes, about 30 minutes a level, of which DRC took 25 to 32.
+Every level gave SIGNOFF PASS, with lock and record passing and the
+input-lead fault caught by the stalls run at each. Every sign-off figure
+but the bench time is the same as in the run of ``730dabe``. The gaps and
+stalls runs caught no further mutant, and the two control survivors are
+97 and 104 at every level.
+
+.. table:: Whole sign-off of ``28a8718``, by level
 
    ====== ======= ===== ============ ============ ========= ==========
    level  verdict runs  bench time   lines /      mutants   worst
                         (s)          branches (%) (control) latency
    ====== ======= ===== ============ ============ ========= ==========
-   A      PASS    10    49.7         99.54, 97.99 30, 18    6,671
-   B      PASS    10    37.2         99.54, 97.99 30, 18    6,671
-   A1     PASS    12    57.4         99.55, 98.02 30, 18    6,671
-   B1     PASS    12    47.1         99.55, 98.02 30, 18    6,671
-   square PASS    10    47.3         99.54, 97.99 30, 18    6,671
-   fast   PASS    10    42.8         99.54, 97.99 30, 18    6,671
-   rows8  running 10    --           --           --        --
+   A      PASS    10    39.1         99.54, 97.99 30, 18    6,671
+   B      PASS    10    36.8         99.54, 97.99 30, 18    6,671
+   A1     PASS    12    53.3         99.55, 98.02 30, 18    6,671
+   B1     PASS    12    53.6         99.55, 98.02 30, 18    6,671
+   square PASS    10    37.3         99.54, 97.99 30, 18    6,671
+   fast   PASS    10    42.4         99.54, 97.99 30, 18    6,671
+   rows8  PASS    10    39.3         99.54, 97.99 30, 18    5,647
    ====== ======= ===== ============ ============ ========= ==========
 
-CI of ``730dabe`` (``.ci/run`` from a clean clone beside the lock folder) passed in 22 minutes, beside the layouts and the first level of the whole run, with the sign-off command's fault check, the rate check and its self-test, and the four-state runs of gaps and stalls. Not run here: the eight-row derivative's sign-off of this commit, the own checks of the whole run (floorplan, scan, four-state, clock slew, period, view and unit checks on the final layouts), and a release run.
+The worst latency is the stalls run's at every level (cycles, less the
+allowance for stalls in the row's own time). The bench time is over the
+40 s of the design descriptions at A1, B1 and the speed grade, and within
+3.2 s of it at the other levels, with each level's other checks running
+beside the bench. No level has a margin for a loaded machine, and
+``tb/pending`` lists the figure.
+
+The project's own checks followed in the same ``make signoff`` and took
+11 minutes, and all passed: the rate check at A, the speed grade's clock,
+the eight-row derivative and A1 (786,432 cycles a frame at both ports,
+TREADY and TVALID never low) with its self-test failing as it must; the
+floorplan check and its self-test cases at every layout (utilization 53.4%
+at A, 60.0% at the square derivative, 53.5% at the speed grade, 52.9% at the
+eight-row derivative); the scan shift of eight chains (390 / 389 flops, 373
+/ 372 at eight rows) and the four-state check of every final netlist; the
+eight-row derivative's clock slew (0.146 ns slow, 0.089 ns typical,
+0.059 ns fast, against 0.150 ns); the period check and its self-test; the
+check of the views (the timing models' port slacks within 36 ps of
+sign-off's at A and A1, 39 ps at B and B1, 37 ps at the square and
+eight-row derivatives and 43 ps at the speed grade, against 70 ps) with its
+17 self-test cases; and the unit
+tests against release 1.0, with all four broken copies caught.
+
+CI of ``28a8718`` (``.ci/run`` from a clean clone beside the lock folder)
+passed in 21 minutes. Not run here: a release run.

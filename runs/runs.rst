@@ -202,6 +202,14 @@ named, with the testbench of the commit given in the testbench record.
    Whole sign-off, clean clone of         six of      10, 12  30, 18    99.54, 97.99 37.2-57.4 s  pass at six;
    ``730dabe``                            seven                                                   rows8 not
                                                                                                   finished
+   SRAM model without the kit's, trial    A           1       --        --           3.19 s       not taken
+   on revision A's workload run                                                                   (kit's
+                                                                                                  3.32 s)
+   CI, clean clone of ``28a8718``         A, square,  10      30, 18    99.54, 97.99 --           pass,
+   beside the lock folder                 fast, rows8                                             21 min
+   Whole sign-off, clean clone of         all seven   10, 12  30, 18    99.54, 97.99 36.8-53.6 s  pass, with
+   ``28a8718``                                                                                    every own
+                                                                                                  check
    ====================================== =========== ======= ========= ============ ============ ===========
 
 Release 2.0's testbench was newer than the lock, so its first whole
