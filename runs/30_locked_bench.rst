@@ -134,10 +134,20 @@ with an empty home folder, after ``make -j 2 layout revb reva1 revb1 square
 fast rows8 rows8-sources``. The layouts took 9 minutes and the seven levels
 3 hours 28 minutes, about 30 minutes a level, of which DRC took 25 to 32.
 Every level gave SIGNOFF PASS, with lock and record passing and the
-input-lead fault caught by the stalls run at each. Every sign-off figure
-but the bench time is the same as in the run of ``730dabe``. The gaps and
+input-lead fault caught by the stalls run at each. At the six levels that
+finished in the run of ``730dabe``, the slack, IR drop, die, one-frame
+rate, latency, coverage, mutant, cell and power figures are the same as
+there, and only the bench time differs. The gaps and
 stalls runs caught no further mutant, and the two control survivors are
-97 and 104 at every level.
+97 and 104 at every level. The verdict lines of the run's log::
+
+   SIGNOFF PASS muslin_dru: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS muslin_dru_revb: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS muslin_dru_reva1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS muslin_dru_revb1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS muslin_dru_square: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS muslin_dru_fast: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS muslin_dru_rows8: 31 passed; not applicable: frozen, rebuilt, levels
 
 .. table:: Whole sign-off of ``28a8718``, by level
 
@@ -165,7 +175,8 @@ The project's own checks followed in the same ``make signoff`` and took
 11 minutes, and all passed: the rate check at A, the speed grade's clock,
 the eight-row derivative and A1 (786,432 cycles a frame at both ports,
 TREADY and TVALID never low) with its self-test failing as it must; the
-floorplan check and its self-test cases at every layout (utilization 53.4%
+floorplan check at every layout, with its self-test cases at all but A1
+and B1, whose own checks run the check alone (utilization 53.4%
 at A, 60.0% at the square derivative, 53.5% at the speed grade, 52.9% at the
 eight-row derivative); the scan shift of eight chains (390 / 389 flops, 373
 / 372 at eight rows) and the four-state check of every final netlist; the
