@@ -899,13 +899,7 @@ reading measured latency strictly from the take at the pins. Row E3 above is the
 the change answers. Rows L1 to L6 came from the first reading and L7 to L10
 from the second, which also found L1, L2 and L6.
 
-The runs named in the last column are those of the latency runs: the
-locked testbench with the release 2.0 patch, which adds the runs ``gaps``
-and ``stalls``, the output stalls of the ``malformed`` and ``tables`` runs
-and the strict allowance, and which every level runs beside its sign-off
-(Muslin-DRU release notes, section Testbench). The sign-off command's own
-bench is the locked testbench, whose ``malformed`` and ``tables`` runs
-have no such stalls.
+The runs named in the last column are the testbench's.
 
 .. list-table:: Findings on the input lead
    :header-rows: 1

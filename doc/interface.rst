@@ -221,10 +221,10 @@ Where requests meet
    ====================================================== ==================================================================
    table access with RUN = 1, or while a frame is in      SLVERR; a write changes nothing and a read returns 0
    flight (IDLE = 0)
-   table access while the core is in reset                SLVERR; nothing changes; an access taken within four
-                                                          ``core_clk`` cycles after ``core_rst_n`` rises still ends
-                                                          with SLVERR, and one taken five or more cycles after is
-                                                          carried out
+   table access while the core is in reset                SLVERR; nothing changes; an access taken at or before the
+                                                          fifth ``core_clk`` edge after ``core_rst_n`` rises still
+                                                          ends with SLVERR, and one taken at the sixth or a later
+                                                          edge is carried out
    core reset while a table access is in the core         SLVERR; a write may have stored the old or the new word, so
                                                           software must write it again
    AXI reset while a table access is in the core          the access completes in the core; its response is dropped

@@ -59,7 +59,9 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# sustained rate over a full 1024x768 frame, from the bench's line 'FIGURE mpix_per_s N'
+# rate over one 1024x768 frame, from its first input pixel to its last output pixel with the
+# window's fill, from the bench's line 'FIGURE mpix_per_s N'; the sustained rate, one pixel per
+# cycle with frames back to back (133 Mpix/s), is the project's own rate check
 [[goal]]
 figure = "bench_mpix_per_s"
 min = 131.5
