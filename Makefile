@@ -4,6 +4,7 @@ NUM_THREADS ?= 8
 export NUM_THREADS
 
 include tools/tools.mk
+include scripts/patched_copy.mk
 include flow/muslin_dru/config.mk
 -include tests/tests.mk
 -include tests/views.mk

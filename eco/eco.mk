@@ -6,24 +6,9 @@ ECO_DIR = build/eco
 ECO_PARTS = rtl model tb
 ECO_CORES ?= 4
 
-# Patched copies
-# A copy is made afresh when its patch or a file of its source changes. With
-# --fuzz=0 a hunk whose context no longer matches exactly fails the build,
-# and so does a hunk that applies at another line.
-define eco_copy
-$(ECO_DIR)/$(1)/.patched: eco/$(1).patch $(wildcard $(1)/*)
-	@rm -rf $(ECO_DIR)/$(1) && mkdir -p $(ECO_DIR)/$(1)
-	@cp -p $(1)/* $(ECO_DIR)/$(1)/
-	@patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) -i $(CURDIR)/eco/$(1).patch \
-	    > $(ECO_DIR)/$(1).patch.log 2>&1 \
-	    || { cat $(ECO_DIR)/$(1).patch.log; echo "eco: eco/$(1).patch does not apply to $(1)/"; exit 1; }
-	@! grep -q "offset\|fuzz" $(ECO_DIR)/$(1).patch.log \
-	    || { cat $(ECO_DIR)/$(1).patch.log; echo "eco: eco/$(1).patch applies only with an offset or fuzz"; exit 1; }
-	@touch $$@
-	@echo "eco: $(ECO_DIR)/$(1) patched"
-endef
+# Patched copies of the RTL, model and testbench
 
-$(foreach part,$(ECO_PARTS),$(eval $(call eco_copy,$(part))))
+$(foreach part,$(ECO_PARTS),$(eval $(call patched_copy,eco,$(ECO_DIR),$(part))))
 
 # The design's description names the patched copies and adds the runs of the new bit.
 # Runs are separated by commas, since a run may have several plusargs.
