@@ -86,7 +86,7 @@ Targets by level
 ----------------
 
 Every figure in these tables that is not given with its own commit comes
-from the whole sign-off, ``make signoff`` of commit ``28a8718`` from a clean
+from the whole sign-off, ``make signoff`` of commit ``87f00d8`` from a clean
 clone beside the lock folder (record of the locked testbench at every
 level): the sign-off command's figures, whose record check found every main
 figure within 2% of ``runs/signoff.csv`` at all seven levels, and the own
@@ -123,7 +123,7 @@ fast one.
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    39.1 s, ten runs
+   bench time, all runs                  40 s                    44.0 s, ten runs
    cells                                 26,000 at most          13,014 synthesized,
                                                                  20,864 placed
    spare cells                           about 1.5% (release     309 in 20 groups (1.5%),
@@ -183,7 +183,7 @@ fast one.
    coverage (patched design)             90% lines and branches  99.55%, 98.02% 99.55%, 98.02%
    mutants caught (patched design)       26 of 30, 14 of 20      30 of 30,      30 of 30,
                                                                  18 of 20       18 of 20
-   bench time, twelve runs               40 s                    53.3 s         53.6 s
+   bench time, twelve runs               40 s                    53.2 s         59.9 s
    timing models against sign-off        own check, 70 ps        36 ps worst    39 ps worst
                                                                  (slow corner)  (slow corner)
    ===================================== ======================= ============== ==============
@@ -214,7 +214,7 @@ fast one.
    rate over one frame, fill included    131.5 Mpix/s            132.11 Mpix/s (bench)
    output-row latency                    7 input row times       6,671 cycles worst (bench)
    scan                                  8 chains within 1 flop  390 / 389 flops (own check)
-   bench time, all runs                  40 s                    37.3 s, ten runs
+   bench time, all runs                  40 s                    45.9 s, ten runs
    timing models against sign-off        own check, 70 ps        37 ps worst (slow corner)
    ===================================== ======================= ============================
 
@@ -247,7 +247,7 @@ fast one.
                                                                  report)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    42.4 s, ten runs
+   bench time, all runs                  40 s                    48.5 s, ten runs
    cells                                 26,000 at most          13,176 synthesized,
                                                                  20,963 placed
    spare cells                           as revision A           294 in 19 groups, 24 + 4
@@ -286,7 +286,7 @@ fast one.
                                                                  check)
    coverage                              90% lines and branches  99.54% lines, 97.99% branches
    mutants caught                        26 of 30, 14 of 20      30 of 30, 18 of 20
-   bench time, all runs                  40 s                    39.3 s, ten runs
+   bench time, all runs                  40 s                    48.8 s, ten runs
    cells                                 26,000 at most          12,677 synthesized,
                                                                  19,915 placed
    spare cells                           as revision A           294 in 19 groups, 24 + 4
@@ -294,14 +294,14 @@ fast one.
    timing models against sign-off        own check, 70 ps        37 ps worst (slow corner)
    ===================================== ======================= ============================
 
-In the whole sign-off of ``28a8718`` the bench's time, the sum of the
-runs' own figures, was 39.1 s at revision A, 36.8 s at B, 53.3 s at A1,
-53.6 s at B1, 37.3 s at the square derivative, 42.4 s at the speed grade
-and 39.3 s at the eight-row derivative, with the other checks of each level
-running beside it. It is over the 40 s of the design descriptions at A1, B1
-and the speed grade and within 3.2 s of it elsewhere, so no level has a
-margin for a loaded machine, and ``tb/pending`` lists it (section Listed
-weaknesses).
+In the whole sign-off of ``87f00d8`` the bench's time, the sum of the
+runs' own figures, was 44.0 s at revision A, 42.2 s at B, 53.2 s at A1,
+59.9 s at B1, 45.9 s at the square derivative, 48.5 s at the speed grade
+and 48.8 s at the eight-row derivative, with the other checks of each level
+running beside it. It is over the 40 s of the design descriptions at every
+level, so no level has a margin for a loaded machine, and ``tb/pending``
+lists it (section Listed weaknesses). In the whole sign-off of ``28a8718``
+it was 36.8 to 53.6 s, and under 40 s at four levels.
 
 The record of the square derivative compares it with revision A, figure by
 figure: wire length by layer, congestion, paths, power by group, IR drop
@@ -413,12 +413,13 @@ Not run or not checked
   shorter than a cycle (seen in an RTL simulation). They are low at every
   later edge. The write may or may not take effect, as the interface
   specification allows.
-* The bench takes longer than the 40 s of the design descriptions on the
-  machine of the whole sign-off of ``28a8718``: 53.3 s at revision A1,
-  53.6 s at B1 and 42.4 s at the speed grade, with each level's other checks
-  beside it, and the other levels are within 3.2 s of it (39.1 s at A,
-  36.8 s at B, 37.3 s at the square derivative, 39.3 s at the eight-row
-  derivative), so no level has a margin for a loaded machine. On release
+* The bench takes longer than the 40 s of the design descriptions at every
+  level on the machine of the whole sign-off of ``87f00d8``, with each level's
+  other checks beside it: 44.0 s at revision A, 42.2 s at B, 53.2 s at A1,
+  59.9 s at B1, 45.9 s at the square derivative, 48.5 s at the speed
+  grade and 48.8 s at the eight-row derivative. In the whole sign-off of
+  ``28a8718`` four levels were under 40 s, by 3.2 s at most. No level has a
+  margin for a loaded machine. On release
   2.0's machine revision A's ten runs took 21.2 s four at a time, and on
   this one the same run of the same build took from 3.2 to 6.8 s with
   nothing else running. Each run but the short ones simulates about one
@@ -634,6 +635,10 @@ The work items of the project, closed and open:
               check with frames back to back, documents on the latency
               allowance, resets and registers, whole sign-off of
               ``28a8718`` with every own check
+   closed     documents: table access by ``core_clk`` edge after a core
+              reset, the design review's runs, the one-frame rate goal in
+              the limits; one rule for the patched copies; whole sign-off
+              of ``87f00d8`` with every own check
    open       the bench time within the 40 s of the design descriptions
               with a margin for a loaded machine (``tb/pending``)
    ========== ============================================================

@@ -190,3 +190,45 @@ tests against release 1.0, with all four broken copies caught.
 
 CI of ``28a8718`` (``.ci/run`` from a clean clone beside the lock folder)
 passed in 21 minutes. Not run here: a release run.
+
+``make signoff`` of ``87f00d8`` ran from a clean clone beside the lock
+folder with an empty home folder, after ``make -j 2 layout revb reva1 revb1
+square fast rows8 rows8-sources``. Since ``28a8718`` the limits carry the
+lock's new wording of the one-frame rate goal, with no figure changed, and
+the patched copies of revisions A1 and B1 and of the eight-row derivative
+come from one build rule, whose copies are byte for byte the old rules'.
+The layouts took 7 minutes, the seven levels and the own checks 4 hours 15
+minutes. Every level gave SIGNOFF PASS, and every own check passed
+(``SIGNOFF_RC=0``). The verdict lines of the run's log::
+
+   SIGNOFF PASS muslin_dru: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS muslin_dru_revb: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS muslin_dru_reva1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS muslin_dru_revb1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS muslin_dru_square: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS muslin_dru_fast: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS muslin_dru_rows8: 31 passed; not applicable: frozen, rebuilt, levels
+
+The slack, IR drop, die, DRC, one-frame rate, latency, coverage, mutant,
+cell and power figures of every level, read from each level's report, equal
+those of ``28a8718``, as do the own checks' utilization, rate, clock slew,
+views and unit figures that the log shows. Only the bench time differs:
+
+.. table:: Bench time in the whole sign-off of ``87f00d8``
+
+   ====== ===== ============ ==========================
+   level  runs  bench time   in the run of ``28a8718``
+                (s)          (s)
+   ====== ===== ============ ==========================
+   A      10    44.0         39.1
+   B      10    42.2         36.8
+   A1     12    53.2         53.3
+   B1     12    59.9         53.6
+   square 10    45.9         37.3
+   fast   10    48.5         42.4
+   rows8  10    48.8         39.3
+   ====== ===== ============ ==========================
+
+It is over the 40 s of the design descriptions at every level, and
+``tb/pending`` lists it. CI of ``b3b9cd3`` and of ``87f00d8`` passed in 26
+and 22 minutes. Not run here: a release run.

@@ -210,6 +210,13 @@ named, with the testbench of the commit given in the testbench record.
    Whole sign-off, clean clone of         all seven   10, 12  30, 18    99.54, 97.99 36.8-53.6 s  pass, with
    ``28a8718``                                                                                    every own
                                                                                                   check
+   CI, clean clone of ``b3b9cd3``         A, square,  10      30, 18    99.54, 97.99 --           pass,
+   beside the lock folder                 fast, rows8                                             26 min
+   CI, clean clone of ``87f00d8``         A, square,  10      30, 18    99.54, 97.99 --           pass,
+   beside the lock folder                 fast, rows8                                             22 min
+   Whole sign-off, clean clone of         all seven   10, 12  30, 18    99.54, 97.99 42.2-59.9 s  pass, with
+   ``87f00d8``                                                                                    every own
+                                                                                                  check
    ====================================== =========== ======= ========= ============ ============ ===========
 
 Release 2.0's testbench was newer than the lock, so its first whole
